@@ -1,0 +1,153 @@
+==========================
+STAYLA-DSL Design Review
+==========================
+
+1 Findings
+==========
+
+The architecture plan was reviewed against the requirements before design
+work, by working concrete cases through it. Every finding below is fixed in
+the design as specified in the STAYLA-DSL Specification and the STAYLA-DSL
+Interface. Rows R1 to R13 are the findings on the plan, and rows C1 and C2 are
+two further cases in the register handshake. Testbench runs are named by
+their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The issue windows did not line up with the bank read slots. Groups
+       issued in two consecutive cycles reached the bank in the same read
+       slot while the scheduler counted them as separate windows, so two
+       bins of one pixel in one cell met in a single input register and one
+       update was lost. The latency table also read in a write cycle.
+     - serious
+     - A window is the (odd, even) pair of issue cycles that reaches one
+       read slot. Banks read at odd edges. Wire stages are added in pairs.
+     - RTL assertion in the bank (no two reads in one read slot);
+       ``+test=contention`` with consecutive bins in one cell, compared with
+       the model
+   * - R2
+     - After a stop, a group could take the last slot of one pixel and the
+       first slots of the next. The lanes share one pixel's mean, inverse
+       sigma and features, so the next pixel's bins were weighted with the
+       wrong operands.
+     - serious
+     - A group never holds slots of two pixels.
+     - ``+test=contention`` with an intra-pixel conflict followed by another
+       pixel, compared with the model
+   * - R3
+     - The TLAST mark rode the last issued bin. A TLAST pixel with every bin
+       outside the tile, or with its mean beyond the last bin, issued no
+       last bin, so readout never started and ``pix_tready`` stayed 0.
+       Dropping bins also made the latency depend on the data.
+     - serious
+     - Every pixel has 16 slots over exactly four issue cycles. Clipped and
+       out-of-tile bins are empty slots. The mark rides slot 15.
+     - ``+test=tlast`` (TLAST pixel with all bins out of the tile, mean
+       beyond 64.5 m, clipped window, latency checked cycle-exact);
+       ``+test=extremes``
+   * - R4
+     - A reset synchronizer with synchronous assertion left ``pix_tready``
+       high for two edges after ``rst_core_n`` fell, so two pixels were
+       taken and lost. ``bev_tvalid`` and ``reg_ack`` behaved the same way.
+     - serious
+     - Reset synchronizers assert asynchronously. ``pix_tready``,
+       ``bev_tvalid`` and ``reg_ack`` are ANDed with the synchronized reset.
+     - ``+test=reset_core``, ``+test=reset_reg``, ``+test=reset_both``, with
+       a transfer offered in the cycle the reset asserts and in the first
+       cycle after release
+   * - R5
+     - Register inputs went straight into ``clk_core``. With ``reg_wdata``
+       settling 2.5 ns after the ``clk_reg`` edge, the core could sample it
+       before it was stable. A register reset alone could also start a core
+       access.
+     - serious
+     - All register inputs are registered in ``clk_reg`` first, and the
+       crossing request rises one cycle later. The crossing is bounded by
+       ``set_max_delay``.
+     - ``+test=reg_late`` (inputs at the end of their budget, every write
+       checked); ``+test=reset_reg``; crossing check in sign-off
+   * - R6
+     - Forwarding survived the readout clear. The last update of a tile to a
+       cell stayed in the write register, and the first update of the next
+       tile to that cell added to it instead of to zero.
+     - serious
+     - Forward only from the update of the immediately preceding read slot.
+       A clear drops the forward's valid bit.
+     - ``+test=tlast`` with the last update of one tile and the first of the
+       next in the same cell, compared with the model
+   * - R7
+     - Reading out one cell a cycle conflicted with the shared bank phase.
+       Every other cell would be read in a write cycle, or the readout would
+       take 1,024 cycles.
+     - serious
+     - Each read cycle reads cells 2k and 2k+1 from two banks and clears
+       both in the next write cycle. One cell a cycle leaves on a shared bus.
+     - ``+test=workload`` (readout at full rate, beat timing checked);
+       ``+test=backpressure``
+   * - R8
+     - The cell ceiling of 170,000 with the default size ratio of 1.5 let a
+       netlist of 255,000 cells pass, three times the estimate.
+     - serious
+     - The size ratio is 1.0, so the bar is the ceiling itself, twice the
+       estimate.
+     - synthesis cell count record against 85,000; sign-off size check
+   * - R9
+     - The 8 x 9 splat product in one stage took about 625 ps at LVT and SS
+       with the 16-way fan-out of w, against about 560 ps available.
+     - minor
+     - Two stages for the splat multiply. The latency becomes 24 cycles.
+     - placed timing records under ``runs/`` (stage slack table)
+   * - R10
+     - A general cell pitch needs a multiply, which did not fit the two
+       position and cell-index cycles.
+     - minor
+     - The cell pitch is a power of two, so the cell index is a subtraction
+       and a shift.
+     - placed timing records under ``runs/``
+   * - R11
+     - A throughput figure taken over a whole run includes 512 readout
+       cycles a tile, about 4.5 cycles a pixel at 1,000 pixels a tile.
+     - minor
+     - Throughput is measured within a tile, from its first handshake to
+       its TLAST handshake.
+     - ``+test=workload`` (``FIGURE cycles_per_pixel``)
+   * - R12
+     - A valid flop behind a clock gate that stays closed during reset kept
+       its power-up value, so a lane could resend a stale bin.
+     - minor
+     - Valid and control flops stay on the ungated clock.
+     - four-state reset simulation (no control output unknown);
+       ``+test=reset_core``
+   * - R13
+     - The bank clear after a core reset took 64 cycles only if it ignored
+       the read and write phases.
+     - minor
+     - With no reads pending, the clear writes every bank in every cycle,
+       64 cycles in all.
+     - ``+test=reset_core`` (first pixel taken exactly at R69)
+   * - C1
+     - A core reset in the acknowledge phase cleared done while the request
+       was still high. Out of reset the core performed the old request again
+       and raised done, and the register side took that done as the
+       acknowledge of the next request, which had not been performed.
+     - serious
+     - ``reg_ack`` is held in ``clk_reg`` until ``reg_req`` falls. The
+       internal request drops once done is seen. The next request starts
+       only when the synchronized done is low.
+     - ``+test=reset_core``; register-port unit test
+   * - C2
+     - An asynchronously asserted register reset cleared the held address
+       and data while the core could still be sampling them behind the
+       synchronized request, so a write could go to a wrong address.
+     - serious
+     - The held address, data and write registers have no reset and load
+       only when a new request starts.
+     - ``+test=reset_reg``; register-port unit test

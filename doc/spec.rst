@@ -1,0 +1,612 @@
+=========================
+STAYLA-DSL Specification
+=========================
+
+1 Design
+========
+
+1.1 Function
+------------
+
+STAYLA-DSL is the Gaussian depth-splat lift of an automotive surround-view NPU.
+It takes a stream of image pixels, each carrying 16 INT8 features and a depth
+estimate (mean and variance), and spreads every pixel along its camera ray over
+a window of up to 16 depth bins. Each bin receives the features scaled by a
+Gaussian weight of the bin's distance from the mean, and the weighted features
+are summed into a bird's-eye-view (BEV) tile of 32 x 16 cells. When the last
+pixel of a tile (TLAST) has been accumulated, every cell is divided by its
+weight sum and streamed out as 16 INT8 channel values. The NPU carries four
+instances, and each lifts 16 of the 64 feature channels.
+
+The block is one flat ASAP7 hard macro (top module ``stayla_dsl``) with a core
+clock of 1.475 GHz, about 85,000 standard cells and 20 SRAM macros. Ports,
+registers and the behaviour seen at them are given in the STAYLA-DSL
+Interface.
+
+1.2 Data flow
+-------------
+
+Pixels enter on the north edge and the data flow runs south through the centre
+of the block, branching east and west to the accumulator banks and returning to
+the readout at the south edge. The units are listed below in data-flow order.
+
+=====================  ====================  ===========================================================
+Unit                   Module                Job
+=====================  ====================  ===========================================================
+Ingress                ``dsl_ingress``       pixel register, ray lookup, bin positions, cells and banks
+Ray table              ``dsl_ray_table``     1,024 ray directions in four 256x32 SRAMs
+Inverse sigma          ``dsl_inv_sigma``     1/sigma once per pixel
+Bin scheduler          ``dsl_bin_sched``     slot issue to the lanes, bank arbitration per window
+Weight pipeline        ``dsl_weight``        t, 2^-x and w for one slot a cycle (one per lane)
+Splat lane             ``dsl_splat_lane``    16 products of feature and w (one per lane)
+Crossbar               ``dsl_xbar``          lane-to-bank select and bank input registers
+Bank                   ``dsl_bank``          read-modify-write of one cell a read slot, forwarding (x 8)
+Readout                ``dsl_readout``       tile sequencer, bank read and clear, 16 dividers, FIFO
+Register port          ``dsl_reg_port``      four-phase handshake in ``clk_reg``
+Control registers      ``dsl_csr``           configuration and status registers in ``clk_core``
+=====================  ====================  ===========================================================
+
+SRAMs, clock gates and synchronizers sit behind the wrappers
+``dsl_sram_64x256``, ``dsl_sram_256x32``, ``dsl_clock_gate``, ``dsl_sync`` and
+``dsl_reset_sync``.
+
+1.3 Sizing and throughput
+-------------------------
+
+The sizing parameter is the lane count ``LANES``, which is 4. Values from 2 to
+5 are accepted after trial synthesis. Each lane takes one slot a cycle, so at
+``LANES`` = 4 every pixel occupies exactly four issue cycles and the block
+accepts one pixel every 4 cycles, provided that no two valid slots of a window
+(section 3.2) share a bank. That rate needs four slots a cycle, which is also
+the most that eight banks can take with one read every two cycles each.
+
+Throughput is measured within a tile as ``(E_last - E_first) / (N - 1)``, where
+``E_first`` and ``E_last`` are the edges of the first and the TLAST pixel
+handshakes and ``N`` is the number of pixels in the tile. The workload run
+reports it as ``FIGURE cycles_per_pixel``, and the target is 4.0. The readout
+(512 cycles a tile) lies outside this figure.
+
+
+2 Arithmetic
+============
+
+The arithmetic below is bit-exact. The reference model
+(``model/stayla_model.py``) implements it with integer operations only and is
+the reference for every format. In this
+section ``>>`` on a signed value is an arithmetic (floor) shift, and no
+intermediate value wraps.
+
+2.1 Formats
+-----------
+
+The table lists every quantity that crosses a unit boundary.
+
+========================  ==============  ======  ==============================
+Quantity                  Format          Bits    Range
+========================  ==============  ======  ==============================
+Feature                   signed INT8     8       -128 to 127
+Depth mean m              UQ8.8 m         16      0 to 255.996 m
+Depth variance v          UQ8.8 m^2       16      0 to 255.996 m^2
+Ray direction dx, dy      signed Q2.14    16      -2 to 1.99994
+Camera and tile origin    signed Q8.8 m   16      -128 to 127.996 m
+Inverse sigma inv         UQ4.12 1/m      16      256 to 32641
+Normalized distance t     signed Q4.12    16      -8 to 7.9998
+Exponent x                UQ4.12          15      0 to 26591 (\|t\| <= 3)
+Weight w                  UQ1.8           9       0 to 256
+Product feature x w       signed          16      -32768 to 32512
+Channel sum S             signed          22      -2^21 to 2^21 - 1, saturating
+Weight sum W              UQ16.8          24      0 to 2^24 - 1, saturating
+Output                    signed INT8     8       -128 to 127
+========================  ==============  ======  ==============================
+
+2.2 Inverse sigma
+-----------------
+
+Inverse sigma is formed once per pixel from the variance. A variance below
+4 (4/256 m^2) is taken as 4, so sigma is never below 0.125 m. The variance is
+normalized by an even shift into [2^14, 2^16), its upper 8 bits index a
+192-entry seed table, and the seed is shifted back by half the normalizing
+shift::
+
+    vc   = max(v, 4)
+    lz   = leading zeros of vc in 16 bits          (0 to 13)
+    e    = lz >> 1                                 (0 to 6)
+    idx  = (vc << 2e) >> 8                         (64 to 255)
+    inv  = RSQRT[idx] >> (6 - e)
+    RSQRT[idx] = round(2^18 / sqrt(idx + 0.5))
+
+The seed table is evaluated at the midpoint of each index interval. The result
+lies within 0.55% of 16 / sqrt(v) for every v from 4 to 65535, with
+inv(4) = 32641 and inv(65535) = 256.
+
+2.3 Depth window
+----------------
+
+The 128 depth bins lie 0.5 m apart from 1 m, so bin ``k`` is at depth
+``z_k = (2 + k) * 128`` in UQ8.8. The window is the 16 bins around the bin
+nearest the mean::
+
+    kc   = ((m + 64) >> 7) - 2                     (-2 to 510)
+    k_j  = kc - 8 + j                              slot j = 0 to 15
+    bin valid  <=>  0 <= k_j <= 127
+
+A slot whose bin falls outside 0 to 127 is clipped. It still occupies its slot
+(section 3.2) but is empty.
+
+2.4 Positions and cells
+-----------------------
+
+Each bin's ground-plane position is the camera origin plus the ray direction
+scaled by the bin depth. The product ``(2 + k) * d`` is formed by stepping one
+``d`` per bin from a base product, and any method that gives the same integer
+is allowed::
+
+    (dx, dy) = RAY[column]                         signed Q2.14
+    (ox, oy) = CAM_ORIGIN[camera]                  signed Q8.8
+    px = ox + (((2 + k) * dx) >> 7)                signed Q8.8, 18 bits
+    py = oy + (((2 + k) * dy) >> 7)
+    cx = (px - tile_x) >> s                        s = CELL_PITCH shift
+    cy = (py - tile_y) >> s
+    in tile  <=>  0 <= cx <= 31 and 0 <= cy <= 15
+    cell = 32 * cy + cx                            (0 to 511)
+    bank = cell mod 8 = cx[2:0]
+    addr = cell div 8 = {cy[3:0], cx[4:3]}
+
+The cell pitch is a power of two (2^s / 256 m, 1 m at the reset value s = 8),
+so the cell index is a subtraction and a shift. A slot is valid when its bin
+is valid and its position lies in the tile. An invalid (empty) slot claims no
+bank and writes nothing.
+
+For example, camera 1 at (2 m, 1 m) with the ray (0.5, 0.25), 1 m cells and a
+mean of 10 m gives bins 10 to 25. Bin 10 (6 m) lands at (5 m, 2.5 m), cell 69,
+and bin 25 (13.5 m) at (8.75 m, 4.375 m), cell 136.
+
+2.5 Gaussian weight
+-------------------
+
+The weight of a bin is the Gaussian of its distance from the mean, normalized
+by sigma, with its peak scaled to 1 (see "Gaussian Image Filtering on FPGA",
+sections I.2.2 and I.3.2, for the Gaussian and its use as a filter weight)::
+
+    w = exp(-t^2 / 2),  t = (z - m) / sigma
+
+A filter kernel of finite extent truncates the Gaussian ("Gaussian Image
+Filtering on FPGA", sections I.3.3 and I.5.3). This block truncates it at
+\|t\| = 3, where the exact weight is 256 * exp(-4.5) = 2.84 LSB. The window
+reaches at least 3.25 m beyond the mean on either side, so it holds the whole
+truncated Gaussian for sigma up to 1.08 m and clips its tails beyond that. The
+weight is computed as follows::
+
+    d  = z - m                                     signed, 18 bits
+    p  = d * inv                                   signed, 32 bits
+    t  = clamp(p >> 8, -32768, 32767)              signed Q4.12
+    if |t| > 12288:  w = 0
+    else:
+      a   = |t|
+      x   = (a * a * 47274) >> 28                  UQ4.12, x = t^2 * log2(e) / 2
+      n   = x >> 12                                (0 to 6)
+      f   = x & 4095
+      seg = f >> 6
+      r   = f & 63
+      y   = c0[seg] - ((c1[seg] * r) >> 6) + ((c2[seg] * r * r) >> 12)
+      w   = ((y >> n) + 2048) >> 12                UQ1.8, rounded half up
+
+The constant 47274 is round(2^16 * log2(e) / 2). The weight is therefore
+w = 256 * 2^-x, with the integer part of x applied as a shift and the fraction taken
+from the table of section 2.6. The result is 256 at t = 0, 3 at \|t\| = 12288
+(exactly 3) and 0 from \|t\| = 12289 on. Over all t its largest error against
+256 * exp(-t^2 / 2) is 0.534 LSB. Exact ties of the rounding occur only at
+\|t\| = 6099, 9117 and 11352, which give 85, 22 and 6.
+
+2.6 Exponential table
+---------------------
+
+The table approximates 2^-f for the 12-bit fraction f of x in 64 segments of
+64 points each. In segment ``seg`` the point ``r`` stands for
+f = (64 * seg + r) / 4096. The coefficients of each segment are the
+least-squares quadratic fit, over its 64 points, of::
+
+    2^20 * 2^-((seg + u) / 64),   u = r / 64,   r = 0 to 63
+
+to ``y = c0 - c1 * u + c2 * u^2``. The fit is done in floating point and each
+coefficient is rounded to the nearest integer, so y is in Q1.20. Evaluated in
+integers as in section 2.5, y is within 1.9 LSB of the exact Q1.20 value at
+every point.
+
+The coefficient widths are fixed by their ranges, which the table below gives.
+
+===========  ======  ===================  ================================
+Coefficient  Width   Range                Role
+===========  ======  ===================  ================================
+c0           21      529997 to 1048576    value at r = 0, Q1.20
+c1           14      5740 to 11356        slope, scaled by 1/64
+c2           7       31 to 61             curvature, scaled by 1/4096
+===========  ======  ===================  ================================
+
+The generator ``model/dsl_tables.py`` holds the fit and the seed table of
+section 2.2, and writes both as the SystemVerilog package ``dsl_tables_pkg``
+(functions ``exp_coefficients``, which returns ``{c0, c1, c2}`` in 42 bits, and
+``rsqrt_seed``). The package is generated, never edited, and a unit test
+regenerates it and compares it with the committed file.
+
+2.7 Accumulation
+----------------
+
+Every valid slot adds its products and its weight to its cell::
+
+    product_i = feature_i * w                      signed 16 bits
+    S_i = clamp(S_i + product_i, -2^21, 2^21 - 1)  22-bit saturating
+    W   = min(W + w, 2^24 - 1)                     24-bit saturating
+
+Saturating sums depend on order, so the updates of one cell are applied in
+stream order: pixel order, then increasing slot. The reference model applies
+them in the same order.
+
+2.8 Readout division
+--------------------
+
+At readout each cell gives::
+
+    out_i = 0                                      if W = 0
+    out_i = sat8(round_half_even(S_i / W))         otherwise
+
+The quotient is the exact rational S_i / W, rounded to the nearest integer
+with ties to even and saturated to -128 to 127. The rounding is symmetric in
+sign (out = -round(\|S\| / W) for negative S). A divider can form
+q = floor(\|S\| / W) capped at 255 and r = \|S\| - q * W, round up when
+2r > W or when 2r = W and q is odd, then apply the sign and saturate. After
+readout every cell holds S_i = 0 and W = 0.
+
+
+3 Pipeline
+==========
+
+3.1 Cycle table
+---------------
+
+All timing is counted in ``clk_core`` edges from the pixel handshake edge E0,
+the rising edge at which ``pix_tvalid`` and ``pix_tready`` are both 1. "Loads
+at En" means that a register takes its new value at edge En. A free-running
+phase bit divides the cycles into even cycles, which end at even edges and in
+which pixels are accepted and banks write, and odd cycles, in which banks
+read. The table gives the edge at which each stage loads, for the first and
+the last issue group of a pixel without contention. The second and third
+groups are issued at E6 and E7 and follow the same pattern.
+
+===========  ==========  ================================================================
+First group  Last group  Register loaded
+===========  ==========  ================================================================
+E0                       pixel register (features, mean, variance, camera, column, TLAST)
+E1                       ray-table address, origins and pitch, inverse sigma stage 1
+E2                       direction register (dx, dy) from the ray table
+E3, E4                   positions, cells, banks, addresses and slot-valid flags
+E4                       inverse sigma result and pixel descriptor (scheduler input)
+E5           E8          issue register, one group of LANES slots
+E6 to E14    E9 to E17   weight pipeline, 9 stages
+E15, E16     E18, E19    splat multiply, 2 stages
+E17          E20         bank input register
+E19          E21         SRAM read (odd edge)
+E20          E22         read register
+E21          E23         forward select and saturating add into the write register
+E22          E24         SRAM write (even edge)
+===========  ==========  ================================================================
+
+A group issued at an odd edge (E5, E7) waits one cycle in the bank input
+register, because banks read only at odd edges. The updates of the two groups
+of a window therefore reach the banks in the same read slot.
+
+The latency from the handshake to the bank write of slot 15 is 24 cycles, with
+the limit at 28. Every pixel takes exactly four issue cycles, so the latency
+does not depend on the data. The four spare cycles are for wire stages that
+placement may ask for, and such stages are added in pairs because one stage
+would move the window pairing of section 3.2 by one cycle. The 9 weight
+stages are balanced so that the worst setup slack of each lies within 15% of
+the period of every other stage's.
+
+3.2 Scheduler
+-------------
+
+The scheduler issues a pixel's 16 slots in slot order, ``LANES`` a cycle, to
+the lanes. Slot ``s`` of a group goes to lane ``s`` minus the group's first
+slot. Its rules are these:
+
+- A window is the pair of issue edges (odd, following even) whose updates
+  reach the banks in one read slot. Each bank may appear at most once in a
+  window, and the set of used banks is cleared at every odd issue edge.
+- A group is filled slot by slot and ends before the first valid slot whose
+  bank is already used in the window, by an earlier group or by an earlier
+  slot of the same group. The remaining slots go in the following cycles.
+- Empty slots keep their place in the group and claim no bank.
+- A group never holds slots of two pixels, because the lanes share one
+  pixel's mean, inverse sigma and features. The next pixel may start in the
+  cycle after the previous pixel's last group, in either phase.
+- The TLAST mark travels with the group that holds slot 15 of the TLAST
+  pixel, whether that slot is valid or not.
+- The scheduler is the only stall point. It holds ``pix_tready`` low through
+  credits and never stalls the lanes, so the path from issue to the bank
+  write has no enable.
+
+Without conflicts a pixel's groups are slots 0 to 3, 4 to 7, 8 to 11 and
+12 to 15 at E5 to E8. A conflict delays the rest of the pixel, and all later
+pixels, by whole issue cycles, which keeps stream order. A pixel whose 16
+valid slots all fall in one bank takes 32 cycles.
+
+3.3 Banks
+---------
+
+The crossbar loads bank b's input register from the lane whose slot is valid
+and addressed to bank b. A bank reads at the next odd edge, loads the read
+register one edge later, forms the saturating sum in the write register at
+the next edge and writes at the following even edge, so a bank starts one
+update every two cycles. An RTL assertion in the bank checks that its input
+register is never loaded again before it has been read, which would mean two
+reads in one read slot.
+
+The add stage takes the bank's write register in place of the read register
+only when the update of the immediately preceding read slot of that bank was
+valid and had the same address. An update two read slots back has already
+been written, so this one-level forward covers every back-to-back case. A
+readout clear drops the forward's valid bit, so the first update of the next
+tile always starts from zero. The select and the 22-bit saturating add close
+in one cycle.
+
+Each bank is two 64x256 macros at the same address. The word layout is given
+in the table below, and unused bits are written as zero.
+
+============  ==============  ===========================================
+Macro         Bits            Content
+============  ==============  ===========================================
+first         [22i+21:22i]    channel sum S_i, i = 0 to 7
+first         [199:176]       weight sum W
+first         [255:200]       unused
+second        [22i+21:22i]    channel sum S_(8+i), i = 0 to 7
+second        [255:176]       unused
+============  ==============  ===========================================
+
+3.4 Readout
+-----------
+
+The TLAST mark reaches the crossbar with slot 15's group. The readout reads
+its first cell pair at the first odd edge after slot 15's write edge (E25
+without contention). Pair k holds cells 2k and 2k+1, which lie in different
+banks. It is read at E25 + 2k and both cells are written to zero at the next
+even edge, E26 + 2k. The two read registers hold for two cycles and share one
+376-bit bus, cell 2k first, so one cell a cycle enters 16 pipelined dividers.
+Reads are issued only against free entries of the output FIFO, so
+``bev_tready`` never stalls the dividers. ``pix_tready`` is 0 from the TLAST
+handshake until the last pair has been cleared.
+
+The observable timing without contention or back-pressure is given in the
+table below. The values marked (I) are set by the integrated RTL and will be
+confirmed there by the testbench.
+
+=====================================================  =============
+Event                                                  Edge
+=====================================================  =============
+bank write of slot 15 of the TLAST pixel               E24
+first cell pair read                                   E25
+first BEV beat (cell 0) with ``bev_tvalid`` = 1        E44 (I)
+last cell pair cleared                                 E536
+``pix_tready`` 1 again, first accept                   E538 (I)
+last BEV beat (cell 511, ``bev_tlast``)                E555 (I)
+=====================================================  =============
+
+With ``bev_tready`` held at 1, ``bev_tvalid`` is 1 at every edge from the
+first beat to the last, so the last beat comes 511 edges after the first.
+
+
+4 Clocks, resets and test
+=========================
+
+4.1 Clocks
+----------
+
+The block has two clocks, asynchronous to each other, as listed below.
+
+===============  ==========  ===============  =================  ===============
+Clock            Period      Frequency        Scan shift         Uncertainty
+===============  ==========  ===============  =================  ===============
+``clk_core``     677.9 ps    1.475 GHz        10 ns (100 MHz)    20 ps setup,
+                                                                 8 ps hold
+``clk_reg``      5 ns        200 MHz          10 ns (100 MHz)    150 ps setup,
+                                                                 8 ps hold
+===============  ==========  ===============  =================  ===============
+
+Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV. The
+configuration registers are in ``clk_core``, so the only crossings are those
+of the register handshake: the request and the held access fields into
+``clk_core``, and done and the read data back into ``clk_reg``. The request and
+done pass two-flop synchronizers. The held fields and the read data are
+sampled behind them and bounded by ``set_max_delay``. The STAYLA-DSL Interface
+describes the handshake.
+
+4.2 Resets
+----------
+
+Each clock domain has one active-low reset (``rst_core_n``, ``rst_reg_n``)
+and one two-flop synchronizer with asynchronous clear. The synchronized reset
+asserts at once and releases at the second clock edge after the raw reset
+rises. Every other control register is reset synchronously by it, and datapath
+registers have no reset. ``pix_tready``, ``bev_tvalid`` and ``reg_ack`` are
+ANDed with their domain's synchronized reset, so no port accepts or offers a
+transfer from the moment its reset asserts.
+
+Edge R1 is the first ``clk_core`` edge after ``rst_core_n`` rises, and the
+synchronized core reset releases at R2. Because the banks hold stale sums
+after a reset, the block then writes zero to every address of all eight banks
+at once, one address a cycle for 64 cycles, raises ``STATUS.READY`` and
+allows pixels. ``pix_tready`` is first 1 at edge R69, a value that the
+integrated RTL will confirm.
+
+Each reset must be held low for at least 4 cycles of its own clock. The
+reasons, and what a reset of one domain alone does to the other, are given in
+the STAYLA-DSL Interface.
+
+4.3 Clock gating
+----------------
+
+``dsl_clock_gate`` wraps one ``ICGx1_ASAP7_75t_L`` with its test enable tied
+to ``scan_en``. The datapath registers of the banks, the lanes and the
+readout are gated, each group enabled by its own valid. The valid and control
+flops stay on the ungated clock, so none of them can keep a power-up value
+while its gate is closed during reset.
+
+4.4 Scan
+--------
+
+The design has full scan in 16 chains, shifted at 100 MHz with ``scan_en`` = 1.
+Chains 0 to 14 hold the ``clk_core`` flops and chain 15 the ``clk_reg``
+flops, so no chain crosses a clock. The four reset-synchronizer flops are the
+only flops outside the chains, and the reset pins are held inactive in shift.
+``scan_out`` is tied to 0 in the RTL, and the layout flow replaces the flops by
+scan flops and stitches the chains.
+
+
+5 Memories
+==========
+
+The block contains the SRAM macros listed below. Each is available only as a
+typical-corner model in the kit, so every timing, power and IR figure that
+rests on them is an estimate.
+
+====================  ====================  =====  ===============  ============
+Use                   Macro                 Count  Size (um)        IR power
+====================  ====================  =====  ===============  ============
+Bank storage          ``fakeram7_64x256``   16     33.25 x 46.80    4 mW each
+Ray table             ``fakeram7_256x32``   4      8.36 x 42.00     1.5 mW each
+====================  ====================  =====  ===============  ============
+
+Both are synchronous single-port memories with one access an edge when
+``ce_in`` = 1. A read returns its data after the edge with a clock-to-output
+of about 220 ps, and a read and write at one edge return the old data. The
+ray table holds column c in macro c[9:8] at address c[7:0]. The kit's model
+of the 64x256 macro is an empty stub and its 256x32 model ORs new data into
+the stored word, so the testbench uses its own models of both.
+
+The macro inputs need 50 ps of hold at every corner. Their clock pins are
+tapped from the tree about 60 ps ahead of the register leaves at SS, which
+covers that hold and gives the read paths more time. At FF the early tap
+shrinks to about 30 ps, so flops that launch into SRAM inputs are not SLVT.
+
+
+6 Floorplan
+===========
+
+6.1 Outline
+-----------
+
+The outline is a 4:1 rectangle at 63% starting utilization and is fixed at RTL
+freeze. Its size follows from the macro and cell areas below.
+
+=========================================  =================
+Item                                       Area (um^2)
+=========================================  =================
+16 x 33.25 x 46.80                         24,898
+4 x 8.36 x 42.00                           1,404
+Macros                                     26,302
+Standard cells with scan flops (about)     12,600
+Core at 63% utilization                    61,750
+=========================================  =================
+
+A 4:1 core of 61,750 um^2 is about 497 x 124 um.
+
+6.2 Regions
+-----------
+
+The data flow sets the regions. The pixel stream enters on the north long edge
+and the BEV stream leaves on the south, so a centre column holds the pixel
+register, ray tables and ingress at the north, the inverse sigma, scheduler
+and lanes in the middle, and the readout and BEV register at the south. The
+banks sit in a west and an east region, four banks a side.
+
+Each bank is a pair of macros facing a 20 um channel that holds the bank's
+logic, in the order MY, channel, R0, since the macro pins lie on one vertical
+edge in M4. Macros keep R0 or MY. A bank is 2 x 33.25 + 20 = 86.5 um wide, so
+two banks take 173 um, and the centre column keeps 497 - 2 x 173 = 151 um. In
+each side region two banks form a row flush with the north edge and two a row
+flush with the south edge. The two 46.8 um rows leave a band of about
+124.2 - 93.6 = 30.6 um between them for the crossbar (about 4 x 272 bits to
+each side) and the 376-bit readout bus, which also use M6 over the macros
+(M1 to M4 are blocked there). A channel offers 20 x 46.8 = 936 um^2 for about
+2,750 cells of bank logic (about 400 um^2).
+
+The farthest bank is about 200 um from the lanes, which one buffered cycle
+crosses. If global routing shows the band too narrow, the first fallback is to
+move the 16 multipliers of each update from the lanes into the banks, which
+halves the crossbar buses.
+
+6.3 Pins
+--------
+
+Pins are placed by interface on the edges listed below.
+
+==============================================  ======  ======  ===================
+Interface                                       Edge    Pins    Length (um)
+==============================================  ======  ======  ===================
+Pixel stream                                    north   179     497
+BEV stream                                      south   140     497
+Clocks, resets, register port and scan          west    116     30.6 (band)
+==============================================  ======  ======  ===================
+
+The west pins lie between the bank rows, at an average pitch of 0.26 um, with
+the ``clk_reg`` logic beside them.
+
+6.4 Layers and power
+--------------------
+
+Signals use M1 to M7. The power grid uses M1 and M2 rails, M5 and M6 straps
+and an M8 and M9 mesh whose M9 straps are the supply pins of the block. Static
+IR drop must stay within 3% of the supply on each rail (19 mV at 0.63 V). The
+IR analysis takes 4 mW for each active 64x256 macro and 1.5 mW for each
+256x32 macro, 70 mW in all, and the cell power from the workload run on the
+routed netlist.
+
+
+7 Budgets
+=========
+
+7.1 Cycle time
+--------------
+
+The cycle budget for a register-to-register path in ``clk_core`` is derived
+below.
+
+============================================================  ============
+Item                                                          ps
+============================================================  ============
+Period                                                        677.9
+Setup uncertainty                                             -20.0
+After uncertainty                                             657.9
+5% OCV on the data path (657.9 / 1.05)                        626.6
+Reserved for OCV on uncommon clock branches and skew          -65
+Left for clock-to-output, logic, wire and setup               about 560
+============================================================  ============
+
+At LVT and SS a 16 x 16 multiply needs two stages, and so does the 8 x 9
+splat product with its 16-way fan-out of w. The planning estimates for the
+tightest single-cycle paths are about 240 ps for an SRAM read into the read
+register with derate, about 510 ps for the forward select with the 22-bit
+saturating add, and about 300 ps for the 200 um crossbar hop. Placed timing
+replaces them.
+
+7.2 Cells and thresholds
+------------------------
+
+The planned count is about 87,000 cells at ``LANES`` = 4, of which the banks
+take 22,000, the weight pipelines 18,000, the readout 14,000 and the splat
+lanes 11,000. The ceiling on the synthesized netlist is 170,000 cells, twice
+the estimate, because synthesis settings alone move the count by half. The
+first synthesis records the count, and ``LANES`` stays at the value from 2 to
+5 nearest 85,000 that still meets the throughput. SLVT cells are limited to
+35% of all cells, and LVT is free.
+
+7.3 Known risks
+---------------
+
+The mean, inverse sigma and features are broadcast along the 4:1 length to
+lanes spread across it, the crossbar spans every bank, and the fixed latency
+leaves four cycles for wire stages. High-fanout registers (bank phase, issue
+valid and the broadcast operands) are duplicated from placed timing, and each
+clone's fanout and slack are recorded before and after. Two margins are thin:
+routing in the band at about 80% of the usable M4 and M6 tracks, and SRAM
+input hold at FF with the early clock tap.
