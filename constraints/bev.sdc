@@ -1,0 +1,11 @@
+# ============================================================================
+# bev.sdc : BEV stream budgets against clk_core
+# ============================================================================
+
+set outside [at_mean_arrival clk_core]
+
+set_input_delay  {*}$outside -max 305 [get_ports bev_* -filter "direction == input"]
+set_input_delay  {*}$outside -min 0   [get_ports bev_* -filter "direction == input"]
+
+set_output_delay {*}$outside -max 305 [get_ports bev_* -filter "direction == output"]
+set_output_delay {*}$outside -min 0   [get_ports bev_* -filter "direction == output"]
