@@ -1,0 +1,76 @@
+# ============================================================================
+# config.mk : layout settings for stayla_dsl on ASAP7
+# ============================================================================
+
+LAYOUT_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/scripts
+
+# ---------------------------------------------------------------------------
+# Design and libraries
+# ---------------------------------------------------------------------------
+export PLATFORM         = asap7
+export DESIGN_NAME      = stayla_dsl
+export DESIGN_NICKNAME  = stayla_dsl
+
+export ASAP7_USE_VT     = LVT RVT SLVT
+export CORNER           = WC
+export ADDITIONAL_LEFS  = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+                          $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export ADDITIONAL_LIBS  = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+                          $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+
+# The SRAMs have a typical view only, so it serves both corners.
+export CORNERS          = slow fast
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The platform sets this list after the design's settings, so it is forced
+# here. DFFHQx4 has no scan twin with Q.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+export FLOORPLAN_UTILIZATION = 0.63
+export FLOORPLAN_ASPECT      = 4
+export FLOORPLAN_MARGIN      = 2.16
+export PRE_FLOORPLAN_TCL     = $(LAYOUT_SCRIPTS)/floorplan.tcl
+export POST_FLOORPLAN_TCL    = $(LAYOUT_SCRIPTS)/scan_swap.tcl
+
+export MACRO_PLACEMENT_TCL   = $(LAYOUT_SCRIPTS)/macro_place.tcl
+export MACRO_PLACE_HALO      = 1.5 1.5
+export MACRO_ROWS_HALO_X     = 1.5
+export MACRO_ROWS_HALO_Y     = 1.5
+
+export PDN_TCL               = $(LAYOUT_SCRIPTS)/pdn.tcl
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LAYOUT_SCRIPTS)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL          = $(LAYOUT_SCRIPTS)/pins.tcl
+export PLACE_DENSITY                 = 0.55
+export GPL_TIMING_DRIVEN             = 1
+export GPL_ROUTABILITY_DRIVEN        = 1
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+# Port budgets count from the built tree, so the constraints are read again
+# after it and the repair runs in the hook.
+export SKIP_CTS_REPAIR_TIMING = 1
+export LAYOUT_SDC_FILE        = $(abspath $(SDC_FILE))
+export PRE_CTS_TCL            = $(LAYOUT_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL           = $(LAYOUT_SCRIPTS)/cts_post.tcl
+# The tree builder spends skew on setup unless bounded, and hold repair then
+# pays for it at the fast corner.
+export CTS_ARGS               = -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} \
+                                -max_skew 30 -repair_clock_nets
+# Times in ps, the kit's unit
+export HOLD_SLACK_MARGIN      = 10
+
+# SRAM clock buffers hang two tree levels above the register leaves.
+export SRAM_CLOCK_TAP_LEVELS  = 2
