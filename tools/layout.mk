@@ -1,0 +1,76 @@
+# ============================================================================
+# layout.mk : layout stages on OpenROAD-flow-scripts with laypnr
+# ============================================================================
+
+LAYOUT_DIR      ?= $(abspath build/flow)
+LAYOUT_NETLIST  ?= $(abspath build/synth/stayla_dsl.v)
+LAYOUT_SDC      ?= $(abspath constraints/func.sdc)
+LAYOUT_CORES    ?= 8
+LAYOUT_RESULTS   = $(LAYOUT_DIR)/results/asap7/stayla_dsl/base
+LAYOUT_LOGS      = $(LAYOUT_DIR)/logs/asap7/stayla_dsl/base
+LAYOUT_ROUTER   ?= /usr/local/bin/laypnr
+FLOW_HOME       ?= /opt/orfs/flow
+
+# The netlist comes from synthesis, so the flow's own synthesis steps are
+# marked old (-o) and never rerun.
+LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) \
+  WORK_HOME=$(LAYOUT_DIR) \
+  OPENROAD_EXE=$(LAYOUT_ROUTER) \
+  SYNTH_NETLIST_FILES=$(LAYOUT_NETLIST) \
+  SDC_FILE=$(LAYOUT_SDC) \
+  NUM_CORES=$(LAYOUT_CORES) \
+  -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
+
+LAYOUT_DEF = $(LAYOUT_ROUTER) -no_init -exit $(abspath flow/scripts/write_def.tcl)
+
+.PHONY: layout-netlist layout-floorplan layout-place layout-cts layout-grt layout-route layout-final \
+        layout-timing layout-check layout-picture layout-early layout-clean
+
+$(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST)
+	mkdir -p $(LAYOUT_RESULTS) $(LAYOUT_LOGS)
+	cp $< $@
+
+$(LAYOUT_RESULTS)/1_2_yosys.sdc: $(LAYOUT_SDC)
+	mkdir -p $(LAYOUT_RESULTS)
+	cp $< $@
+
+layout-netlist: $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc
+
+layout-floorplan: layout-netlist
+	$(LAYOUT_FLOW) floorplan
+	cd $(LAYOUT_RESULTS) && STAGE=2_floorplan $(LAYOUT_DEF) > $(LAYOUT_LOGS)/2_floorplan_def.log
+
+layout-place: layout-floorplan
+	$(LAYOUT_FLOW) place
+	cd $(LAYOUT_RESULTS) && STAGE=3_place $(LAYOUT_DEF) > $(LAYOUT_LOGS)/3_place_def.log
+
+layout-cts: layout-place
+	$(LAYOUT_FLOW) cts
+
+layout-grt: layout-cts
+	$(LAYOUT_FLOW) grt
+
+layout-route: layout-grt
+	$(LAYOUT_FLOW) route
+
+layout-final: layout-route
+	$(LAYOUT_FLOW) finish
+
+layout-timing:
+	$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/scripts/report_timing.tcl) TIMING_STAGE=3_place \
+	  RUN_LOG_NAME_STEM=3_place_timing
+
+layout-check:
+	python3 flow/check_floorplan.py --config flow/config.mk \
+	  --floorplan $(LAYOUT_RESULTS)/2_floorplan.def --placed $(LAYOUT_RESULTS)/3_place.def
+
+layout-picture:
+	DEF=$(LAYOUT_RESULTS)/3_place.def IMAGE=$(abspath doc/layout.png) QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init -exit flow/picture.tcl > $(LAYOUT_LOGS)/picture.log 2>&1
+
+layout-early:
+	signoff run signoff/stayla_dsl.toml --early $(LAYOUT_RESULTS)/3_place.def --out $(LAYOUT_DIR)/early
+
+layout-clean:
+	rm -rf $(LAYOUT_DIR)/results $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports $(LAYOUT_DIR)/objects
