@@ -1,0 +1,285 @@
+// ============================================================================
+// dsl_bank.sv : accumulator bank with read-modify-write and forwarding
+// ============================================================================
+
+module dsl_bank (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         phase,
+  input  logic         scan_en,
+
+  input  logic         update_load,
+  input  logic [5:0]   update_address,
+  input  logic [8:0]   update_weight,
+  input  logic [255:0] update_products,
+
+  input  logic         cell_read,
+  input  logic         cell_clear,
+  input  logic [5:0]   cell_address,
+  output logic [375:0] read_data
+);
+
+  localparam int CHANNELS = 16;
+  localparam int SUM_BITS = 22;
+  localparam int WEIGHT_BITS = 24;
+  localparam int WORD_BITS = CHANNELS * SUM_BITS + WEIGHT_BITS;
+  localparam int LOW_BITS = 8 * SUM_BITS + WEIGHT_BITS;
+  localparam int HIGH_BITS = 8 * SUM_BITS;
+
+  // --------------------------------------------------------------------------
+  // Control
+  // --------------------------------------------------------------------------
+
+  logic input_valid;
+  logic slot_valid;
+  logic slot_read;
+  logic slot_forward;
+  logic write_valid;
+  logic forward_armed;
+
+  // An update waits in the input register until the next read edge
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      input_valid <= 1'b0;
+    end else if (update_load) begin
+      input_valid <= 1'b1;
+    end else if (phase) begin
+      input_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_valid  <= 1'b0;
+      slot_read   <= 1'b0;
+      write_valid <= 1'b0;
+    end else if (phase) begin
+      slot_valid  <= input_valid;
+      slot_read   <= cell_read;
+      write_valid <= slot_valid;
+    end
+  end
+
+  // Forwarding is allowed only from the update of the preceding read slot, and a clear withdraws it
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      forward_armed <= 1'b0;
+    end else if (cell_clear) begin
+      forward_armed <= 1'b0;
+    end else if (phase) begin
+      forward_armed <= input_valid;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Clock gates
+  // --------------------------------------------------------------------------
+
+  logic input_enable;
+  logic slot_enable;
+  logic fetch_enable;
+  logic write_enable;
+  logic input_clk;
+  logic slot_clk;
+  logic fetch_clk;
+  logic write_clk;
+
+  assign input_enable = update_load;
+  assign slot_enable  = input_valid & phase;
+  assign fetch_enable = (slot_valid | slot_read) & ~phase;
+  assign write_enable = slot_valid & phase;
+
+  dsl_clock_gate input_gate (
+    .clk       (clk),
+    .enable    (input_enable),
+    .scan_en   (scan_en),
+    .gated_clk (input_clk)
+  );
+
+  dsl_clock_gate slot_gate (
+    .clk       (clk),
+    .enable    (slot_enable),
+    .scan_en   (scan_en),
+    .gated_clk (slot_clk)
+  );
+
+  dsl_clock_gate fetch_gate (
+    .clk       (clk),
+    .enable    (fetch_enable),
+    .scan_en   (scan_en),
+    .gated_clk (fetch_clk)
+  );
+
+  dsl_clock_gate write_gate (
+    .clk       (clk),
+    .enable    (write_enable),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
+  // --------------------------------------------------------------------------
+  // Input register
+  // --------------------------------------------------------------------------
+
+  logic [5:0]   input_address;
+  logic [8:0]   input_weight;
+  logic [255:0] input_products;
+
+  always_ff @(posedge input_clk) begin
+    input_address  <= update_address;
+    input_weight   <= update_weight;
+    input_products <= update_products;
+  end
+
+  // --------------------------------------------------------------------------
+  // Slot register (loads at the read edge)
+  // --------------------------------------------------------------------------
+
+  logic [5:0]   slot_address;
+  logic [8:0]   slot_weight;
+  logic [255:0] slot_products;
+
+  always_ff @(posedge slot_clk) begin
+    slot_address  <= input_address;
+    slot_weight   <= input_weight;
+    slot_products <= input_products;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_forward <= 1'b0;
+    end else if (phase) begin
+      slot_forward <= input_valid & forward_armed & (input_address == slot_address);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Storage
+  // --------------------------------------------------------------------------
+
+  logic [WORD_BITS-1:0] write_word;
+  logic [5:0]           write_address;
+  logic                 sram_enable;
+  logic                 sram_write;
+  logic [5:0]           sram_address;
+  logic [255:0]         low_write_data;
+  logic [255:0]         high_write_data;
+  // Spare columns above the word are written zero and never read
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [255:0]         low_read_data;
+  logic [255:0]         high_read_data;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [WORD_BITS-1:0] stored_word;
+
+  assign sram_enable = cell_read | cell_clear | (phase ? input_valid : write_valid);
+  assign sram_write = cell_clear | (~phase & write_valid);
+
+  always_comb begin
+    if (cell_read | cell_clear) begin
+      sram_address = cell_address;
+    end else if (phase) begin
+      sram_address = input_address;
+    end else begin
+      sram_address = write_address;
+    end
+  end
+
+  // Word layout: channels 0..7 then the weight sum in the low macro, channels 8..15 in the high macro
+  always_comb begin
+    low_write_data = '0;
+    high_write_data = '0;
+    if (!cell_clear) begin
+      low_write_data[8*SUM_BITS-1:0] = write_word[8*SUM_BITS-1:0];
+      low_write_data[LOW_BITS-1:8*SUM_BITS] = write_word[WORD_BITS-1:CHANNELS*SUM_BITS];
+      high_write_data[HIGH_BITS-1:0] = write_word[CHANNELS*SUM_BITS-1:8*SUM_BITS];
+    end
+  end
+
+  dsl_sram_64x256 low_macro (
+    .clk        (clk),
+    .enable     (sram_enable),
+    .write      (sram_write),
+    .address    (sram_address),
+    .write_data (low_write_data),
+    .read_data  (low_read_data)
+  );
+
+  dsl_sram_64x256 high_macro (
+    .clk        (clk),
+    .enable     (sram_enable),
+    .write      (sram_write),
+    .address    (sram_address),
+    .write_data (high_write_data),
+    .read_data  (high_read_data)
+  );
+
+  assign stored_word = {low_read_data[LOW_BITS-1:8*SUM_BITS],
+                        high_read_data[HIGH_BITS-1:0],
+                        low_read_data[8*SUM_BITS-1:0]};
+
+  // --------------------------------------------------------------------------
+  // Read register with forward select
+  // --------------------------------------------------------------------------
+
+  // The write register already holds the preceding update's sum when the read
+  // register loads, so the select sits here and the add stage has no mux.
+  logic [WORD_BITS-1:0] read_word;
+
+  always_ff @(posedge fetch_clk) begin
+    read_word <= slot_forward ? write_word : stored_word;
+  end
+
+  assign read_data = read_word;
+
+  // --------------------------------------------------------------------------
+  // Saturating add
+  // --------------------------------------------------------------------------
+
+  logic [WORD_BITS-1:0] sum_word;
+
+  for (genvar channel = 0; channel < CHANNELS; channel++) begin : channel_add
+    logic [SUM_BITS-1:0] base_sum;
+    logic [15:0]         product;
+    logic [SUM_BITS:0]   wide_sum;
+    logic                overflow;
+
+    assign base_sum = read_word[channel*SUM_BITS +: SUM_BITS];
+    assign product = slot_products[channel*16 +: 16];
+    assign wide_sum = {base_sum[SUM_BITS-1], base_sum} + {{(SUM_BITS - 15){product[15]}}, product};
+    assign overflow = wide_sum[SUM_BITS] ^ wide_sum[SUM_BITS-1];
+
+    // Saturate toward the sign of the true sum
+    assign sum_word[channel*SUM_BITS +: SUM_BITS] = overflow ? {wide_sum[SUM_BITS], {(SUM_BITS - 1){~wide_sum[SUM_BITS]}}}
+                                                             : wide_sum[SUM_BITS-1:0];
+  end
+
+  logic [WEIGHT_BITS:0] wide_weight;
+
+  assign wide_weight = {1'b0, read_word[WORD_BITS-1 -: WEIGHT_BITS]} + {{(WEIGHT_BITS - 8){1'b0}}, slot_weight};
+  assign sum_word[WORD_BITS-1 -: WEIGHT_BITS] = wide_weight[WEIGHT_BITS] ? '1 : wide_weight[WEIGHT_BITS-1:0];
+
+  // --------------------------------------------------------------------------
+  // Write register
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge write_clk) begin
+    write_word    <= sum_word;
+    write_address <= slot_address;
+  end
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(update_load && input_valid && !phase))
+        else $error("bank input register overwritten before its read");
+      assert (!(phase && cell_read && input_valid))
+        else $error("bank readout read met an update read");
+      assert (!(!phase && cell_clear && write_valid))
+        else $error("bank readout clear met an update write");
+    end
+  end
+
+endmodule
