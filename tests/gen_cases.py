@@ -17,6 +17,7 @@ apply), bit 1 a tile that runs on the reset values of the configuration.
 The writes of a tile are applied before its pixels, once every earlier tile
 has been read out.
 """
+import argparse
 import random
 import sys
 from pathlib import Path
@@ -388,8 +389,13 @@ def write_case(name, tiles):
 
 
 def main():
-    names = sys.argv[1:] or sorted(TESTS)
-    for name in names:
+    global CASES
+    parser = argparse.ArgumentParser(description="Write the testbench cases from the reference model.")
+    parser.add_argument("names", nargs="*", help="cases to write (default: all)")
+    parser.add_argument("--out", type=Path, default=CASES, help="folder for the cases")
+    args = parser.parse_args()
+    CASES = args.out
+    for name in args.names or sorted(TESTS):
         tiles, pixels, writes = write_case(name, TESTS[name]())
         print(f"{name:14s} tiles {tiles:2d}  pixels {pixels:4d}  writes {writes:3d}")
 

@@ -1,0 +1,77 @@
+# ============================================================================
+# Makefile : STAYLA-DSL tests, implementation and sign-off
+# ============================================================================
+
+SHELL   := /bin/bash
+CONFIG  := signoff/stayla_dsl.toml
+CI_DIR  := build/ci
+
+include tools/synth.mk
+include tools/layout.mk
+
+.PHONY: ci test-model test-unit cases-check function early-synth \
+        implement place-check slack-check early-place picture signoff clean-ci
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+ci: test-model test-unit cases-check function synth synth-cells synth-eqcheck \
+    early-synth implement place-check early-place slack-check
+	@echo "ci: every step passed"
+
+# ----------------------------------------------------------------------------
+# Model, unit tests and generated cases
+# ----------------------------------------------------------------------------
+
+test-model:
+	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
+
+test-unit:
+	sh tests/unit/front/run.sh
+	sh tests/unit/lanes/run.sh
+	bash tests/unit/back/run.sh
+	sh tests/unit/regport/run.sh 1 10
+
+# The committed cases must be what the generator writes from the model now.
+cases-check:
+	rm -rf $(CI_DIR)/cases
+	mkdir -p $(CI_DIR)/cases
+	python3 tests/gen_cases.py --out $(CI_DIR)/cases
+	diff -r tests/cases $(CI_DIR)/cases
+
+# ----------------------------------------------------------------------------
+# Sign-off groups run at every landing
+# ----------------------------------------------------------------------------
+
+function:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(CI_DIR)/function
+
+early-synth: $(SYNTH_NETLIST)
+	signoff run $(CONFIG) --early $(SYNTH_NETLIST) --out $(CI_DIR)/early_synth
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+implement: layout-place layout-timing
+
+place-check: layout-check
+
+early-place:
+	signoff run $(CONFIG) --early $(LAYOUT_RESULTS)/3_place.def --out $(CI_DIR)/early_place
+
+slack-check:
+	python3 flow/check_slack.py --pending signoff/pending $(LAYOUT_LOGS)/3_place_timing.log
+
+picture: layout-picture
+
+# ----------------------------------------------------------------------------
+# Full sign-off, outside CI
+# ----------------------------------------------------------------------------
+
+signoff: synth layout-final
+	signoff run $(CONFIG) --out build/signoff/stayla_dsl
+
+clean-ci:
+	rm -rf $(CI_DIR)
