@@ -1,22 +1,24 @@
 // ============================================================================
-// dsl_bank.sv : accumulator bank with read-modify-write and forwarding
+// dsl_bank.sv : accumulator bank with multiply, read-modify-write and forwarding
 // ============================================================================
 
-module dsl_bank (
+module dsl_bank #(
+  parameter int unsigned BUS_CYCLE = 0
+) (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         phase,
   input  logic         scan_en,
 
   input  logic         update_load,
   input  logic [5:0]   update_address,
   input  logic [8:0]   update_weight,
-  input  logic [255:0] update_products,
+  input  logic [127:0] update_features,
 
   input  logic         cell_read,
   input  logic         cell_clear,
   input  logic [5:0]   cell_address,
-  output logic [375:0] read_data
+  output logic [375:0] read_data,
+  output logic         read_select
 );
 
   localparam int CHANNELS = 16;
@@ -25,6 +27,42 @@ module dsl_bank (
   localparam int WORD_BITS = CHANNELS * SUM_BITS + WEIGHT_BITS;
   localparam int LOW_BITS = 8 * SUM_BITS + WEIGHT_BITS;
   localparam int HIGH_BITS = 8 * SUM_BITS;
+
+  // --------------------------------------------------------------------------
+  // Bank phase and readout commands
+  // --------------------------------------------------------------------------
+
+  // Local copy of the top-level phase: same reset value, so equal in every cycle
+  logic phase;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase <= 1'b0;
+    end else begin
+      phase <= ~phase;
+    end
+  end
+
+  // The readout sends its commands one cycle early, so only bank flops drive
+  // the macro pins. The reset value clears address 0 while reset is held.
+  logic       command_read;
+  logic       command_clear;
+  logic       command_access;
+  logic [5:0] command_address;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      command_read <= 1'b0;
+      command_clear <= 1'b1;
+      command_access <= 1'b1;
+      command_address <= '0;
+    end else begin
+      command_read <= cell_read;
+      command_clear <= cell_clear;
+      command_access <= cell_read | cell_clear;
+      command_address <= cell_address;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Control
@@ -55,7 +93,7 @@ module dsl_bank (
       write_valid <= 1'b0;
     end else if (phase) begin
       slot_valid  <= input_valid;
-      slot_read   <= cell_read;
+      slot_read   <= command_read;
       write_valid <= slot_valid;
     end
   end
@@ -64,7 +102,7 @@ module dsl_bank (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       forward_armed <= 1'b0;
-    end else if (cell_clear) begin
+    end else if (command_clear) begin
       forward_armed <= 1'b0;
     end else if (phase) begin
       forward_armed <= input_valid;
@@ -77,17 +115,20 @@ module dsl_bank (
 
   logic input_enable;
   logic slot_enable;
+  logic product_enable;
   logic fetch_enable;
   logic write_enable;
   logic input_clk;
   logic slot_clk;
+  logic product_clk;
   logic fetch_clk;
   logic write_clk;
 
-  assign input_enable = update_load;
-  assign slot_enable  = input_valid & phase;
-  assign fetch_enable = (slot_valid | slot_read) & ~phase;
-  assign write_enable = slot_valid & phase;
+  assign input_enable   = update_load;
+  assign slot_enable    = input_valid & phase;
+  assign product_enable = slot_valid & ~phase;
+  assign fetch_enable   = (slot_valid | slot_read) & ~phase;
+  assign write_enable   = slot_valid & phase;
 
   dsl_clock_gate input_gate (
     .clk       (clk),
@@ -101,6 +142,13 @@ module dsl_bank (
     .enable    (slot_enable),
     .scan_en   (scan_en),
     .gated_clk (slot_clk)
+  );
+
+  dsl_clock_gate product_gate (
+    .clk       (clk),
+    .enable    (product_enable),
+    .scan_en   (scan_en),
+    .gated_clk (product_clk)
   );
 
   dsl_clock_gate fetch_gate (
@@ -123,16 +171,16 @@ module dsl_bank (
 
   logic [5:0]   input_address;
   logic [8:0]   input_weight;
-  logic [255:0] input_products;
+  logic [127:0] input_features;
 
   always_ff @(posedge input_clk) begin
     input_address  <= update_address;
     input_weight   <= update_weight;
-    input_products <= update_products;
+    input_features <= update_features;
   end
 
   // --------------------------------------------------------------------------
-  // Slot register (loads at the read edge)
+  // Slot register and multiply (partial products at the read edge)
   // --------------------------------------------------------------------------
 
   logic [5:0]   slot_address;
@@ -140,10 +188,17 @@ module dsl_bank (
   logic [255:0] slot_products;
 
   always_ff @(posedge slot_clk) begin
-    slot_address  <= input_address;
-    slot_weight   <= input_weight;
-    slot_products <= input_products;
+    slot_address <= input_address;
+    slot_weight  <= input_weight;
   end
+
+  dsl_splat_lane multiply (
+    .first_clk  (slot_clk),
+    .second_clk (product_clk),
+    .weight     (input_weight),
+    .features   (input_features),
+    .products   (slot_products)
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -171,12 +226,12 @@ module dsl_bank (
   /* verilator lint_on UNUSEDSIGNAL */
   logic [WORD_BITS-1:0] stored_word;
 
-  assign sram_enable = cell_read | cell_clear | (phase ? input_valid : write_valid);
-  assign sram_write = cell_clear | (~phase & write_valid);
+  assign sram_enable = command_access | (phase ? input_valid : write_valid);
+  assign sram_write = command_clear | (~phase & write_valid);
 
   always_comb begin
-    if (cell_read | cell_clear) begin
-      sram_address = cell_address;
+    if (command_access) begin
+      sram_address = command_address;
     end else if (phase) begin
       sram_address = input_address;
     end else begin
@@ -188,7 +243,7 @@ module dsl_bank (
   always_comb begin
     low_write_data = '0;
     high_write_data = '0;
-    if (!cell_clear) begin
+    if (!command_clear) begin
       low_write_data[8*SUM_BITS-1:0] = write_word[8*SUM_BITS-1:0];
       low_write_data[LOW_BITS-1:8*SUM_BITS] = write_word[WORD_BITS-1:CHANNELS*SUM_BITS];
       high_write_data[HIGH_BITS-1:0] = write_word[CHANNELS*SUM_BITS-1:8*SUM_BITS];
@@ -230,6 +285,16 @@ module dsl_bank (
   end
 
   assign read_data = read_word;
+
+  // The read register drives its side bus for one cycle: the first bank of a
+  // readout pair right after it loads, the second bank one cycle later.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_select <= 1'b0;
+    end else begin
+      read_select <= slot_read & (phase == (BUS_CYCLE != 0));
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Saturating add
@@ -275,9 +340,9 @@ module dsl_bank (
     if (rst_n) begin
       assert (!(update_load && input_valid && !phase))
         else $error("bank input register overwritten before its read");
-      assert (!(phase && cell_read && input_valid))
+      assert (!(phase && command_read && input_valid))
         else $error("bank readout read met an update read");
-      assert (!(!phase && cell_clear && write_valid))
+      assert (!(!phase && command_clear && write_valid))
         else $error("bank readout clear met an update write");
     end
   end

@@ -5,7 +5,7 @@
 module dsl_bev_fifo #(
   parameter int WIDTH = 128,
   parameter int DEPTH = 22,
-  parameter int HOLD  = 3
+  parameter int HOLD  = 1
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -53,7 +53,7 @@ module dsl_bev_fifo #(
     if (!rst_n) begin
       written <= '0;
     end else begin
-      written <= {written[HOLD-2:0], write_valid};
+      written <= (written << 1) | HOLD'(write_valid);
     end
   end
 

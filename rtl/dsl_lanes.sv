@@ -1,5 +1,5 @@
 // ============================================================================
-// dsl_lanes.sv : weight and splat lanes with shared group pipeline
+// dsl_lanes.sv : weight lanes with shared group and feature pipeline
 // ============================================================================
 
 module dsl_lanes #(
@@ -23,14 +23,14 @@ module dsl_lanes #(
   output logic [3*LANES-1:0]   lane_bank,
   output logic [6*LANES-1:0]   lane_addr,
   output logic [9*LANES-1:0]   lane_weight,
-  output logic [256*LANES-1:0] lane_products,
   output logic                 lane_group,
-  output logic                 lane_mark
+  output logic                 lane_mark,
+  output logic [127:0]         lane_features
 );
 
   localparam int unsigned WEIGHT_STAGES = 9;
-  localparam int unsigned SPLAT_STAGES = 2;
-  localparam int unsigned STAGES = WEIGHT_STAGES + SPLAT_STAGES;
+  localparam int unsigned TRANSPORT_STAGES = 2;
+  localparam int unsigned STAGES = WEIGHT_STAGES + TRANSPORT_STAGES;
 
   // --------------------------------------------------------------------------
   // Group valid and mark
@@ -56,16 +56,16 @@ module dsl_lanes #(
   // Feature delay line
   // --------------------------------------------------------------------------
 
-  // The features wait for the weights; every lane of a group splats the same
-  // pixel, so one delay line serves all lanes.
-  logic [WEIGHT_STAGES:1] feature_enable;
-  logic [WEIGHT_STAGES:1] feature_clock;
-  logic [127:0]           features [WEIGHT_STAGES+1];
+  // Every lane of a group splats the same pixel, so one delay line carries the
+  // features of all lanes to the banks, which multiply.
+  logic [STAGES:1] feature_enable;
+  logic [STAGES:1] feature_clock;
+  logic [127:0]    features [STAGES+1];
 
-  assign feature_enable = {group_valid[WEIGHT_STAGES-1:1], issue_group};
+  assign feature_enable = {group_valid[STAGES-1:1], issue_group};
   assign features[0] = issue_features;
 
-  for (genvar stage = 1; stage <= WEIGHT_STAGES; stage++) begin : feature_stage
+  for (genvar stage = 1; stage <= STAGES; stage++) begin : feature_stage
     dsl_clock_gate stage_gate (
       .clk       (clk),
       .enable    (feature_enable[stage]),
@@ -81,6 +81,8 @@ module dsl_lanes #(
 
     assign features[stage] = stage_features;
   end
+
+  assign lane_features = features[STAGES];
 
   // --------------------------------------------------------------------------
   // Lanes
@@ -108,21 +110,43 @@ module dsl_lanes #(
       .weight       (weight)
     );
 
-    dsl_splat_lane splat (
-      .clk           (clk),
-      .rst_n         (rst_n),
-      .scan_en       (scan_en),
-      .weight_valid  (weight_valid),
-      .weight_bank   (weight_bank),
-      .weight_addr   (weight_addr),
-      .weight        (weight),
-      .features      (features[WEIGHT_STAGES]),
-      .lane_valid    (lane_valid[lane]),
-      .lane_bank     (lane_bank[3*lane +: 3]),
-      .lane_addr     (lane_addr[6*lane +: 6]),
-      .lane_weight   (lane_weight[9*lane +: 9]),
-      .lane_products (lane_products[256*lane +: 256])
-    );
+    // Transport stages toward the crossbar
+    logic [TRANSPORT_STAGES:0] carry_valid;
+    logic [TRANSPORT_STAGES:1] carry_clock;
+    logic [17:0]               carry [TRANSPORT_STAGES+1];
+
+    assign carry_valid[0] = weight_valid;
+    assign carry[0] = {weight_bank, weight_addr, weight};
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        carry_valid[TRANSPORT_STAGES:1] <= '0;
+      end else begin
+        carry_valid[TRANSPORT_STAGES:1] <= carry_valid[TRANSPORT_STAGES-1:0];
+      end
+    end
+
+    for (genvar stage = 1; stage <= TRANSPORT_STAGES; stage++) begin : transport_stage
+      dsl_clock_gate stage_gate (
+        .clk       (clk),
+        .enable    (carry_valid[stage-1]),
+        .scan_en   (scan_en),
+        .gated_clk (carry_clock[stage])
+      );
+
+      logic [17:0] stage_carry;
+
+      always_ff @(posedge carry_clock[stage]) begin
+        stage_carry <= carry[stage-1];
+      end
+
+      assign carry[stage] = stage_carry;
+    end
+
+    assign lane_valid[lane] = carry_valid[TRANSPORT_STAGES];
+    assign lane_bank[3*lane +: 3] = carry[TRANSPORT_STAGES][17:15];
+    assign lane_addr[6*lane +: 6] = carry[TRANSPORT_STAGES][14:9];
+    assign lane_weight[9*lane +: 9] = carry[TRANSPORT_STAGES][8:0];
   end
 
 endmodule

@@ -9,7 +9,10 @@ module dsl_readout (
   input  logic             scan_en,
 
   input  logic             tile_mark,
-  input  logic [8*376-1:0] bank_data,
+  input  logic             west_valid,
+  input  logic [375:0]     west_word,
+  input  logic             east_valid,
+  input  logic [375:0]     east_word,
   output logic [7:0]       cell_read,
   output logic [7:0]       cell_clear,
   output logic [5:0]       cell_address,
@@ -24,7 +27,6 @@ module dsl_readout (
   output logic             banks_ready
 );
 
-  localparam int BANKS = 8;
   localparam int WORD_BITS = 376;
   localparam int FIFO_DEPTH = 22;
   localparam int CREDITS = FIFO_DEPTH + 1;
@@ -34,6 +36,8 @@ module dsl_readout (
   // Bank clear after reset
   // --------------------------------------------------------------------------
 
+  // The banks apply each command one edge after it leaves here, so READY
+  // follows the end of the sweep by one cycle.
   logic wiping;
 
   always_ff @(posedge clk) begin
@@ -44,31 +48,38 @@ module dsl_readout (
     end
   end
 
-  assign banks_ready = ~wiping;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      banks_ready <= 1'b0;
+    end else begin
+      banks_ready <= ~wiping;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Tile sequencer
   // --------------------------------------------------------------------------
 
-  // The mark leaves the crossbar at the read edge of slot 15's group; the first
-  // pair is issued three edges later so that its read follows that group's write.
-  logic [1:0]             mark_delay;
+  // The mark leaves the crossbar at the read edge of slot 15's group. A pair
+  // is issued in a read cycle, one cycle ahead of the banks, so the first read
+  // follows that group's write.
+  logic                   mark_seen;
   logic                   reading;
   logic [7:0]             pair;
   logic                   last_issued;
+  logic                   last_cleared;
   logic [CREDIT_BITS-1:0] credits;
   logic                   issue;
   logic                   handshake;
-  logic [1:0]             read_pair;
 
-  assign issue = ~phase & reading & (credits >= CREDIT_BITS'(2));
+  assign issue = phase & reading & (credits >= CREDIT_BITS'(2));
   assign handshake = bev_tvalid & bev_tready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      mark_delay <= '0;
+      mark_seen <= 1'b0;
     end else begin
-      mark_delay <= {mark_delay[0], phase & tile_mark};
+      mark_seen <= phase & tile_mark;
     end
   end
 
@@ -77,7 +88,7 @@ module dsl_readout (
       reading <= 1'b0;
       pair <= '0;
       last_issued <= 1'b0;
-    end else if (mark_delay[1]) begin
+    end else if (mark_seen) begin
       reading <= 1'b1;
       pair <= '0;
       last_issued <= 1'b0;
@@ -85,8 +96,17 @@ module dsl_readout (
       reading <= (pair != 8'd255);
       pair <= pair + 1'b1;
       last_issued <= (pair == 8'd255);
-    end else if (last_issued & ~phase & (|cell_clear)) begin
+    end else if (last_cleared) begin
       last_issued <= 1'b0;
+    end
+  end
+
+  // Set in the cycle in which the banks write the last clear
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_cleared <= 1'b0;
+    end else begin
+      last_cleared <= last_issued & (|cell_clear);
     end
   end
 
@@ -103,7 +123,7 @@ module dsl_readout (
       readout_busy <= 1'b0;
     end else if (tile_mark) begin
       readout_busy <= 1'b1;
-    end else if (last_issued & ~phase & (|cell_clear)) begin
+    end else if (last_cleared) begin
       readout_busy <= 1'b0;
     end
   end
@@ -112,22 +132,22 @@ module dsl_readout (
   // Bank commands
   // --------------------------------------------------------------------------
 
-  // A pair is read in an odd cycle and cleared in the following even cycle
+  // The banks read a pair in an odd cycle and clear it in the following even
+  // cycle. Their command copies reset to a clear of address 0, so the sweep
+  // after reset starts here at address 1.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cell_read <= '0;
       cell_clear <= '1;
-      cell_address <= '0;
-      read_pair <= '0;
+      cell_address <= 6'd1;
     end else if (wiping) begin
       cell_clear <= (cell_address == 6'd63) ? '0 : '1;
       cell_address <= cell_address + 1'b1;
     end else begin
       cell_read <= issue ? (8'b0000_0011 << {pair[1:0], 1'b0}) : '0;
-      cell_clear <= phase ? cell_read : '0;
+      cell_clear <= cell_read;
       if (issue) begin
         cell_address <= pair[7:2];
-        read_pair <= pair[1:0];
       end
     end
   end
@@ -136,59 +156,31 @@ module dsl_readout (
   // Readout bus
   // --------------------------------------------------------------------------
 
-  // Both read registers of a pair hold for two cycles; the even bank goes first
-  logic                 fetch_valid;
-  logic [1:0]           fetch_pair;
-  logic [BANKS-1:0]     bus_select;
+  // The side buses carry one cell a cycle between them, each cell of a pair in turn
+  logic                 bus_load;
   logic                 bus_valid;
   logic                 bus_clk;
-  logic [WORD_BITS-1:0] bus_data;
   logic [WORD_BITS-1:0] bus_word;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fetch_valid <= 1'b0;
-      fetch_pair <= '0;
-    end else if (phase) begin
-      fetch_valid <= |cell_read;
-      fetch_pair <= read_pair;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      bus_select <= '0;
-    end else if (phase) begin
-      bus_select <= {bus_select[BANKS-2:0], 1'b0};
-    end else begin
-      bus_select <= fetch_valid ? (8'b0000_0001 << {fetch_pair, 1'b0}) : '0;
-    end
-  end
-
-  always_comb begin
-    bus_data = '0;
-    for (int bank = 0; bank < BANKS; bank++) begin
-      bus_data = bus_data | ({WORD_BITS{bus_select[bank]}} & bank_data[bank*WORD_BITS +: WORD_BITS]);
-    end
-  end
+  assign bus_load = west_valid | east_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bus_valid <= 1'b0;
     end else begin
-      bus_valid <= |bus_select;
+      bus_valid <= bus_load;
     end
   end
 
   dsl_clock_gate bus_gate (
     .clk       (clk),
-    .enable    (|bus_select),
+    .enable    (bus_load),
     .scan_en   (scan_en),
     .gated_clk (bus_clk)
   );
 
   always_ff @(posedge bus_clk) begin
-    bus_word <= bus_data;
+    bus_word <= west_valid ? west_word : east_word;
   end
 
   // --------------------------------------------------------------------------
@@ -215,7 +207,7 @@ module dsl_readout (
   dsl_bev_fifo #(
     .WIDTH (128),
     .DEPTH (FIFO_DEPTH),
-    .HOLD  (3)
+    .HOLD  (1)
   ) fifo (
     .clk         (clk),
     .rst_n       (rst_n),
@@ -270,6 +262,8 @@ module dsl_readout (
     if (rst_n) begin
       assert (!(tile_mark && reading))
         else $error("tile mark arrived during a readout");
+      assert (!(west_valid && east_valid))
+        else $error("both side buses valid in one cycle");
     end
   end
 

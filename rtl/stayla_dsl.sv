@@ -235,16 +235,16 @@ module stayla_dsl #(
   );
 
   // --------------------------------------------------------------------------
-  // Weight pipelines and splat lanes
+  // Weight pipelines
   // --------------------------------------------------------------------------
 
   logic [LANES-1:0]       lane_valid;
   logic [LANES*3-1:0]     lane_bank;
   logic [LANES*6-1:0]     lane_addr;
   logic [LANES*9-1:0]     lane_weight;
-  logic [LANES*256-1:0]   lane_products;
   logic                   lane_group;
   logic                   lane_mark;
+  logic [127:0]           lane_features;
 
   dsl_lanes #(
     .LANES (LANES)
@@ -265,9 +265,9 @@ module stayla_dsl #(
     .lane_bank      (lane_bank),
     .lane_addr      (lane_addr),
     .lane_weight    (lane_weight),
-    .lane_products  (lane_products),
     .lane_group     (lane_group),
-    .lane_mark      (lane_mark)
+    .lane_mark      (lane_mark),
+    .lane_features  (lane_features)
   );
 
   // --------------------------------------------------------------------------
@@ -277,7 +277,10 @@ module stayla_dsl #(
   logic [7:0]       cell_read;
   logic [7:0]       cell_clear;
   logic [5:0]       cell_address;
-  logic [8*376-1:0] bank_data;
+  logic             west_valid;
+  logic [375:0]     west_word;
+  logic             east_valid;
+  logic [375:0]     east_word;
   logic             tile_mark;
 
   dsl_xbar #(
@@ -291,13 +294,16 @@ module stayla_dsl #(
     .lane_bank     (lane_bank),
     .lane_addr     (lane_addr),
     .lane_weight   (lane_weight),
-    .lane_products (lane_products),
     .lane_group    (lane_group),
     .lane_mark     (lane_mark),
+    .lane_features (lane_features),
     .cell_read     (cell_read),
     .cell_clear    (cell_clear),
     .cell_address  (cell_address),
-    .bank_data     (bank_data),
+    .west_valid    (west_valid),
+    .west_word     (west_word),
+    .east_valid    (east_valid),
+    .east_word     (east_word),
     .tile_mark     (tile_mark)
   );
 
@@ -307,7 +313,10 @@ module stayla_dsl #(
     .phase        (phase),
     .scan_en      (scan_en),
     .tile_mark    (tile_mark),
-    .bank_data    (bank_data),
+    .west_valid   (west_valid),
+    .west_word    (west_word),
+    .east_valid   (east_valid),
+    .east_word    (east_word),
     .cell_read    (cell_read),
     .cell_clear   (cell_clear),
     .cell_address (cell_address),

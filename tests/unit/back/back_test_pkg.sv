@@ -10,14 +10,15 @@ package back_test_pkg;
   localparam int SUM_MIN = -(1 << 21);
   localparam int WEIGHT_MAX = (1 << 24) - 1;
 
-  // One update on the lane output bus, loaded into the lane register at edge_index
+  // One update on the lane output bus, loaded into the lane register at edge_index.
+  // Every update loaded at one edge belongs to one group and shares its features.
   typedef struct {
     int           edge_index;
     int           lane;
     int           bank;
     int           address;
     int           weight;
-    logic [255:0] products;
+    logic [127:0] features;
   } update_t;
 
   // --------------------------------------------------------------------------
@@ -38,11 +39,12 @@ package back_test_pkg;
     return (value > WEIGHT_MAX) ? WEIGHT_MAX : int'(value);
   endfunction
 
-  function automatic int product_of(logic [255:0] products, int channel);
-    logic signed [15:0] value;
+  // Specification section 4.5: feature times weight
+  function automatic int product_of(logic [127:0] features, int weight, int channel);
+    logic signed [7:0] feature;
 
-    value = products[channel*16 +: 16];
-    return int'(value);
+    feature = features[channel*8 +: 8];
+    return int'(feature) * weight;
   endfunction
 
   // --------------------------------------------------------------------------
@@ -75,25 +77,22 @@ package back_test_pkg;
     return int'(quotient);
   endfunction
 
-  function automatic logic [255:0] random_products(int limit);
-    logic [255:0] products;
+  function automatic logic [127:0] random_features();
+    logic [127:0] features;
 
     for (int channel = 0; channel < 16; channel++) begin
-      int value;
-
-      value = $urandom_range(2 * limit) - limit;
-      products[channel*16 +: 16] = 16'(value);
+      features[channel*8 +: 8] = 8'($urandom_range(255));
     end
-    return products;
+    return features;
   endfunction
 
-  function automatic logic [255:0] constant_products(int value);
-    logic [255:0] products;
+  function automatic logic [127:0] constant_features(int value);
+    logic [127:0] features;
 
     for (int channel = 0; channel < 16; channel++) begin
-      products[channel*16 +: 16] = 16'(value);
+      features[channel*8 +: 8] = 8'(value);
     end
-    return products;
+    return features;
   endfunction
 
 endpackage

@@ -14,21 +14,31 @@ RTL=$ROOT/rtl
 MODELS="$ROOT/tb/models/fakeram7_64x256.sv $ROOT/tb/models/ICGx1_ASAP7_75t_L.sv"
 FLAGS="--binary --timing --assert --x-initial unique -Wno-fatal -Wno-lint -Wno-style -j 4"
 
+# A bench passes only with its PASS line and no FAIL line
+check() {
+  "$BUILD/$1/tb" +verilator+seed+$SEED +verilator+rand+reset+2 > "$BUILD.$1.sim.log" 2>&1 || true
+  grep -E "^(PASS|FAIL|ok)" "$BUILD.$1.sim.log" || true
+  if ! grep -q "^PASS" "$BUILD.$1.sim.log" || grep -q "^FAIL" "$BUILD.$1.sim.log"; then
+    echo "FAIL: $1, see $BUILD.$1.sim.log"
+    exit 1
+  fi
+}
+
 # Bank read-modify-write
 verilator $FLAGS --top-module tb_back_bank -Mdir "$BUILD/bank" -o tb \
   $HERE/back_test_pkg.sv $HERE/tb_back_bank.sv \
-  $RTL/dsl_xbar.sv $RTL/dsl_bank.sv $RTL/dsl_sram_64x256.sv $RTL/dsl_clock_gate.sv $MODELS > "$BUILD.bank.log"
-"$BUILD/bank/tb" +verilator+seed+$SEED +verilator+rand+reset+2 | grep -E "^(PASS|FAIL)"
+  $RTL/dsl_xbar.sv $RTL/dsl_bank.sv $RTL/dsl_splat_lane.sv $RTL/dsl_sram_64x256.sv $RTL/dsl_clock_gate.sv $MODELS > "$BUILD.bank.log"
+check bank
 
 # Divider
 verilator $FLAGS --top-module tb_back_divider -Mdir "$BUILD/divider" -o tb \
   $HERE/back_test_pkg.sv $HERE/tb_back_divider.sv \
   $RTL/dsl_divider.sv $RTL/dsl_clock_gate.sv $MODELS > "$BUILD.divider.log"
-"$BUILD/divider/tb" +verilator+seed+$SEED +verilator+rand+reset+2 | grep -E "^(PASS|FAIL)"
+check divider
 
 # Readout
 verilator $FLAGS --top-module tb_back_readout -Mdir "$BUILD/readout" -o tb \
   $HERE/back_test_pkg.sv $HERE/tb_back_readout.sv \
-  $RTL/dsl_xbar.sv $RTL/dsl_bank.sv $RTL/dsl_sram_64x256.sv $RTL/dsl_clock_gate.sv \
+  $RTL/dsl_xbar.sv $RTL/dsl_bank.sv $RTL/dsl_splat_lane.sv $RTL/dsl_sram_64x256.sv $RTL/dsl_clock_gate.sv \
   $RTL/dsl_readout.sv $RTL/dsl_divider.sv $RTL/dsl_bev_fifo.sv $MODELS > "$BUILD.readout.log"
-"$BUILD/readout/tb" +verilator+seed+$SEED +verilator+rand+reset+2 | grep -E "^(PASS|FAIL|ok)"
+check readout

@@ -1,5 +1,5 @@
 // ============================================================================
-// tb_back_bank.sv : crossbar and bank read-modify-write testbench
+// tb_back_bank.sv : crossbar, bank multiply and read-modify-write testbench
 // ============================================================================
 
 `timescale 1ns / 1ps
@@ -16,26 +16,30 @@ module tb_back_bank #(
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
-  logic phase = 1'b1;
+  logic phase = 1'b0;
 
   logic [LANES-1:0]     lane_valid = '0;
   logic [LANES*3-1:0]   lane_bank = '0;
   logic [LANES*6-1:0]   lane_addr = '0;
   logic [LANES*9-1:0]   lane_weight = '0;
-  logic [LANES*256-1:0] lane_products = '0;
   logic                 lane_group = 1'b0;
   logic                 lane_mark = 1'b0;
+  logic [127:0]         lane_features = '0;
   logic [7:0]           cell_read = '0;
   logic [7:0]           cell_clear = '0;
   logic [5:0]           cell_address = '0;
-  logic [8*376-1:0]     bank_data;
+  logic                 west_valid;
+  logic [375:0]         west_word;
+  logic                 east_valid;
+  logic [375:0]         east_word;
   logic                 tile_mark;
 
   always #5 clk = ~clk;
 
-  // Absolute edge n is a read edge when n is odd
+  // The top-level phase register; reset is released after an odd edge, so
+  // absolute edge n is a read edge when n is odd
   always @(posedge clk) begin
-    phase <= ~phase;
+    phase <= rst_n ? ~phase : 1'b0;
   end
 
   dsl_xbar #(.LANES(LANES)) dut (
@@ -47,15 +51,29 @@ module tb_back_bank #(
     .lane_bank     (lane_bank),
     .lane_addr     (lane_addr),
     .lane_weight   (lane_weight),
-    .lane_products (lane_products),
     .lane_group    (lane_group),
     .lane_mark     (lane_mark),
+    .lane_features (lane_features),
     .cell_read     (cell_read),
     .cell_clear    (cell_clear),
     .cell_address  (cell_address),
-    .bank_data     (bank_data),
+    .west_valid    (west_valid),
+    .west_word     (west_word),
+    .east_valid    (east_valid),
+    .east_word     (east_word),
     .tile_mark     (tile_mark)
   );
+
+  // Each bank keeps its own phase, which must equal the top-level one
+  int phase_errors = 0;
+
+  for (genvar bank = 0; bank < 8; bank++) begin : phase_check
+    always @(negedge clk) begin
+      if (dut.bank_slice[bank].accumulator.phase !== phase) begin
+        phase_errors++;
+      end
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Reference state and traffic plan
@@ -66,9 +84,11 @@ module tb_back_bank #(
   int      checks = 0;
   int      reference_sum [512][16];
   int      reference_weight [512];
-  update_t plan [$];
-  bit      bank_used [int][8];
-  int      lanes_used [int];
+  update_t      plan [$];
+  bit           bank_used [int][8];
+  int           lanes_used [int];
+  logic [127:0] group_features [int];
+  bit           group_fixed [int];
 
   function automatic void apply_update(update_t update);
     int cell_index;
@@ -76,15 +96,17 @@ module tb_back_bank #(
     cell_index = update.address * 8 + update.bank;
     for (int channel = 0; channel < 16; channel++) begin
       reference_sum[cell_index][channel] = saturate_sum(longint'(reference_sum[cell_index][channel])
-                                                  + product_of(update.products, channel));
+                                                  + product_of(update.features, update.weight, channel));
     end
     reference_weight[cell_index] = saturate_weight(longint'(reference_weight[cell_index]) + update.weight);
   endfunction
 
   // Plans an update for the bank read at odd edge read_edge; with early set, the
-  // crossbar loads it at the odd edge before and it waits one cycle.
-  function automatic void schedule(int read_edge, int bank, int address, int weight,
-                                   logic [255:0] products, bit early);
+  // crossbar loads it at the odd edge before and it waits one cycle. Updates
+  // loaded at one edge form one group with one set of features: fixed features
+  // may not meet other features at an edge, random ones take what is there.
+  function automatic void plan_update(int read_edge, int bank, int address, int weight,
+                                      logic [127:0] features, bit fixed, bit early);
     update_t update;
     int      position;
 
@@ -104,15 +126,30 @@ module tb_back_bank #(
     end
     update.lane = lanes_used[update.edge_index];
     lanes_used[update.edge_index] += 1;
+    if (!group_features.exists(update.edge_index)) begin
+      group_features[update.edge_index] = features;
+      group_fixed[update.edge_index] = fixed;
+    end else if (fixed && !(group_fixed[update.edge_index] && group_features[update.edge_index] == features)) begin
+      $fatal(1, "edge %0d already carries other features", update.edge_index);
+    end
     update.bank = bank;
     update.address = address;
     update.weight = weight;
-    update.products = products;
+    update.features = group_features[update.edge_index];
     position = plan.size();
     while (position > 0 && plan[position-1].edge_index > update.edge_index) begin
       position--;
     end
     plan.insert(position, update);
+  endfunction
+
+  function automatic void schedule(int read_edge, int bank, int address, int weight, bit early);
+    plan_update(read_edge, bank, address, weight, random_features(), 1'b0, early);
+  endfunction
+
+  function automatic void schedule_fixed(int read_edge, int bank, int address, int weight,
+                                         logic [127:0] features, bit early);
+    plan_update(read_edge, bank, address, weight, features, 1'b1, early);
   endfunction
 
   // --------------------------------------------------------------------------
@@ -135,7 +172,7 @@ module tb_back_bank #(
       lane_bank[update.lane*3 +: 3] = 3'(update.bank);
       lane_addr[update.lane*6 +: 6] = 6'(update.address);
       lane_weight[update.lane*9 +: 9] = 9'(update.weight);
-      lane_products[update.lane*256 +: 256] = update.products;
+      lane_features = update.features;
       lane_group = 1'b1;
       apply_update(update);
     end
@@ -154,19 +191,40 @@ module tb_back_bank #(
     #1;
   endtask
 
-  // Reads at odd edge read_edge, optionally clears at the next edge, returns the read register
+  // Reads at odd edge read_edge, optionally clears at the next edge, and returns
+  // the word from the bank's side bus. The bank registers each command before
+  // use, so commands go one edge early. The side bus register loads the even
+  // bank of a pair at read_edge + 2 and the odd bank at read_edge + 3.
   task automatic access_cell(int read_edge, int bank, int address, bit clear, output logic [375:0] word);
-    wait_edge(read_edge - 1);
+    logic         own_valid [2];
+    logic         other_valid [2];
+    logic [375:0] own_word [2];
+    int           slot;
+
+    wait_edge(read_edge - 2);
     cell_read[bank] = 1'b1;
     cell_address = 6'(address);
-    wait_edge(read_edge);
+    wait_edge(read_edge - 1);
     cell_read = '0;
     if (clear) begin
       cell_clear[bank] = 1'b1;
     end
-    wait_edge(read_edge + 1);
+    wait_edge(read_edge);
     cell_clear = '0;
-    word = bank_data[bank*376 +: 376];
+    for (int cycle = 0; cycle < 2; cycle++) begin
+      wait_edge(read_edge + 2 + cycle);
+      own_valid[cycle] = (bank < 4) ? west_valid : east_valid;
+      other_valid[cycle] = (bank < 4) ? east_valid : west_valid;
+      own_word[cycle] = (bank < 4) ? west_word : east_word;
+    end
+    slot = bank % 2;
+    if (own_valid[slot] !== 1'b1 || own_valid[1-slot] !== 1'b0 || other_valid[0] !== 1'b0
+        || other_valid[1] !== 1'b0) begin
+      errors++;
+      $display("FAIL side bus valids for bank %0d read at edge %0d: own %b%b other %b%b", bank, read_edge,
+               own_valid[0], own_valid[1], other_valid[0], other_valid[1]);
+    end
+    word = own_word[slot];
   endtask
 
   task automatic compare_word(string label, int cell_index, logic [375:0] word);
@@ -200,7 +258,7 @@ module tb_back_bank #(
 
         access_cell(read_edge, bank, address, 1'b0, word);
         compare_word(label, address * 8 + bank, word);
-        read_edge += 2;
+        read_edge += 6;
       end
     end
   endtask
@@ -244,64 +302,64 @@ module tb_back_bank #(
   task automatic run_forwarding(int base);
     // Back to back in one cell_index, with the neighbouring banks busy
     for (int slot = 0; slot < 40; slot++) begin
-      schedule(base + 2 * slot, 3, 17, $urandom_range(256), random_products(32768), slot % 3 == 0);
-      schedule(base + 2 * slot, 2, 17, $urandom_range(256), random_products(32768), slot % 2 == 0);
+      schedule(base + 2 * slot, 3, 17, $urandom_range(256), slot % 3 == 0);
+      schedule(base + 2 * slot, 2, 17, $urandom_range(256), slot % 2 == 0);
     end
 
     // Every other read slot
     for (int slot = 0; slot < 20; slot++) begin
-      schedule(base + 4 * slot, 5, 2, $urandom_range(256), random_products(32768), 1'b0);
+      schedule(base + 4 * slot, 5, 2, $urandom_range(256), 1'b0);
     end
 
     // Alternating addresses in one bank, then A A B A
     for (int slot = 0; slot < 20; slot++) begin
-      schedule(base + 2 * slot, 1, (slot % 2 == 0) ? 7 : 8, $urandom_range(256), random_products(32768), 1'b0);
+      schedule(base + 2 * slot, 1, (slot % 2 == 0) ? 7 : 8, $urandom_range(256), 1'b0);
     end
-    schedule(base + 40, 1, 7, 11, random_products(32768), 1'b0);
-    schedule(base + 42, 1, 7, 12, random_products(32768), 1'b1);
-    schedule(base + 44, 1, 8, 13, random_products(32768), 1'b0);
-    schedule(base + 46, 1, 7, 14, random_products(32768), 1'b0);
+    schedule(base + 40, 1, 7, 11, 1'b0);
+    schedule(base + 42, 1, 7, 12, 1'b1);
+    schedule(base + 44, 1, 8, 13, 1'b0);
+    schedule(base + 46, 1, 7, 14, 1'b0);
   endtask
 
   task automatic run_channel_saturation(int base);
-    logic [255:0] mixed;
+    logic [127:0] mixed;
 
     for (int channel = 0; channel < 16; channel++) begin
-      mixed[channel*16 +: 16] = (channel < 8) ? 16'sd32767 : -16'sd32768;
+      mixed[channel*8 +: 8] = (channel < 8) ? 8'sd127 : -8'sd128;
     end
 
     // Forward path: clamp at both ends, then come back from the clamp
     for (int slot = 0; slot < 70; slot++) begin
-      schedule(base + 2 * slot, 2, 63, 256, mixed, 1'b0);
+      schedule_fixed(base + 2 * slot, 2, 63, 256, mixed, 1'b0);
     end
     for (int slot = 70; slot < 75; slot++) begin
-      schedule(base + 2 * slot, 2, 63, 256, ~mixed, 1'b0);
+      schedule_fixed(base + 2 * slot, 2, 63, 256, ~mixed, 1'b0);
     end
 
-    // Storage path
-    for (int slot = 0; slot < 70; slot++) begin
-      schedule(base + 4 * slot, 4, 40, 200, ~mixed, 1'b0);
+    // Storage path, in the early groups so that the features differ from the stream above
+    for (int slot = 0; slot < 80; slot++) begin
+      schedule_fixed(base + 4 * slot, 4, 40, 250, ~mixed, 1'b1);
     end
-    for (int slot = 70; slot < 73; slot++) begin
-      schedule(base + 4 * slot, 4, 40, 200, mixed, 1'b0);
+    for (int slot = 80; slot < 83; slot++) begin
+      schedule_fixed(base + 4 * slot, 4, 40, 250, mixed, 1'b1);
     end
 
     // Reach the negative limit exactly, push past it, step back
     for (int slot = 0; slot < 64; slot++) begin
-      schedule(base + 2 * slot, 0, 0, 1, constant_products(-32768), 1'b0);
+      schedule_fixed(base + 150 + 2 * slot, 0, 0, 256, constant_features(-128), 1'b0);
     end
-    schedule(base + 128, 0, 0, 1, constant_products(-1), 1'b0);
-    schedule(base + 130, 0, 0, 1, constant_products(1), 1'b0);
+    schedule_fixed(base + 278, 0, 0, 1, constant_features(-1), 1'b0);
+    schedule_fixed(base + 280, 0, 0, 1, constant_features(1), 1'b0);
   endtask
 
   // Bank 6 back to back, bank 7 every other read slot, both past the limit
   task automatic run_weight_saturation(int base, int count);
     for (int slot = 0; slot < 2 * count; slot++) begin
       if (slot < count) begin
-        schedule(base + 2 * slot, 6, 9, 256, constant_products(1), 1'b0);
+        schedule_fixed(base + 2 * slot, 6, 9, 256, constant_features(1), 1'b0);
       end
       if (slot % 2 == 0) begin
-        schedule(base + 2 * slot, 7, 9, 256, constant_products(-1), 1'b1);
+        schedule_fixed(base + 2 * slot, 7, 9, 256, constant_features(-1), 1'b1);
       end
     end
   endtask
@@ -314,9 +372,9 @@ module tb_back_bank #(
     int           earlier_weight;
 
     cell_index = 5 * 8 + 3;
-    schedule(base, 3, 5, 100, random_products(30000), 1'b0);
-    schedule(base + 2, 3, 5, 101, random_products(30000), 1'b0);
-    schedule(base + 8, 3, 5, 102, random_products(30000), 1'b0);
+    schedule(base, 3, 5, 100, 1'b0);
+    schedule(base + 2, 3, 5, 101, 1'b0);
+    schedule(base + 8, 3, 5, 102, 1'b0);
     wait_edge(base + 4);
     earlier_sum = reference_sum[cell_index];
     earlier_weight = reference_weight[cell_index];
@@ -355,8 +413,7 @@ module tb_back_bank #(
           bank = $urandom_range(7);
           if (!used[bank]) begin
             used[bank] = 1'b1;
-            schedule(read_edge, bank, $urandom_range(3) + 8 * $urandom_range(1), $urandom_range(256),
-                     random_products(32768), early == 1);
+            schedule(read_edge, bank, $urandom_range(3) + 8 * $urandom_range(1), $urandom_range(256), early == 1);
           end
         end
       end
@@ -371,7 +428,7 @@ module tb_back_bank #(
     int base;
 
     clear_reference();
-    wait_edge(6);
+    wait_edge(5);
     rst_n = 1'b1;
     wipe_banks();
     check_all_cells("wipe", edge_count + 2);
@@ -379,7 +436,7 @@ module tb_back_bank #(
     base = (edge_count + 10) | 1;
     run_forwarding(base);
     run_channel_saturation(base + 100);
-    run_random(base + 400, 3000);
+    run_random(base + 500, 3000);
     wait_edge(quiet_edge());
     check_all_cells("forwarding, saturation, random", edge_count + 2);
 
@@ -397,6 +454,10 @@ module tb_back_bank #(
       $display("FAIL weight saturation was not reached by the reference");
     end
 
+    if (phase_errors != 0) begin
+      errors++;
+      $display("FAIL bank phase differed from the top-level phase in %0d bank cycles", phase_errors);
+    end
     if (errors == 0) begin
       $display("PASS tb_back_bank: %0d cell checks", checks);
     end else begin

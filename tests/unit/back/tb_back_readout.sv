@@ -10,7 +10,8 @@ module tb_back_readout;
 
   localparam int LANES = 4;
 
-  // Edges after the TLAST handshake when slot 15 is issued at E8
+  // Edges after the TLAST handshake when slot 15 is issued at E8. A beat is
+  // counted at the edge that samples bev_tvalid, a clear at the SRAM write edge.
   localparam int MARK_LANE_EDGE = 19;
   localparam int FIRST_BEAT_EDGE = 44;
   localparam int LAST_CLEAR_EDGE = 536;
@@ -22,19 +23,22 @@ module tb_back_readout;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
-  logic phase = 1'b1;
+  logic phase = 1'b0;
 
   logic [LANES-1:0]     lane_valid = '0;
   logic [LANES*3-1:0]   lane_bank = '0;
   logic [LANES*6-1:0]   lane_addr = '0;
   logic [LANES*9-1:0]   lane_weight = '0;
-  logic [LANES*256-1:0] lane_products = '0;
   logic                 lane_group = 1'b0;
   logic                 lane_mark = 1'b0;
+  logic [127:0]         lane_features = '0;
   logic [7:0]           cell_read;
   logic [7:0]           cell_clear;
   logic [5:0]           cell_address;
-  logic [8*376-1:0]     bank_data;
+  logic                 west_valid;
+  logic [375:0]         west_word;
+  logic                 east_valid;
+  logic [375:0]         east_word;
   logic                 tile_mark;
   logic                 bev_tvalid;
   logic                 bev_tready = 1'b1;
@@ -46,9 +50,10 @@ module tb_back_readout;
 
   always #5 clk = ~clk;
 
-  // Absolute edge n is a read edge when n is odd
+  // The top-level phase register; every reset is released after an odd edge,
+  // so absolute edge n is a read edge when n is odd
   always @(posedge clk) begin
-    phase <= ~phase;
+    phase <= rst_n ? ~phase : 1'b0;
   end
 
   dsl_xbar #(.LANES(LANES)) xbar (
@@ -60,13 +65,16 @@ module tb_back_readout;
     .lane_bank     (lane_bank),
     .lane_addr     (lane_addr),
     .lane_weight   (lane_weight),
-    .lane_products (lane_products),
     .lane_group    (lane_group),
     .lane_mark     (lane_mark),
+    .lane_features (lane_features),
     .cell_read     (cell_read),
     .cell_clear    (cell_clear),
     .cell_address  (cell_address),
-    .bank_data     (bank_data),
+    .west_valid    (west_valid),
+    .west_word     (west_word),
+    .east_valid    (east_valid),
+    .east_word     (east_word),
     .tile_mark     (tile_mark)
   );
 
@@ -76,7 +84,10 @@ module tb_back_readout;
     .phase        (phase),
     .scan_en      (1'b0),
     .tile_mark    (tile_mark),
-    .bank_data    (bank_data),
+    .west_valid   (west_valid),
+    .west_word    (west_word),
+    .east_valid   (east_valid),
+    .east_word    (east_word),
     .cell_read    (cell_read),
     .cell_clear   (cell_clear),
     .cell_address (cell_address),
@@ -106,6 +117,7 @@ module tb_back_readout;
   update_t      plan [$];
   bit           bank_used [int][8];
   int           lanes_used [int];
+  logic [127:0] group_features [int];
   int           mark_edge = -1;
   int           random_ready = 0;
 
@@ -115,7 +127,7 @@ module tb_back_readout;
     cell_index = update.address * 8 + update.bank;
     for (int channel = 0; channel < 16; channel++) begin
       reference_sum[cell_index][channel] = saturate_sum(longint'(reference_sum[cell_index][channel])
-                                                        + product_of(update.products, channel));
+                                                        + product_of(update.features, update.weight, channel));
     end
     reference_weight[cell_index] = saturate_weight(longint'(reference_weight[cell_index]) + update.weight);
   endfunction
@@ -143,8 +155,9 @@ module tb_back_readout;
     clear_reference();
   endfunction
 
+  // Updates loaded at one edge form one group and share the first one's features
   function automatic void schedule(int read_edge, int bank, int address, int weight,
-                                   logic [255:0] products, bit early);
+                                   logic [127:0] features, bit early);
     update_t update;
     int      position;
 
@@ -167,7 +180,10 @@ module tb_back_readout;
     update.bank = bank;
     update.address = address;
     update.weight = weight;
-    update.products = products;
+    if (!group_features.exists(update.edge_index)) begin
+      group_features[update.edge_index] = features;
+    end
+    update.features = group_features[update.edge_index];
     position = plan.size();
     while (position > 0 && plan[position-1].edge_index > update.edge_index) begin
       position--;
@@ -196,7 +212,7 @@ module tb_back_readout;
       lane_bank[update.lane*3 +: 3] = 3'(update.bank);
       lane_addr[update.lane*6 +: 6] = 6'(update.address);
       lane_weight[update.lane*9 +: 9] = 9'(update.weight);
-      lane_products[update.lane*256 +: 256] = update.products;
+      lane_features = update.features;
       lane_group = 1'b1;
       apply_update(update);
     end
@@ -254,23 +270,30 @@ module tb_back_readout;
   int busy_fall_edge = -1;
   int ready_edge = -1;
   int valid_edges = 0;
-  int last_beat_load_edge = -1;
+  int last_beat_edge = -1;
 
   logic previous_valid = 1'b0;
   logic previous_busy = 1'b0;
   logic previous_ready = 1'b0;
 
+  // Clears as the banks apply them, from each bank's own command register
+  logic [7:0] bank_clear;
+
+  for (genvar bank = 0; bank < 8; bank++) begin : clear_probe
+    assign bank_clear[bank] = xbar.bank_slice[bank].accumulator.command_clear;
+  end
+
   always @(negedge clk) begin
     if (bev_tvalid && !previous_valid && first_valid_edge < 0) begin
-      first_valid_edge = edge_count;
+      first_valid_edge = edge_count + 1;
     end
     if (bev_tvalid) begin
       valid_edges++;
     end
     if (bev_tvalid && bev_tlast) begin
-      last_beat_load_edge = edge_count;
+      last_beat_edge = edge_count + 1;
     end
-    if (banks_ready && cell_clear != '0) begin
+    if (banks_ready && bank_clear != '0) begin
       last_clear_edge = edge_count + 1;
     end
     if (readout_busy && !previous_busy) begin
@@ -308,14 +331,29 @@ module tb_back_readout;
   // Tiles
   // --------------------------------------------------------------------------
 
-  // Random traffic in the read slots before the mark; handshake edge E0 is even
-  // A limit of -1 drives every channel toward its clamp with small weights
-  task automatic plan_tile(int handshake_edge, int windows, int addresses, int limit);
-    int           mark_read;
-    logic [255:0] clamp_products;
+  // Features drawn from -limit..limit, clipped to INT8
+  function automatic logic [127:0] limited_features(int limit);
+    logic [127:0] features;
 
     for (int channel = 0; channel < 16; channel++) begin
-      clamp_products[channel*16 +: 16] = (channel % 2 == 0) ? 16'sd32767 : -16'sd32768;
+      int value;
+
+      value = $urandom_range(2 * limit) - limit;
+      value = (value > 127) ? 127 : ((value < -128) ? -128 : value);
+      features[channel*8 +: 8] = 8'(value);
+    end
+    return features;
+  endfunction
+
+  // Random traffic in the read slots before the mark; handshake edge E0 is even
+  // A limit of -1 puts every channel at an INT8 limit with small weights, so
+  // results land on 127 and -128; -2 does so with full weights, so sums saturate
+  task automatic plan_tile(int handshake_edge, int windows, int addresses, int limit);
+    int           mark_read;
+    logic [127:0] clamp_features;
+
+    for (int channel = 0; channel < 16; channel++) begin
+      clamp_features[channel*8 +: 8] = (channel % 2 == 0) ? 8'sd127 : -8'sd128;
     end
     mark_read = handshake_edge + MARK_LANE_EDGE + 2;
     for (int window = windows - 1; window >= 0; window--) begin
@@ -335,11 +373,11 @@ module tb_back_readout;
           if (!used[bank]) begin
             used[bank] = 1'b1;
             if (limit < 0) begin
-              schedule(read_edge, bank, $urandom_range(addresses - 1), $urandom_range(4), clamp_products,
-                       early == 1);
+              schedule(read_edge, bank, $urandom_range(addresses - 1), $urandom_range((limit == -1) ? 4 : 256),
+                       clamp_features, early == 1);
             end else begin
               schedule(read_edge, bank, $urandom_range(addresses - 1), $urandom_range(256),
-                       random_products(limit), early == 1);
+                       limited_features(limit), early == 1);
             end
           end
         end
@@ -354,7 +392,7 @@ module tb_back_readout;
     busy_rise_edge = -1;
     busy_fall_edge = -1;
     valid_edges = 0;
-    last_beat_load_edge = -1;
+    last_beat_edge = -1;
   endtask
 
   // Full rate: the cycle-exact targets hold
@@ -369,7 +407,7 @@ module tb_back_readout;
     wait_edge(handshake_edge + 600);
     $display("---- %s (E0 = edge %0d)", name, handshake_edge);
     expect_equal("first bev_tvalid edge", first_valid_edge - handshake_edge, FIRST_BEAT_EDGE);
-    expect_equal("bev_tlast load edge", last_beat_load_edge - handshake_edge, FIRST_BEAT_EDGE + 511);
+    expect_equal("bev_tlast edge", last_beat_edge - handshake_edge, FIRST_BEAT_EDGE + 511);
     expect_equal("cycles with bev_tvalid", valid_edges, 512);
     expect_equal("last clear edge", last_clear_edge - handshake_edge, LAST_CLEAR_EDGE);
     expect_equal("readout_busy rise edge", busy_rise_edge - handshake_edge, MARK_LANE_EDGE + 2);
@@ -383,7 +421,7 @@ module tb_back_readout;
 
     handshake_edge = (edge_count + 2 * windows + 40) & ~1;
     reset_events();
-    plan_tile(handshake_edge, windows, addresses, 32768);
+    plan_tile(handshake_edge, windows, addresses, 128);
     wait_edge(handshake_edge + MARK_LANE_EDGE + 4);
     random_ready = ready_percent;
     while ((expected_data.size() != 0 || readout_busy) && edge_count < handshake_edge + 20000) begin
@@ -405,12 +443,16 @@ module tb_back_readout;
     plan.delete();
     mark_edge = -1;
     wait_edge(edge_count + hold);
+    if (edge_count % 2 == 0) begin
+      wait_edge(edge_count + 1);
+    end
     rst_n = 1'b1;
     release_edge = edge_count;
     expected_data.delete();
     expected_cell.delete();
     bank_used.delete();
     lanes_used.delete();
+    group_features.delete();
     clear_reference();
     wait_edge(edge_count + WIPE_EDGES + 4);
     expect_equal("banks_ready after release", ready_edge - release_edge, WIPE_EDGES);
@@ -425,24 +467,25 @@ module tb_back_readout;
     wait_edge(5);
     core_reset(4);
 
-    run_timed_tile("tile with dense traffic", 400, 64, 32768);
-    run_timed_tile("tile with few cells, many updates each", 300, 2, 32768);
+    run_timed_tile("tile with dense traffic", 400, 64, 128);
+    run_timed_tile("tile with few cells, many updates each", 300, 2, 128);
     run_stalled_tile("tile under back-pressure", 400, 64, 60);
     run_stalled_tile("tile under heavy back-pressure", 200, 64, 15);
     run_timed_tile("empty tile", 1, 64, 0);
-    run_timed_tile("tile with saturating sums", 400, 1, -1);
+    run_timed_tile("tile at the INT8 limits", 400, 1, -1);
+    run_timed_tile("tile with saturating sums", 400, 1, -2);
 
     // Reset in the middle of a readout, then a clean tile
     begin
       int handshake_edge;
 
       handshake_edge = (edge_count + 2 * 300 + 40) & ~1;
-      plan_tile(handshake_edge, 300, 64, 32768);
+      plan_tile(handshake_edge, 300, 64, 128);
       wait_edge(handshake_edge + 200);
       $display("---- reset during readout at E200");
       core_reset(5);
     end
-    run_timed_tile("tile after a reset", 400, 64, 32768);
+    run_timed_tile("tile after a reset", 400, 64, 128);
 
     $display("results at 127: %0d, at -128: %0d, negative: %0d", high_clamps, low_clamps, negative_results);
     if (high_clamps == 0 || low_clamps == 0 || negative_results == 0) begin

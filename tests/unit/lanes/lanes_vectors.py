@@ -6,8 +6,8 @@
 
 One line per clock cycle. The expected line for a cycle is the lane output
 bus 11 edges after that cycle's issue. Weights follow STAYLA-DSL
-Specification, section 4.4; the testbench forms the products of section 4.5
-from the features it drives and the expected weight.
+Specification, section 4.4; the testbench checks that the group's features
+arrive with the weights.
 """
 import argparse
 import random

@@ -17,7 +17,7 @@ for lanes in ${LANES_LIST:-2 4 5}; do
   verilator --binary --timing -j 4 -Wno-fatal -Wno-DECLFILENAME \
     -GLANES="$lanes" --top-module tb_lanes --Mdir "$build/obj_$lanes" \
     "$root/rtl/dsl_tables_pkg.sv" "$root/rtl/dsl_clock_gate.sv" "$root/tb/models/ICGx1_ASAP7_75t_L.sv" \
-    "$root/rtl/dsl_weight.sv" "$root/rtl/dsl_splat_lane.sv" "$root/rtl/dsl_lanes.sv" \
+    "$root/rtl/dsl_weight.sv" "$root/rtl/dsl_lanes.sv" \
     "$root/tests/unit/lanes/tb_lanes.sv" > "$build/build_$lanes.log" 2>&1 \
     || { echo "FAIL: build for LANES = $lanes, see $build/build_$lanes.log"; exit 1; }
 

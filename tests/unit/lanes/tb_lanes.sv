@@ -1,5 +1,5 @@
 // ============================================================================
-// tb_lanes.sv : self-checking testbench for the weight and splat lanes
+// tb_lanes.sv : self-checking testbench for the weight lanes
 // ============================================================================
 
 module tb_lanes;
@@ -31,9 +31,9 @@ module tb_lanes;
   logic [3*LANES-1:0]   lane_bank;
   logic [6*LANES-1:0]   lane_addr;
   logic [9*LANES-1:0]   lane_weight;
-  logic [256*LANES-1:0] lane_products;
   logic                 lane_group;
   logic                 lane_mark;
+  logic [127:0]         lane_features;
 
   dsl_lanes #(.LANES(LANES)) dut (.*);
 
@@ -68,7 +68,7 @@ module tb_lanes;
 
   int errors;
   int checked_lanes;
-  int checked_products;
+  int checked_groups;
   int first_issue;
   int first_output;
 
@@ -95,7 +95,6 @@ module tb_lanes;
     logic [ISSUE_WIDTH-1:0]    issued;
     logic [127:0]              features;
     logic [8:0]                weight;
-    logic [15:0]               product;
     expected = expected_vectors[index];
     issued = issue_vectors[index];
     features = issued[17*LANES +: 128];
@@ -103,6 +102,13 @@ module tb_lanes;
       errors++;
       $display("cycle %0d (vector %0d): group/mark %b%b, expected %b%b", now, index, lane_group, lane_mark,
                expected[EXPECTED_WIDTH-1], expected[EXPECTED_WIDTH-2]);
+    end
+    if (expected[EXPECTED_WIDTH-1]) begin
+      checked_groups++;
+      if (lane_features !== features) begin
+        errors++;
+        $display("cycle %0d (vector %0d): features %h, expected %h", now, index, lane_features, features);
+      end
     end
     for (int lane = 0; lane < LANES; lane++) begin
       logic       valid;
@@ -119,15 +125,6 @@ module tb_lanes;
           $display("cycle %0d (vector %0d) lane %0d: bank %0d addr %0d weight %0d, expected %0d %0d %0d", now, index,
                    lane, lane_bank[3*lane +: 3], lane_addr[6*lane +: 6], lane_weight[9*lane +: 9], bank, addr, weight);
         end
-        for (int channel = 0; channel < 16; channel++) begin
-          product = 16'($signed(features[8*channel +: 8]) * $signed({1'b0, weight}));
-          checked_products++;
-          if (lane_products[256*lane + 16*channel +: 16] !== product) begin
-            errors++;
-            $display("cycle %0d (vector %0d) lane %0d channel %0d: product %0d, expected %0d", now, index, lane,
-                     channel, $signed(lane_products[256*lane + 16*channel +: 16]), $signed(product));
-          end
-        end
       end
     end
   endtask
@@ -135,7 +132,7 @@ module tb_lanes;
   initial begin
     errors = 0;
     checked_lanes = 0;
-    checked_products = 0;
+    checked_groups = 0;
     first_issue = -1;
     first_output = -1;
     scan_en = 1'b0;
@@ -162,15 +159,15 @@ module tb_lanes;
       $display("latency: first group issued at %0d, seen at the output at %0d, expected %0d edges", first_issue,
                first_output, LATENCY);
     end
-    if (checked_lanes == 0) begin
+    if (checked_lanes == 0 || checked_groups == 0) begin
       errors++;
-      $display("no valid lane was checked");
+      $display("no valid lane or group was checked");
     end
     if (errors != 0) begin
       $fatal(1, "FAIL: %0d mismatches (LANES = %0d)", errors, LANES);
     end
-    $display("PASS: LANES = %0d, %0d cycles, %0d lane outputs, %0d products, latency %0d edges", LANES, cycles,
-             checked_lanes, checked_products, first_output - first_issue);
+    $display("PASS: LANES = %0d, %0d cycles, %0d lane outputs, %0d group features, latency %0d edges", LANES, cycles,
+             checked_lanes, checked_groups, first_output - first_issue);
     $finish;
   end
 
