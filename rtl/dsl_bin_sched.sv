@@ -52,9 +52,10 @@ module dsl_bin_sched #(
   logic [127:0]           wait_features;
   logic                   wait_last;
 
-  // Pixel being dispatched, slots shifted so that slot 0 goes next
+  // Pixel being dispatched, before its last shift
   logic                   cur_valid;
-  logic [3:0]             cur_index;
+  logic [LANES:0]         cur_shift;
+  logic [15:0]            cur_slot_live;
   logic [15:0]            cur_slot_valid;
   logic [15:0][2:0]       cur_slot_bank;
   logic [15:0][5:0]       cur_slot_addr;
@@ -64,14 +65,37 @@ module dsl_bin_sched #(
   logic [127:0]           cur_features;
   logic                   cur_last;
 
+  // Next slots of the pixel being dispatched
+  logic                   head_current;
+  logic                   head_waiting;
+  logic [LANES:0]         head_live;
+  logic [LANES-1:0]       head_valid;
+  logic [LANES-1:0][2:0]  head_bank;
+
+  // Pixel being dispatched, shifted
+  logic [15:0]            view_slot_live;
+  logic [15:0]            view_slot_valid;
+  logic [15:0][2:0]       view_slot_bank;
+  logic [15:0][5:0]       view_slot_addr;
+  logic [6:0]             view_first_bin;
+
+  // Start of a new pixel
+  logic [15:0]            start_slot_valid;
+  logic [15:0][2:0]       start_slot_bank;
+  logic [15:0][5:0]       start_slot_addr;
+  logic [6:0]             start_first_bin;
+  logic [15:0]            start_mean;
+  logic [15:0]            start_inv_sigma;
+  logic [127:0]           start_features;
+  logic                   start_last;
+
   // Source of this cycle's group
   logic                   desc_hold;
   logic                   desc_available;
-  logic                   from_cur;
   logic                   from_wait;
   logic                   from_desc;
   logic                   active;
-  logic [3:0]             source_index;
+  logic [15:0]            source_slot_live;
   logic [15:0]            source_slot_valid;
   logic [15:0][2:0]       source_slot_bank;
   logic [15:0][5:0]       source_slot_addr;
@@ -80,11 +104,13 @@ module dsl_bin_sched #(
   logic [15:0]            source_inv_sigma;
   logic [127:0]           source_features;
   logic                   source_last;
+  logic [LANES:0]         lane_live;
+  logic [LANES-1:0]       lane_valid;
+  logic [LANES-1:0][2:0]  lane_bank;
 
   // Group formation
   logic [7:0]             used_banks_q;
   logic [7:0]             window_banks;
-  logic [LANES-1:0]       in_pixel;
   logic [LANES-1:0]       last_lane;
   logic [LANES-1:0]       conflict;
   logic [LANES-1:0]       take;
@@ -106,42 +132,96 @@ module dsl_bin_sched #(
   // A descriptor is dispatched straight from the ingress register when
   // nothing is queued ahead of it, which gives the first group at edge 5.
   assign desc_available = desc_valid || desc_hold;
-  assign from_cur       = cur_valid;
   assign from_wait      = !cur_valid && wait_valid;
   assign from_desc      = !cur_valid && !wait_valid && desc_available;
-  assign active         = cur_valid || wait_valid || desc_available;
+  assign active         = head_current || head_waiting || desc_available;
 
   always_comb begin
-    if (from_cur) begin
-      source_index      = cur_index;
-      source_slot_valid = cur_slot_valid;
-      source_slot_bank  = cur_slot_bank;
-      source_slot_addr  = cur_slot_addr;
-      source_first_bin  = cur_first_bin;
+    if (wait_valid) begin
+      start_slot_valid = wait_slot_valid;
+      start_slot_bank  = wait_slot_bank;
+      start_slot_addr  = wait_slot_addr;
+      start_first_bin  = wait_first_bin;
+      start_mean       = wait_mean;
+      start_inv_sigma  = wait_inv_sigma;
+      start_features   = wait_features;
+      start_last       = wait_last;
+    end else begin
+      start_slot_valid = desc_slot_valid;
+      start_slot_bank  = desc_slot_bank;
+      start_slot_addr  = desc_slot_addr;
+      start_first_bin  = desc_first_bin;
+      start_mean       = desc_mean;
+      start_inv_sigma  = desc_inv_sigma;
+      start_features   = desc_features;
+      start_last       = desc_last;
+    end
+  end
+
+  // The slot arrays lag one group behind: the slots taken by the previous
+  // group are dropped here by the registered one-hot count, so the group
+  // decision itself never drives the wide slot registers.
+  always_comb begin
+    view_slot_live  = '0;
+    view_slot_valid = '0;
+    view_slot_bank  = '0;
+    view_slot_addr  = '0;
+    view_first_bin  = '0;
+    for (int count = 0; count <= LANES; count++) begin
+      if (cur_shift[count]) begin
+        for (int slot = 0; slot + count < SLOTS; slot++) begin
+          view_slot_live[slot]  = view_slot_live[slot]  | cur_slot_live[slot+count];
+          view_slot_valid[slot] = view_slot_valid[slot] | cur_slot_valid[slot+count];
+          view_slot_bank[slot]  = view_slot_bank[slot]  | cur_slot_bank[slot+count];
+          view_slot_addr[slot]  = view_slot_addr[slot]  | cur_slot_addr[slot+count];
+        end
+        view_first_bin = view_first_bin | (cur_first_bin + 7'(count));
+      end
+    end
+  end
+
+  always_comb begin
+    if (cur_valid) begin
+      source_slot_live  = view_slot_live;
+      source_slot_valid = view_slot_valid;
+      source_slot_bank  = view_slot_bank;
+      source_slot_addr  = view_slot_addr;
+      source_first_bin  = view_first_bin;
       source_mean       = cur_mean;
       source_inv_sigma  = cur_inv_sigma;
       source_features   = cur_features;
       source_last       = cur_last;
-    end else if (from_wait) begin
-      source_index      = 4'd0;
-      source_slot_valid = wait_slot_valid;
-      source_slot_bank  = wait_slot_bank;
-      source_slot_addr  = wait_slot_addr;
-      source_first_bin  = wait_first_bin;
-      source_mean       = wait_mean;
-      source_inv_sigma  = wait_inv_sigma;
-      source_features   = wait_features;
-      source_last       = wait_last;
     end else begin
-      source_index      = 4'd0;
-      source_slot_valid = desc_slot_valid;
-      source_slot_bank  = desc_slot_bank;
-      source_slot_addr  = desc_slot_addr;
-      source_first_bin  = desc_first_bin;
-      source_mean       = desc_mean;
-      source_inv_sigma  = desc_inv_sigma;
-      source_features   = desc_features;
-      source_last       = desc_last;
+      source_slot_live  = '1;
+      source_slot_valid = start_slot_valid;
+      source_slot_bank  = start_slot_bank;
+      source_slot_addr  = start_slot_addr;
+      source_first_bin  = start_first_bin;
+      source_mean       = start_mean;
+      source_inv_sigma  = start_inv_sigma;
+      source_features   = start_features;
+      source_last       = start_last;
+    end
+  end
+
+  // The group decision reads the head registers, which hold the same slots
+  // as the shifted view straight from flops. head_current and head_waiting
+  // copy cur_valid and wait_valid, so the wide source muxes stay off this path.
+  always_comb begin
+    for (int lane = 0; lane <= LANES; lane++) begin
+      lane_live[lane] = (lane < SLOTS) && (!head_current || head_live[lane]);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (head_current) begin
+        lane_valid[lane] = head_valid[lane];
+        lane_bank[lane]  = head_bank[lane];
+      end else if (head_waiting) begin
+        lane_valid[lane] = wait_slot_valid[lane];
+        lane_bank[lane]  = wait_slot_bank[lane];
+      end else begin
+        lane_valid[lane] = desc_slot_valid[lane];
+        lane_bank[lane]  = desc_slot_bank[lane];
+      end
     end
   end
 
@@ -157,16 +237,15 @@ module dsl_bin_sched #(
     stopped = !active;
     for (int lane = 0; lane < LANES; lane++) begin
       logic repeated;
-      repeated = window_banks[source_slot_bank[lane]];
+      repeated = window_banks[lane_bank[lane]];
       for (int earlier = 0; earlier < lane; earlier++) begin
-        if (source_slot_valid[earlier] && (source_slot_bank[earlier] == source_slot_bank[lane])) begin
+        if (lane_valid[earlier] && (lane_bank[earlier] == lane_bank[lane])) begin
           repeated = 1'b1;
         end
       end
-      in_pixel[lane]  = ({1'b0, source_index} + 5'(lane)) <= 5'd15;
-      last_lane[lane] = ({1'b0, source_index} + 5'(lane)) == 5'd15;
-      conflict[lane]  = source_slot_valid[lane] && repeated;
-      stopped         = stopped || !in_pixel[lane] || conflict[lane];
+      last_lane[lane] = lane_live[lane] && !lane_live[lane+1];
+      conflict[lane]  = lane_valid[lane] && repeated;
+      stopped         = stopped || !lane_live[lane] || conflict[lane];
       take[lane]      = !stopped;
     end
   end
@@ -185,8 +264,8 @@ module dsl_bin_sched #(
   always_comb begin
     group_banks = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      if (take[lane] && source_slot_valid[lane]) begin
-        group_banks[source_slot_bank[lane]] = 1'b1;
+      if (take[lane] && lane_valid[lane]) begin
+        group_banks[lane_bank[lane]] = 1'b1;
       end
     end
   end
@@ -201,7 +280,7 @@ module dsl_bin_sched #(
       issue_mark   <= 1'b0;
       used_banks_q <= '0;
     end else begin
-      issue_valid  <= take & source_slot_valid[LANES-1:0];
+      issue_valid  <= take & lane_valid;
       issue_group  <= take[0];
       issue_mark   <= finish && source_last;
       used_banks_q <= group_banks;
@@ -210,7 +289,7 @@ module dsl_bin_sched #(
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      issue_bank[lane] <= source_slot_bank[lane];
+      issue_bank[lane] <= lane_bank[lane];
       issue_addr[lane] <= source_slot_addr[lane];
       issue_bin[lane]  <= source_first_bin + 7'(lane);
     end
@@ -224,52 +303,54 @@ module dsl_bin_sched #(
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cur_valid <= 1'b0;
+      cur_valid    <= 1'b0;
+      head_current <= 1'b0;
+      cur_shift    <= (LANES+1)'(1);
     end else begin
-      cur_valid <= active && !finish;
+      cur_valid    <= active && !finish;
+      head_current <= active && !finish;
+      cur_shift    <= advance;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      logic       next_valid;
-      logic [2:0] next_bank;
-      logic [5:0] next_addr;
-      next_valid = 1'b0;
-      next_bank  = '0;
-      next_addr  = '0;
+    cur_slot_live  <= source_slot_live;
+    cur_slot_valid <= source_slot_valid;
+    cur_slot_bank  <= source_slot_bank;
+    cur_slot_addr  <= source_slot_addr;
+    cur_first_bin  <= source_first_bin;
+    cur_mean       <= source_mean;
+    cur_inv_sigma  <= source_inv_sigma;
+    cur_features   <= source_features;
+    cur_last       <= source_last;
+  end
+
+  // Only these few bits follow this cycle's count
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane <= LANES; lane++) begin
+      logic next_live;
+      next_live = 1'b0;
       for (int count = 0; count <= LANES; count++) begin
-        if (advance[count] && (slot + count < SLOTS)) begin
-          next_valid = next_valid | source_slot_valid[slot+count];
-          next_bank  = next_bank  | source_slot_bank[slot+count];
-          next_addr  = next_addr  | source_slot_addr[slot+count];
+        if (advance[count] && (lane + count < SLOTS)) begin
+          next_live = next_live | source_slot_live[lane+count];
         end
       end
-      cur_slot_valid[slot] <= next_valid;
-      cur_slot_bank[slot]  <= next_bank;
-      cur_slot_addr[slot]  <= next_addr;
+      head_live[lane] <= next_live;
     end
-  end
-
-  // Index and bin are formed for every count and picked by the one-hot
-  // count, which keeps the adders off the late count path.
-  always_ff @(posedge clk) begin
-    logic [3:0] next_index;
-    logic [6:0] next_first_bin;
-    next_index     = '0;
-    next_first_bin = '0;
-    for (int count = 0; count <= LANES; count++) begin
-      if (advance[count]) begin
-        next_index     = next_index     | (source_index + 4'(count));
-        next_first_bin = next_first_bin | (source_first_bin + 7'(count));
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic       next_valid;
+      logic [2:0] next_bank;
+      next_valid = 1'b0;
+      next_bank  = '0;
+      for (int count = 0; count <= LANES; count++) begin
+        if (advance[count] && (lane + count < SLOTS)) begin
+          next_valid = next_valid | source_slot_valid[lane+count];
+          next_bank  = next_bank  | source_slot_bank[lane+count];
+        end
       end
+      head_valid[lane] <= next_valid;
+      head_bank[lane]  <= next_bank;
     end
-    cur_index     <= next_index;
-    cur_first_bin <= next_first_bin;
-    cur_mean      <= source_mean;
-    cur_inv_sigma <= source_inv_sigma;
-    cur_features  <= source_features;
-    cur_last      <= source_last;
   end
 
   // ---------------------------------------------------------------------------
@@ -282,11 +363,13 @@ module dsl_bin_sched #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      wait_valid <= 1'b0;
-      desc_hold  <= 1'b0;
+      wait_valid   <= 1'b0;
+      head_waiting <= 1'b0;
+      desc_hold    <= 1'b0;
     end else begin
-      wait_valid <= move_desc || (wait_valid && !from_wait);
-      desc_hold  <= desc_available && !from_desc && !move_desc;
+      wait_valid   <= move_desc || (wait_valid && !from_wait);
+      head_waiting <= move_desc || (wait_valid && !from_wait);
+      desc_hold    <= desc_available && !from_desc && !move_desc;
     end
   end
 
@@ -335,6 +418,8 @@ module dsl_bin_sched #(
         else $error("pixel descriptor overwritten before it was queued");
       assert (!(pixel_accepted && (outstanding == 2'd3)))
         else $error("pixel accepted with no descriptor space");
+      assert ((head_current == cur_valid) && (head_waiting == wait_valid))
+        else $error("scheduler state copies differ");
     end
   end
 

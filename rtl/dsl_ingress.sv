@@ -50,6 +50,7 @@ module dsl_ingress (
   logic [1:0]               pixel_camera;
   logic [9:0]               pixel_column;
   logic                     pixel_last;
+  logic                     pixel_hold;
 
   // Window and configuration, edge 1
   logic                     valid1;
@@ -93,12 +94,16 @@ module dsl_ingress (
   // ---------------------------------------------------------------------------
   // Pixel register, edge 0
   // ---------------------------------------------------------------------------
-  // The data flops load whenever ready is offered, so pix_tvalid only drives
-  // the valid flop. Ready stays low for three cycles after a handshake, which
-  // keeps the pixel register stable until the descriptor takes it at edge 4.
-  // Registers fed only from it therefore load every cycle without an enable.
+  // The data flops load in every cycle except edges 1 to 3 after a handshake,
+  // which keeps the pixel register stable until the descriptor takes it at
+  // edge 4. Ready is never offered at those edges, so every handshake edge
+  // loads. The enable comes from the local valid flops because pix_tready
+  // must drive only the output port and the valid flop. Registers fed only
+  // from the pixel register load every cycle without an enable.
+  assign pixel_hold = valid0 || valid1 || valid2;
+
   always_ff @(posedge clk) begin
-    if (pix_tready) begin
+    if (!pixel_hold) begin
       pixel_features <= pix_tdata[127:0];
       pixel_mean     <= pix_tdata[143:128];
       pixel_variance <= pix_tdata[159:144];
@@ -338,6 +343,14 @@ module dsl_ingress (
       desc_valid <= 1'b0;
     end else begin
       desc_valid <= valid3;
+    end
+  end
+
+  // Checks
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(pix_tready && pixel_hold))
+        else $error("ready offered while the pixel register is held");
     end
   end
 
