@@ -74,3 +74,8 @@ export HOLD_SLACK_MARGIN      = 10
 
 # SRAM clock buffers hang two tree levels above the register leaves.
 export SRAM_CLOCK_TAP_LEVELS  = 2
+
+# ---------------------------------------------------------------------------
+# Final report
+# ---------------------------------------------------------------------------
+export PRE_FINAL_REPORT_TCL   = $(LAYOUT_SCRIPTS)/final_report_pre.tcl
