@@ -3,7 +3,7 @@
 # ============================================================================
 
 LAYOUT_DIR      ?= $(abspath build/flow)
-LAYOUT_NETLIST  ?= $(abspath build/synth/stayla_dsl.v)
+LAYOUT_NETLIST  ?= build/synth/stayla_dsl.v
 LAYOUT_SDC      ?= $(abspath constraints/func.sdc)
 LAYOUT_CORES    ?= 8
 LAYOUT_RESULTS   = $(LAYOUT_DIR)/results/asap7/stayla_dsl/base
@@ -17,7 +17,7 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) \
   WORK_HOME=$(LAYOUT_DIR) \
   OPENROAD_EXE=$(LAYOUT_ROUTER) \
-  SYNTH_NETLIST_FILES=$(LAYOUT_NETLIST) \
+  SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) \
   SDC_FILE=$(LAYOUT_SDC) \
   NUM_CORES=$(LAYOUT_CORES) \
   -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
@@ -27,13 +27,15 @@ LAYOUT_DEF = $(LAYOUT_ROUTER) -no_init -exit $(abspath flow/scripts/write_def.tc
 .PHONY: layout-netlist layout-floorplan layout-place layout-cts layout-grt layout-route layout-final \
         layout-timing layout-check layout-picture layout-early layout-clean
 
+# A copy keeps its date when the content is unchanged, so the flow redoes a
+# stage only when its input really changed.
 $(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST)
 	mkdir -p $(LAYOUT_RESULTS) $(LAYOUT_LOGS)
-	cp $< $@
+	cmp -s $< $@ || cp $< $@
 
-$(LAYOUT_RESULTS)/1_2_yosys.sdc: $(LAYOUT_SDC)
+$(LAYOUT_RESULTS)/1_2_yosys.sdc: $(LAYOUT_SDC) $(wildcard constraints/*.sdc)
 	mkdir -p $(LAYOUT_RESULTS)
-	cp $< $@
+	cmp -s $< $@ || cp $< $@
 
 layout-netlist: $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
