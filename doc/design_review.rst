@@ -9,8 +9,9 @@ The architecture plan was reviewed against the requirements before design
 work, by working concrete cases through it. Every finding below is fixed in
 the design as specified in the STAYLA-DSL Specification and the STAYLA-DSL
 Interface. Rows R1 to R13 are the findings on the plan, and rows C1 and C2 are
-two further cases in the register handshake. Testbench runs are named by
-their ``+test`` argument.
+two further cases in the register handshake. Row A1 is a later change of the
+architecture, made after the first placement and recorded in the same form.
+Testbench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -140,14 +141,38 @@ their ``+test`` argument.
        acknowledge of the next request, which had not been performed.
      - serious
      - ``reg_ack`` is held in ``clk_reg`` until ``reg_req`` falls. The
-       internal request drops once done is seen. The next request starts
-       only when the synchronized done is low.
-     - ``+test=reset_core``; register-port unit test
+       internal request drops once done is seen, and the next one is raised
+       only when the synchronized done is low. Done in the core follows the
+       request and is not cleared by the core reset.
+     - ``+test=reset_core``, ``+test=reset_reg``; register-port unit test
+       (``tests/unit/regport``)
    * - C2
      - An asynchronously asserted register reset cleared the held address
        and data while the core could still be sampling them behind the
        synchronized request, so a write could go to a wrong address.
      - serious
      - The held address, data and write registers have no reset and load
-       only when a new request starts.
-     - ``+test=reset_reg``; register-port unit test
+       only at the start of a request. Only the request and acknowledge
+       flags are reset.
+     - ``+test=reset_core``, ``+test=reset_reg``; register-port unit test
+       (``tests/unit/regport``)
+   * - A1
+     - The first placement, at 119,935 synthesized cells, overflowed global
+       route by 102,611 tracks, with 16% of the die over capacity, worst at
+       the pin edges of the bank channels. The crossbar carried four lanes
+       of 16 products to every bank, and eight 376-bit read registers ran
+       back to the centre. Placed WNS was -264.8 ps, on a path from the
+       readout's clear register through 10 buffers to an SRAM write-data
+       pin.
+     - serious
+     - The 16 multipliers of each update moved from the lanes into the
+       banks, so the lanes send one weight per lane and the group's
+       features once (206 bits in place of 1,090). Banks 0 to 3 and banks
+       4 to 7 each share one registered readout bus (2 x 377 bits in place
+       of 8 x 376). Every bank has its own phase register and its own
+       registers for the readout's commands, loaded a cycle ahead, so SRAM
+       pins are driven from bank registers.
+     - runs r02 and r03 under ``runs/``: global route overflow of 69 tracks
+       with 0.0% of the die over capacity, setup at global route met with
+       +11.2 ps of worst slack, placed WNS before repair -76.1 ps on the
+       banks' partial-product stage

@@ -69,8 +69,9 @@ source may hold ``pix_tvalid`` at 1 and wait for ``pix_tready``.
 A tile ends with the pixel that has ``pix_tlast`` = 1. ``pix_tready`` is 0
 from that handshake until the tile has been read out and the banks cleared,
 and without contention or back-pressure it is next 1 at edge E538 counted from
-the TLAST handshake (a value the integrated RTL will confirm). A tile may hold
-any number of pixels from one on.
+the TLAST handshake. Edges are counted as in the STAYLA-DSL Specification,
+section 3.1, and the readout timing is given in its section 3.5. A tile may
+hold any number of pixels from one on.
 
 2.2 Pixel word
 --------------
@@ -99,11 +100,11 @@ and ``bev_tdata`` carries output channel i at bits [8i+7:8i] as signed INT8.
 A cell with a zero weight sum reads out as zeros.
 
 Without back-pressure the first beat is valid at edge E44 after the TLAST
-handshake (a value the integrated RTL will confirm) and one beat follows at
-every edge, up to cell 511 at E555. A beat waits with its data stable for as
-long as ``bev_tready`` is 0. Back-pressure stops the bank reads once the
-output FIFO is full, but never the dividers, and delays the last bank clear
-and the return of ``pix_tready`` by the same number of cycles. Beats are
+handshake and one beat follows at every edge, up to cell 511 at E555. A beat
+waits with its data stable for as long as ``bev_tready`` is 0. Back-pressure
+stops the bank reads once the output FIFO is full, but never the dividers,
+and delays the last bank clear and the return of ``pix_tready`` by the same
+number of cycles. Beats are
 never reordered or dropped outside a core reset.
 
 
@@ -280,9 +281,8 @@ ray table keeps its contents.
 
 After release (edge R2, where R1 is the first ``clk_core`` edge after
 ``rst_core_n`` rises) the block writes zero to all 512 cells in 64 cycles,
-sets STATUS.READY and raises ``pix_tready``, first at edge R69 (a value the
-integrated RTL will confirm). The first pixel after the reset can be taken at
-that edge.
+sets STATUS.READY and raises ``pix_tready``, first at edge R69. The first
+pixel after the reset can be taken at that edge.
 
 The register side sees only a delay. A request that has not been performed
 when the core reset asserts waits and is performed after release. The core's

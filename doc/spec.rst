@@ -19,9 +19,9 @@ weight sum and streamed out as 16 INT8 channel values. The NPU carries four
 instances, and each lifts 16 of the 64 feature channels.
 
 The block is one flat ASAP7 hard macro (top module ``stayla_dsl``) with a core
-clock of 1.475 GHz, about 85,000 standard cells and 20 SRAM macros. Ports,
-registers and the behaviour seen at them are given in the STAYLA-DSL
-Interface.
+clock of 1.475 GHz, about 128,000 standard cells after synthesis and 20 SRAM
+macros. Ports, registers and the behaviour seen at them are given in the
+STAYLA-DSL Interface.
 
 1.2 Data flow
 -------------
@@ -37,11 +37,14 @@ Ingress                ``dsl_ingress``       pixel register, ray lookup, bin pos
 Ray table              ``dsl_ray_table``     1,024 ray directions in four 256x32 SRAMs
 Inverse sigma          ``dsl_inv_sigma``     1/sigma once per pixel
 Bin scheduler          ``dsl_bin_sched``     slot issue to the lanes, bank arbitration per window
+Lanes                  ``dsl_lanes``         weight pipelines, feature delay and transport to the banks
 Weight pipeline        ``dsl_weight``        t, 2^-x and w for one slot a cycle (one per lane)
-Splat lane             ``dsl_splat_lane``    16 products of feature and w (one per lane)
-Crossbar               ``dsl_xbar``          lane-to-bank select and bank input registers
-Bank                   ``dsl_bank``          read-modify-write of one cell a read slot, forwarding (x 8)
-Readout                ``dsl_readout``       tile sequencer, bank read and clear, 16 dividers, FIFO
+Crossbar               ``dsl_xbar``          lane-to-bank select, the eight banks and two side read buses
+Bank                   ``dsl_bank``          multiply, read-modify-write of one cell a read slot (x 8)
+Splat multiply         ``dsl_splat_lane``    16 products of feature and w (one per bank)
+Readout                ``dsl_readout``       tile sequencer, bank read and clear, side bus select
+Divider                ``dsl_divider``       16 pipelined dividers, one cell a cycle
+Output FIFO            ``dsl_bev_fifo``      22 BEV beats ahead of the output register
 Register port          ``dsl_reg_port``      four-phase handshake in ``clk_reg``
 Control registers      ``dsl_csr``           configuration and status registers in ``clk_core``
 =====================  ====================  ===========================================================
@@ -266,30 +269,42 @@ readout every cell holds S_i = 0 and W = 0.
 
 All timing is counted in ``clk_core`` edges from the pixel handshake edge E0,
 the rising edge at which ``pix_tvalid`` and ``pix_tready`` are both 1. "Loads
-at En" means that a register takes its new value at edge En. A free-running
-phase bit divides the cycles into even cycles, which end at even edges and in
-which pixels are accepted and banks write, and odd cycles, in which banks
-read. The table gives the edge at which each stage loads, for the first and
-the last issue group of a pixel without contention. The second and third
-groups are issued at E6 and E7 and follow the same pattern.
+at En" means that a register takes its new value at edge En. An event at a
+port is given as the edge at which the port is sampled, so an output that is
+1 at En comes from a register that loads at En-1, and an SRAM access at En is
+the edge at which the macro takes it. A free-running phase bit divides the
+cycles into even cycles, which end at even edges and in which pixels are
+accepted and banks write, and odd cycles, in which banks read. The table
+gives the edge at which each stage loads, for the first and the last issue
+group of a pixel without contention. The second and third groups are issued
+at E6 and E7 and follow the same pattern.
 
 ===========  ==========  ================================================================
 First group  Last group  Register loaded
 ===========  ==========  ================================================================
 E0                       pixel register (features, mean, variance, camera, column, TLAST)
-E1                       ray-table address, origins and pitch, inverse sigma stage 1
-E2                       direction register (dx, dy) from the ray table
-E3, E4                   positions, cells, banks, addresses and slot-valid flags
-E4                       inverse sigma result and pixel descriptor (scheduler input)
-E5           E8          issue register, one group of LANES slots
+E1                       ray-table address, origins and pitch, bin window,
+                         inverse sigma stage 1
+E2                       direction register (dx, dy) from the ray table,
+                         inverse sigma stage 2
+E3                       window start position, odd multiples of the direction,
+                         inverse sigma result
+E4                       pixel descriptor with the cells, banks, addresses and
+                         slot-valid flags of 16 slots (scheduler input)
+E5           E8          issue register, one group of ``LANES`` slots
 E6 to E14    E9 to E17   weight pipeline, 9 stages
-E15, E16     E18, E19    splat multiply, 2 stages
+E15, E16     E18, E19    transport stages, lane output bus at E16 and E19
 E17          E20         bank input register
-E19          E21         SRAM read (odd edge)
-E20          E22         read register
-E21          E23         forward select and saturating add into the write register
+E19          E21         SRAM read (odd edge) and partial products
+E20          E22         read register with forward select, full products
+E21          E23         saturating adds into the write register
 E22          E24         SRAM write (even edge)
 ===========  ==========  ================================================================
+
+The pixel register loads at every edge except the three after a handshake
+(E1 to E3), at which ``pix_tready`` is never 1. It therefore holds the pixel
+until the descriptor takes it at E4, and while the stream is idle it follows
+``pix_tdata``.
 
 A group issued at an odd edge (E5, E7) waits one cycle in the bank input
 register, because banks read only at odd edges. The updates of the two groups
@@ -331,24 +346,68 @@ Without conflicts a pixel's groups are slots 0 to 3, 4 to 7, 8 to 11 and
 pixels, by whole issue cycles, which keeps stream order. A pixel whose 16
 valid slots all fall in one bank takes 32 cycles.
 
-3.3 Banks
+3.3 Lanes and crossbar
+----------------------
+
+Each lane computes the weight of one slot a cycle in 9 stages, and two
+transport stages follow, so the lane output bus loads 11 edges after the
+issue register. The features of a group are the same in every lane, so they
+travel once, in a delay line beside the lanes. The lane output bus is listed
+below. At ``LANES`` = 4 it is 206 bits wide.
+
+===================  =====================  =====================================
+Signal               Width                  Content
+===================  =====================  =====================================
+``lane_valid``       1 per lane             slot valid
+``lane_bank``        3 per lane             bank of the slot's cell
+``lane_addr``        6 per lane             address of the cell in its bank
+``lane_weight``      9 per lane             weight w, UQ1.8
+``lane_group``       1                      a group is on the bus
+``lane_mark``        1                      TLAST mark
+``lane_features``    128                    the group's 16 features
+===================  =====================  =====================================
+
+For every bank the crossbar selects the lane whose ``lane_valid`` is 1 and
+whose ``lane_bank`` equals the bank number, and loads the bank's input
+register with that lane's address and weight and the group's features. The
+input register is 144 bits with its load flag. An RTL assertion checks that
+no two lanes select one bank in one group.
+
+3.4 Banks
 ---------
 
-The crossbar loads bank b's input register from the lane whose slot is valid
-and addressed to bank b. A bank reads at the next odd edge, loads the read
-register one edge later, forms the saturating sum in the write register at
-the next edge and writes at the following even edge, so a bank starts one
-update every two cycles. An RTL assertion in the bank checks that its input
-register is never loaded again before it has been read, which would mean two
-reads in one read slot.
+A bank performs one update every two cycles in four stages, counted from its
+read edge R (an odd edge). The update waiting in the input register is read
+at the next odd edge after it loads. The stages are listed below.
 
-The add stage takes the bank's write register in place of the read register
-only when the update of the immediately preceding read slot of that bank was
-valid and had the same address. An update two read slots back has already
-been written, so this one-level forward covers every back-to-back case. A
-readout clear drops the forward's valid bit, so the first update of the next
-tile always starts from zero. The select and the 22-bit saturating add close
-in one cycle.
+=======  ======================================================================
+Edge     Bank stage
+=======  ======================================================================
+R        SRAM read at the input address, partial products of the features
+         with the low and high parts of w
+R+1      read register (SRAM output or forwarded sum), full 16-bit products
+R+2      write register, 16 saturating channel adds and the weight add
+R+3      SRAM write (even edge)
+=======  ======================================================================
+
+The first multiply stage forms the products of each feature with w[3:0] and
+with w[8:4], and the second adds them. An RTL assertion in the bank checks
+that its input register is never loaded again before it has been read, which
+would mean two reads in one read slot.
+
+The read register takes the bank's write register in place of the SRAM output
+only when the update of the immediately preceding read slot of that bank hit
+the same address. The write register holds that update's sum from edge R,
+one edge before the read register loads, so the select lies in the read stage
+and the add stage holds only the 16 + 1 saturating adds. An update two read
+slots back has already been written, so this one-level forward covers every
+back-to-back case. A readout clear withdraws the forward, so the first update
+of the next tile always starts from zero.
+
+Each bank keeps its own copy of the phase bit, with the same reset value as
+the central one. The readout sends its read, clear and address commands one
+cycle ahead into registers of every bank, so every path to an SRAM pin
+starts at a register of the bank.
 
 Each bank is two 64x256 macros at the same address. The word layout is given
 in the table below, and unused bits are written as zero.
@@ -363,32 +422,37 @@ second        [22i+21:22i]    channel sum S_(8+i), i = 0 to 7
 second        [255:176]       unused
 ============  ==============  ===========================================
 
-3.4 Readout
+3.5 Readout
 -----------
 
 The TLAST mark reaches the crossbar with slot 15's group. The readout reads
 its first cell pair at the first odd edge after slot 15's write edge (E25
-without contention). Pair k holds cells 2k and 2k+1, which lie in different
-banks. It is read at E25 + 2k and both cells are written to zero at the next
-even edge, E26 + 2k. The two read registers hold for two cycles and share one
-376-bit bus, cell 2k first, so one cell a cycle enters 16 pipelined dividers.
-Reads are issued only against free entries of the output FIFO, so
-``bev_tready`` never stalls the dividers. ``pix_tready`` is 0 from the TLAST
-handshake until the last pair has been cleared.
+without contention). Pair k holds cells 2k and 2k+1, which lie in the banks
+2j and 2j+1 (j = k mod 4) at address k div 4. Pair k is read at E25 + 2k, and
+both cells are written to zero at the next even edge, E26 + 2k.
+
+Banks 0 to 3 (west) share one registered 376-bit bus and banks 4 to 7 (east)
+another. Both cells of a pair lie on one side. The even bank of a pair drives
+its side bus in the cycle after its read register loads, and the odd bank in
+the cycle after that. The readout takes the side bus that is valid
+into its own bus register, so one cell a cycle enters 16 pipelined dividers.
+Two 377-bit buses (word and valid) reach the centre. Reads are issued only
+against free entries of the output FIFO, so ``bev_tready`` never stalls the
+dividers. ``pix_tready`` is 0 from the TLAST handshake until the last pair
+has been cleared.
 
 The observable timing without contention or back-pressure is given in the
-table below. The values marked (I) are set by the integrated RTL and will be
-confirmed there by the testbench.
+table below, with E0 at the TLAST handshake.
 
 =====================================================  =============
 Event                                                  Edge
 =====================================================  =============
 bank write of slot 15 of the TLAST pixel               E24
 first cell pair read                                   E25
-first BEV beat (cell 0) with ``bev_tvalid`` = 1        E44 (I)
+first BEV beat (cell 0) with ``bev_tvalid`` = 1        E44
 last cell pair cleared                                 E536
-``pix_tready`` 1 again, first accept                   E538 (I)
-last BEV beat (cell 511, ``bev_tlast``)                E555 (I)
+``pix_tready`` 1 again, first accept                   E538
+last BEV beat (cell 511, ``bev_tlast``)                E555
 =====================================================  =============
 
 With ``bev_tready`` held at 1, ``bev_tvalid`` is 1 at every edge from the
@@ -435,8 +499,8 @@ Edge R1 is the first ``clk_core`` edge after ``rst_core_n`` rises, and the
 synchronized core reset releases at R2. Because the banks hold stale sums
 after a reset, the block then writes zero to every address of all eight banks
 at once, one address a cycle for 64 cycles, raises ``STATUS.READY`` and
-allows pixels. ``pix_tready`` is first 1 at edge R69, a value that the
-integrated RTL will confirm.
+allows pixels. ``pix_tready`` is first 1 at edge R69, counted as a port
+event in section 3.1.
 
 Each reset must be held low for at least 4 cycles of its own clock. The
 reasons, and what a reset of one domain alone does to the other, are given in
@@ -525,15 +589,16 @@ edge in M4. Macros keep R0 or MY. A bank is 2 x 33.25 + 20 = 86.5 um wide, so
 two banks take 173 um, and the centre column keeps 497 - 2 x 173 = 151 um. In
 each side region two banks form a row flush with the north edge and two a row
 flush with the south edge. The two 46.8 um rows leave a band of about
-124.2 - 93.6 = 30.6 um between them for the crossbar (about 4 x 272 bits to
-each side) and the 376-bit readout bus, which also use M6 over the macros
-(M1 to M4 are blocked there). A channel offers 20 x 46.8 = 936 um^2 for about
-2,750 cells of bank logic (about 400 um^2).
+124.2 - 93.6 = 30.6 um between them for the 206-bit lane output bus and the
+377-bit readout bus of each side, which also use M6 over the macros (M1 to M4
+are blocked there). A channel offers 20 x 46.8 = 936 um^2 for the bank's
+logic, which includes its 16 multipliers.
 
 The farthest bank is about 200 um from the lanes, which one buffered cycle
-crosses. If global routing shows the band too narrow, the first fallback is to
-move the 16 multipliers of each update from the lanes into the banks, which
-halves the crossbar buses.
+crosses. The multipliers sit in the banks because the first placement, with
+16 products per lane on the crossbar and all eight read registers running to
+the readout, overflowed global routing in the band (STAYLA-DSL Design Review,
+row A1).
 
 6.3 Pins
 --------
@@ -584,20 +649,21 @@ Left for clock-to-output, logic, wire and setup               about 560
 
 At LVT and SS a 16 x 16 multiply needs two stages, and so does the 8 x 9
 splat product with its 16-way fan-out of w. The planning estimates for the
-tightest single-cycle paths are about 240 ps for an SRAM read into the read
+tightest single-cycle paths were about 240 ps for an SRAM read into the read
 register with derate, about 510 ps for the forward select with the 22-bit
-saturating add, and about 300 ps for the 200 um crossbar hop. Placed timing
-replaces them.
+saturating add, and about 300 ps for the 200 um crossbar hop. The forward
+select now lies in the read stage (section 3.4), which leaves the add stage
+the saturating adds alone. Placed timing replaces these estimates.
 
 7.2 Cells and thresholds
 ------------------------
 
-The planned count is about 87,000 cells at ``LANES`` = 4, of which the banks
-take 22,000, the weight pipelines 18,000, the readout 14,000 and the splat
-lanes 11,000. The ceiling on the synthesized netlist is 170,000 cells, twice
-the estimate, because synthesis settings alone move the count by half. The
-first synthesis records the count, and ``LANES`` stays at the value from 2 to
-5 nearest 85,000 that still meets the throughput. SLVT cells are limited to
+The planned count was about 85,000 cells at ``LANES`` = 4. The ceiling on
+the synthesized netlist is 170,000 cells, twice the estimate, because
+synthesis settings alone move the count by half. ``LANES`` stays at the value
+from 2 to 5 nearest 85,000 that still meets the throughput, which is 4. The
+first synthesis gave 119,935 cells, and the multipliers in the banks raise
+the count to 127,804 (Run r03, section 1). SLVT cells are limited to
 35% of all cells, and LVT is free.
 
 7.3 Known risks
@@ -605,8 +671,9 @@ first synthesis records the count, and ``LANES`` stays at the value from 2 to
 
 The mean, inverse sigma and features are broadcast along the 4:1 length to
 lanes spread across it, the crossbar spans every bank, and the fixed latency
-leaves four cycles for wire stages. High-fanout registers (bank phase, issue
-valid and the broadcast operands) are duplicated from placed timing, and each
-clone's fanout and slack are recorded before and after. Two margins are thin:
-routing in the band at about 80% of the usable M4 and M6 tracks, and SRAM
-input hold at FF with the early clock tap.
+leaves four cycles for wire stages. The bank phase is held in every bank.
+Other high-fanout registers (issue valid and the broadcast operands) are
+duplicated from placed timing, and each clone's fanout and slack are recorded
+before and after. Two margins are thin: routing in the band, where global
+route leaves 69 tracks of overflow (Run r03, section 1), and SRAM input hold
+at FF with the early clock tap.
