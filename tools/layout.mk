@@ -11,8 +11,9 @@ LAYOUT_LOGS      = $(LAYOUT_DIR)/logs/asap7/stayla_dsl/base
 LAYOUT_ROUTER   ?= /usr/local/bin/laypnr
 FLOW_HOME       ?= /opt/orfs/flow
 
-# The netlist comes from synthesis, so the flow's own synthesis steps are
-# marked old (-o) and never rerun.
+# The netlist comes from synthesis, so the flow's own synthesis step is
+# marked old (-o) and never rerun. The netlist copy itself keeps its date, so
+# every later stage is redone when it changes.
 LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) \
   WORK_HOME=$(LAYOUT_DIR) \
@@ -20,7 +21,7 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) \
   SDC_FILE=$(LAYOUT_SDC) \
   NUM_CORES=$(LAYOUT_CORES) \
-  -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
+  -o $(LAYOUT_RESULTS)/1_1_yosys_canonicalize.rtlil
 
 LAYOUT_DEF = $(LAYOUT_ROUTER) -no_init -exit $(abspath flow/scripts/write_def.tcl)
 
