@@ -1,5 +1,5 @@
 # ============================================================================
-# picture.tcl : small PNG of the placed layout
+# picture.tcl : small PNG of the routed layout
 # ============================================================================
 
 set platform $::env(FLOW_HOME)/platforms/asap7/lef
@@ -11,14 +11,17 @@ read_lef $platform/fakeram7_64x256.lef
 read_lef $platform/fakeram7_256x32.lef
 read_def $::env(DEF)
 
-# Cell density, macros and pins; the supply grid would hide them.
+# Macros, cells and the lower wiring; the supply grid and the upper layers
+# would hide them.
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
+foreach layer {M5 M6 M7 M8 M9 V5 V6 V7 V8} {
+  gui::set_display_controls "Layers/$layer" visible false
+}
 gui::set_display_controls "Misc/Instances/Names" visible false
-gui::set_display_controls "Heat Maps/Placement Density" visible true
 
 # The area must be given where no window has been shown.
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $dbu}}]
-save_image -area $area -width 1000 $::env(IMAGE)
+save_image -area $area -width 800 $::env(IMAGE)

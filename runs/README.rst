@@ -1,0 +1,22 @@
+===============
+STAYLA-DSL runs
+===============
+
+1 Run table
+===========
+
+Each run that decided something has a record in this folder. The table lists
+them with the stage each reached and its main figures. Slack is at SS, setup
+with ideal clocks at placement and propagated clocks after the tree.
+
+=====  ========  ============  =========  ==========  ========  ===========  =====  =========
+Run    Commit    Stage         WNS (ps)   TNS (ps)    Hold      Overflow     DRC    Area um2
+=====  ========  ============  =========  ==========  ========  ===========  =====  =========
+r01    4859d89   synthesis     +2 (est.)  0           n/a       n/a          n/a    43,305
+r02    4859d89   global route  -264.8     -30,861     +1.9      102,611      n/a    47,353
+r03    037188c   global route  0.0        0.0         met       69           n/a    47,969
+r04    23e8d77   final report  0.0        0.0         met       118          0      49,961
+=====  ========  ============  =========  ==========  ========  ===========  =====  =========
+
+r02 and r03 give the placed WNS in their records (-264.8 and -76.1 ps);
+the table gives the last stage reached. r04's placed WNS was -49.3 ps.
