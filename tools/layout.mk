@@ -69,7 +69,7 @@ layout-check:
 	  --floorplan $(LAYOUT_RESULTS)/2_floorplan.def --placed $(LAYOUT_RESULTS)/3_place.def
 
 layout-picture:
-	DEF=$(LAYOUT_RESULTS)/3_place.def IMAGE=$(abspath doc/layout.png) QT_QPA_PLATFORM=offscreen \
+	DEF=$(LAYOUT_RESULTS)/6_final.def IMAGE=$(abspath doc/layout.png) QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_init -exit flow/picture.tcl > $(LAYOUT_LOGS)/picture.log 2>&1
 
 layout-early:
