@@ -10,14 +10,14 @@ include tools/synth.mk
 include tools/layout.mk
 
 .PHONY: ci test-model test-unit cases-check function early-synth \
-        implement place-check slack-check early-place picture signoff clean-ci
+        implement place-check slack-check route-check early-place picture signoff clean-ci
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
 ci: test-model test-unit cases-check function synth synth-cells synth-eqcheck \
-    early-synth implement place-check early-place slack-check
+    early-synth implement place-check early-place slack-check route-check
 	@echo "ci: every step passed"
 
 # ----------------------------------------------------------------------------
@@ -54,7 +54,7 @@ early-synth: $(SYNTH_NETLIST)
 # Layout
 # ----------------------------------------------------------------------------
 
-implement: layout-place layout-timing
+implement: layout-final layout-timing layout-timing-final
 
 place-check: layout-check
 
@@ -62,7 +62,16 @@ early-place:
 	signoff run $(CONFIG) --early $(LAYOUT_RESULTS)/3_place.def --out $(CI_DIR)/early_place
 
 slack-check:
-	python3 flow/check_slack.py --pending signoff/pending $(LAYOUT_LOGS)/3_place_timing.log
+	python3 flow/check_slack.py --pending signoff/pending --stage placed $(LAYOUT_LOGS)/3_place_timing.log
+	python3 flow/check_slack.py --pending signoff/pending --stage routed $(LAYOUT_LOGS)/6_final_timing.log
+
+# The router's violation report must exist and be empty.
+LAYOUT_REPORTS = $(LAYOUT_DIR)/reports/asap7/stayla_dsl/base
+
+route-check:
+	test -f $(LAYOUT_REPORTS)/5_route_drc.rpt
+	test ! -s $(LAYOUT_REPORTS)/5_route_drc.rpt
+	@echo "route-check: no router violation"
 
 picture: layout-picture
 

@@ -1,13 +1,14 @@
 #!/usr/bin/env python3
 # ============================================================================
-# check_slack.py : placed slack against the open-items list
+# check_slack.py : stage slack against the open-items list
 # ============================================================================
-"""Fail on negative placed slack unless signoff/pending lists it with a bound.
+"""Fail on negative stage slack unless signoff/pending lists it with a bound.
 
-A miss is listed as a project row (key without a colon):
+A miss is listed as a project row (key without a colon), named after the
+stage given by --stage:
 
     placed_setup_slack  limit -34 ps; reason ...
-    placed_hold_slack   limit -5 ps; reason ...
+    routed_hold_slack   limit -5 ps; reason ...
 
 The measured slack must not be worse than the row's limit, and a row whose
 slack is met must be removed.
@@ -18,27 +19,27 @@ import sys
 from pathlib import Path
 
 PATTERNS = {
-    "placed_setup_slack": re.compile(r"^wns max (-?[0-9.]+)\s*$"),
-    "placed_hold_slack": re.compile(r"^worst slack min (-?[0-9.]+)\s*$"),
+    "setup_slack": re.compile(r"^wns max (-?[0-9.]+)\s*$"),
+    "hold_slack": re.compile(r"^worst slack min (-?[0-9.]+)\s*$"),
 }
 LIMIT = re.compile(r"\blimit (-?[0-9.]+) ps\b")
 
 
-def read_report(path):
+def read_report(path, stage):
     found = {}
     for line in Path(path).read_text().splitlines():
         for key, pattern in PATTERNS.items():
             match = pattern.match(line.strip())
-            if match and key not in found:
-                found[key] = float(match.group(1))
+            if match and f"{stage}_{key}" not in found:
+                found[f"{stage}_{key}"] = float(match.group(1))
     return found
 
 
-def read_pending(path):
+def read_pending(path, keys):
     rows = {}
     for line in Path(path).read_text().splitlines():
         fields = line.split(None, 1)
-        if fields and fields[0] in PATTERNS:
+        if fields and fields[0] in keys:
             rows[fields[0]] = fields[1] if len(fields) > 1 else ""
     return rows
 
@@ -47,13 +48,15 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("report", help="placed timing report (report_wns and report_worst_slack lines)")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--stage", default="placed", help="prefix of the pending keys")
     args = parser.parse_args()
 
-    slacks = read_report(args.report)
-    rows = read_pending(args.pending)
+    keys = [f"{args.stage}_{key}" for key in PATTERNS]
+    slacks = read_report(args.report, args.stage)
+    rows = read_pending(args.pending, keys)
     failures = 0
 
-    for key in PATTERNS:
+    for key in keys:
         if key not in slacks:
             print(f"FAIL {key}: no figure in {args.report}")
             failures += 1
@@ -77,7 +80,7 @@ def main():
         else:
             print(f"open {key}: {slack:.1f} ps, listed with limit {limit.group(1)} ps")
 
-    print(f"slack check: {len(PATTERNS) - failures} passed, {failures} failed")
+    print(f"slack check: {len(keys) - failures} passed, {failures} failed")
     return 1 if failures else 0
 
 

@@ -1,10 +1,20 @@
 # ============================================================================
-# report_timing.tcl : placed timing, area and threshold mix
+# report_timing.tcl : stage timing, area and threshold mix
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(TIMING_STAGE).odb $::env(TIMING_STAGE).sdc
-estimate_parasitics -placement
+
+# Extracted parasitics once routed, placement estimates before
+set spef $::env(RESULTS_DIR)/$::env(TIMING_STAGE).spef
+if {[file exists $spef]} {
+  set_propagated_clock [all_clocks]
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+} else {
+  estimate_parasitics -placement
+}
 
 # Setup, which the slow corner sets
 puts "\n== Setup"
