@@ -8,6 +8,7 @@ CI_DIR  := build/ci
 
 include tools/synth.mk
 include tools/layout.mk
+include tools/checks.mk
 
 .PHONY: ci test-model test-unit cases-check function early-synth \
         implement place-check slack-check route-check early-place picture signoff clean-ci
@@ -17,7 +18,8 @@ include tools/layout.mk
 # ----------------------------------------------------------------------------
 
 ci: test-model test-unit cases-check function synth synth-cells synth-eqcheck \
-    early-synth implement place-check early-place slack-check route-check
+    early-synth implement place-check early-place slack-check route-check \
+    layout-check-db layout-eqcheck
 	@echo "ci: every step passed"
 
 # ----------------------------------------------------------------------------
