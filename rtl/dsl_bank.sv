@@ -27,6 +27,7 @@ module dsl_bank #(
   localparam int WORD_BITS = CHANNELS * SUM_BITS + WEIGHT_BITS;
   localparam int LOW_BITS = 8 * SUM_BITS + WEIGHT_BITS;
   localparam int HIGH_BITS = 8 * SUM_BITS;
+  localparam int WEIGHT_COPIES = 4;
 
   // --------------------------------------------------------------------------
   // Bank phase and readout commands
@@ -169,18 +170,19 @@ module dsl_bank #(
   // Input register
   // --------------------------------------------------------------------------
 
-  logic [5:0]   input_address;
-  logic [8:0]   input_weight;
-  logic [127:0] input_features;
+  // Each weight copy drives the multipliers of four channels
+  logic [5:0]                 input_address;
+  logic [WEIGHT_COPIES*9-1:0] input_weights;
+  logic [127:0]               input_features;
 
   always_ff @(posedge input_clk) begin
     input_address  <= update_address;
-    input_weight   <= update_weight;
+    input_weights  <= {WEIGHT_COPIES{update_weight}};
     input_features <= update_features;
   end
 
   // --------------------------------------------------------------------------
-  // Slot register and multiply (partial products at the read edge)
+  // Slot register and multiply (carry-save products at the read edge)
   // --------------------------------------------------------------------------
 
   logic [5:0]   slot_address;
@@ -189,13 +191,15 @@ module dsl_bank #(
 
   always_ff @(posedge slot_clk) begin
     slot_address <= input_address;
-    slot_weight  <= input_weight;
+    slot_weight  <= input_weights[8:0];
   end
 
-  dsl_splat_lane multiply (
+  dsl_splat_lane #(
+    .COPIES (WEIGHT_COPIES)
+  ) multiply (
     .first_clk  (slot_clk),
     .second_clk (product_clk),
-    .weight     (input_weight),
+    .weights    (input_weights),
     .features   (input_features),
     .products   (slot_products)
   );

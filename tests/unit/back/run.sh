@@ -24,6 +24,11 @@ check() {
   fi
 }
 
+# Bank multiplier, every weight and feature
+verilator $FLAGS --top-module tb_back_multiply -Mdir "$BUILD/multiply" -o tb \
+  $HERE/tb_back_multiply.sv $RTL/dsl_splat_lane.sv > "$BUILD.multiply.log"
+check multiply
+
 # Bank read-modify-write
 verilator $FLAGS --top-module tb_back_bank -Mdir "$BUILD/bank" -o tb \
   $HERE/back_test_pkg.sv $HERE/tb_back_bank.sv \
