@@ -229,13 +229,18 @@ module dsl_readout (
 
   assign fifo_take = fifo_valid & (~output_valid | bev_tready);
 
+  // bev_tlast is a control output, so it sits on the ungated clock with a reset
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       output_valid <= 1'b0;
       next_cell <= '0;
+      bev_tlast <= 1'b0;
     end else begin
       output_valid <= fifo_take | (output_valid & ~bev_tready);
       next_cell <= next_cell + 9'(fifo_take);
+      if (fifo_take) begin
+        bev_tlast <= &next_cell;
+      end
     end
   end
 
@@ -249,7 +254,6 @@ module dsl_readout (
   always_ff @(posedge output_clk) begin
     bev_tdata <= fifo_data;
     bev_tuser <= next_cell;
-    bev_tlast <= &next_cell;
   end
 
   assign bev_tvalid = output_valid & rst_n;
