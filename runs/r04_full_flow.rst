@@ -18,7 +18,7 @@ The table gives the figures by stage.
 ========================  ==================================================
 Stage                     Figures
 ========================  ==================================================
-Floorplan                 core 540.00 x 135.00 um, 63.0%, aspect 4.00
+Floorplan                 core 546.48 x 136.62 um, 63.0%, aspect 4.00
 Placement (ideal clock)   WNS -49.3 ps, TNS -1,099 ps, hold +1.8 ps
 Clock tree                clk_core latency 448.3 to 471.2 ps, skew 22.9 ps
 Global route              overflow 118 tracks, 0.0% of the die over capacity

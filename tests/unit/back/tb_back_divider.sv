@@ -179,7 +179,12 @@ module tb_back_divider;
       '{253, 2, 126},               // 126.5 rounds to 126
       '{-253, 2, -126},
       '{-255, 2, -128},             // -127.5 rounds to -128
-      '{-257, 2, -128}              // -128.5 rounds to -128
+      '{-257, 2, -128},             // -128.5 rounds to -128
+      '{-2097152, 4194304, 0},      // -0.5 with a weight beyond 22 bits
+      '{2097151, 4194302, 0},       // 0.5 rounds to 0
+      '{2097151, 4194301, 1},       // just above 0.5
+      '{1, 16383, 0},               // largest weight whose first step fits
+      '{2097151, 16384, 127}        // 127.99 rounds to 128, saturates
     };
     send_pairs(hand);
     idle(20);

@@ -39,7 +39,7 @@ results. Runs are recorded under `runs/`.
 | Hold at SS and FF | no negative slack | repaired in the flow, not signed off | r04, 23e8d77 |
 | Synthesized cells | ceiling 170,000 (about 110,000 fits one sign-off run) | 128,326 | r04, c70d74b |
 | SLVT share of cells | at most 35% | 5.8% placed | r04, 23e8d77 |
-| Starting utilization and outline | 63%, 4:1 | 63.0%, 540.00 x 135.00 um core | r04, 23e8d77 |
+| Starting utilization and outline | 63%, 4:1 | 63.0%, 546.48 x 136.62 um core (die 550.80 x 140.94 um) | r04, 23e8d77 |
 | Global route overflow | none | 118 tracks, 0.0% of the die over capacity | r04, 23e8d77 |
 | Router DRC violations | none | 0 | r04, 23e8d77 |
 | Signal layers and supply layers | M1 to M7, M8 and M9 | held by the floorplan check | r04, 23e8d77 |
