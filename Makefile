@@ -9,6 +9,8 @@ CI_DIR  := build/ci
 include tools/synth.mk
 include tools/layout.mk
 include tools/checks.mk
+include tools/sim.mk
+include flow/checks.mk
 
 .PHONY: ci test-model test-unit cases-check function early-synth \
         implement place-check slack-check route-check early-place picture signoff clean-ci
@@ -19,7 +21,7 @@ include tools/checks.mk
 
 ci: test-model test-unit cases-check function synth synth-cells synth-eqcheck \
     early-synth implement place-check early-place slack-check route-check \
-    layout-check-db layout-eqcheck
+    layout-check-db layout-eqcheck scan-shift four-state own-checks
 	@echo "ci: every step passed"
 
 # ----------------------------------------------------------------------------
@@ -81,7 +83,7 @@ picture: layout-picture
 # Full sign-off, outside CI
 # ----------------------------------------------------------------------------
 
-signoff: synth layout-final
+signoff: synth layout-final layout-eqcheck scan-shift four-state own-checks
 	signoff run $(CONFIG) --out build/signoff/stayla_dsl
 
 clean-ci:
