@@ -71,9 +71,19 @@ export CTS_ARGS               = -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L 
                                 -max_skew 30 -repair_clock_nets
 # Times in ps, the kit's unit
 export HOLD_SLACK_MARGIN      = 10
+# Hold repair pads only the ends that miss the margin, after the tree and at
+# global route (grt_pre.tcl).
+export HOLD_REPAIR_ARGS       = -hold_missed_only
 
-# SRAM clock buffers hang two tree levels above the register leaves.
-export SRAM_CLOCK_TAP_LEVELS  = 2
+# SRAM clocks lead the register leaves at the slow corner (ps).
+export SRAM_CLOCK_LEAD        = 60
+export SRAM_CLOCK_TAP_BUFFER  = BUFx12_ASAP7_75t_L
+export SRAM_CLOCK_BUFFER      = BUFx8_ASAP7_75t_L
+
+# ---------------------------------------------------------------------------
+# Global route
+# ---------------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL   = $(LAYOUT_SCRIPTS)/grt_pre.tcl
 
 # ---------------------------------------------------------------------------
 # Final report

@@ -1,40 +1,38 @@
 # ============================================================================
-# cts_post.tcl : SRAM clock taps, constraints again, timing repair
+# cts_post.tcl : scan order, SRAM clock taps, constraints, timing repair
 # ============================================================================
 
 set block [ord::get_db_block]
-set tap_levels $::env(SRAM_CLOCK_TAP_LEVELS)
+set dbu   [$block getDbUnitsPerMicron]
+
+# Scan chains in tree order
+source [file join [file dirname [info script]] scan_order.tcl]
 
 # Register tree
 # Nets below the root through clock buffers and inverters, not through clock
 # gates: the SRAMs take the free-running clock.
-proc tree_leaves {root} {
-  set leaves {}
+proc free_tree {root} {
+  set nets {}
   set pending [list $root]
   while {[llength $pending] > 0} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
-    set registers 0
+    lappend nets $net
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
       }
-      set master [[$iterm getInst] getMaster]
-      if {[regexp {^(BUF|CKINV|INV)} [$master getName]]} {
-        foreach output [[$iterm getInst] getITerms] {
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|CKINV|INV)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend pending [$output getNet]
           }
         }
-      } elseif {[regexp {^(SDF|DFF)} [$master getName]]} {
-        incr registers
       }
     }
-    if {$registers > 0} {
-      lappend leaves $net
-    }
   }
-  return $leaves
+  return $nets
 }
 
 proc driver_of {net} {
@@ -46,82 +44,160 @@ proc driver_of {net} {
   return ""
 }
 
-proc input_net {iterm} {
-  foreach candidate [[$iterm getInst] getITerms] {
-    if {[$candidate isInputSignal] && [$candidate getNet] ne "NULL"} {
-      return [$candidate getNet]
-    }
-  }
-  return ""
+proc late_arrival {iterm} {
+  get_property [sta::db_to_sta_pin $iterm] arrival_max_rise
 }
 
 # SRAM clock taps
-# Each SRAM gets a clock buffer of its own beside its clock pin, because the
-# pin loads 25 fF and a long tree wire to it alone would cost some 100 ps. The
-# buffer hangs on the tree net, a set number of levels above the leaves,
-# whose driver is nearest, so that the SRAM clock arrives a little ahead of
-# the registers that launch into it.
-set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set buffers {}
+# Each SRAM gets a branch of two buffers off the free tree: one beside the
+# driver of the tapped net, so that the tree itself sees only one more input,
+# and one beside the SRAM's clock pin, which loads 25 fF. The tapped net is
+# the one whose late arrival (the slow corner) puts the SRAM clock
+# SRAM_CLOCK_LEAD ahead of the mean register leaf. The early edge gives the
+# read path time and covers the SRAM inputs' 50 ps hold. A first guess prices
+# the branch by its length, and two corrections follow from the measured
+# arrivals.
+set lead          $::env(SRAM_CLOCK_LEAD)
+set tap_master    [[ord::get_db] findMaster $::env(SRAM_CLOCK_TAP_BUFFER)]
+set pin_master    [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
+set branch_delay  40.0
+set delay_per_dbu [expr {0.3 / $dbu}]
+set reach         [expr {100 * $dbu}]
+
+estimate_parasitics -placement
+
+set register_sum   0.0
+set register_count 0
+foreach inst [$block getInsts] {
+  if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
+      && [set clock [$inst findITerm CLK]] ne "NULL" && [$clock getNet] ne "NULL"} {
+    set arrival [late_arrival $clock]
+    if {$arrival ne "" && $arrival > 0} {
+      set register_sum [expr {$register_sum + $arrival}]
+      incr register_count
+    }
+  }
+}
+set register_mean [expr {$register_sum / max($register_count, 1)}]
+set target [expr {$register_mean - $lead}]
+utl::report [format "SRAM clocks: register leaves at %.1f on average (late), SRAM clocks aimed at %.1f" \
+  $register_mean $target]
+
+# Free tree nets with their late arrival and driver place
+proc tap_candidates {block root_name} {
+  set candidates {}
+  foreach net [free_tree [$block findNet $root_name]] {
+    set driver [driver_of $net]
+    if {$driver eq "" || [string match sram_clock* [[$driver getInst] getName]]} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    lappend candidates [list $net [late_arrival $driver] $x $y]
+  }
+  return $candidates
+}
+
+# Net whose arrival plus the branch comes nearest the aim. A branch longer
+# than the reach grows slow and soft, so a net beyond it only counts by its
+# extra length.
+proc best_tap {candidates pin_x pin_y offset target delay_per_dbu reach} {
+  set best ""
+  set best_error 1e18
+  foreach candidate $candidates {
+    lassign $candidate net arrival x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    set error [expr {abs($arrival + $offset + $delay_per_dbu * $distance - $target)
+                     + max(0, $distance - $reach)}]
+    if {$error < $best_error} {
+      set best_error $error
+      set best $candidate
+    }
+  }
+  return $best
+}
+
+proc place_tap {tap_buffer candidate} {
+  lassign $candidate net arrival x y
+  set input [$tap_buffer findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  $input connect $net
+  $tap_buffer setLocation $x $y
+  $tap_buffer setPlacementStatus PLACED
+}
+
+set taps {}
 set index 0
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name pin_name root_name
   set inst  [$block findInst $inst_name]
   set iterm [$inst findITerm $pin_name]
-  set root  [$block findNet $root_name]
   lassign [$iterm getAvgXY] found pin_x pin_y
+  set candidates [tap_candidates $block $root_name]
+  set tap [best_tap $candidates $pin_x $pin_y $branch_delay $target $delay_per_dbu $reach]
 
-  set candidates {}
-  foreach leaf [tree_leaves $root] {
-    set net $leaf
-    for {set level 0} {$level < $tap_levels && [$net getName] ne $root_name} {incr level} {
-      set driver [driver_of $net]
-      if {$driver eq "" || [set above [input_net $driver]] eq ""} {
-        break
-      }
-      set net $above
-    }
-    dict set candidates [$net getName] $net
-  }
+  set tap_buffer [odb::dbInst_create $block $tap_master "sram_clock_tap_$index"]
+  set branch [odb::dbNet_create $block "sram_clock_branch_$index"]
+  $branch setSigType CLOCK
+  [$tap_buffer findITerm Y] connect $branch
+  place_tap $tap_buffer $tap
 
-  set tap $root
-  set best 1e18
-  dict for {name net} $candidates {
-    set driver [driver_of $net]
-    if {$driver eq ""} {
-      continue
-    }
-    lassign [[$driver getInst] getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best} {
-      set best $distance
-      set tap $net
-    }
-  }
-
-  # Buffer on the pin side of the macro, legalized below
+  # Pin buffer on the pin side of the macro
   set box [$inst getBBox]
-  set offset [expr {3 * [$block getDbUnitsPerMicron]}]
+  set offset [expr {3 * $dbu}]
   if {$pin_x > ([$box xMin] + [$box xMax]) / 2} {
     set buffer_x [expr {$pin_x + $offset}]
   } else {
-    set buffer_x [expr {$pin_x - $offset - [$buffer_master getWidth]}]
+    set buffer_x [expr {$pin_x - $offset - [$pin_master getWidth]}]
   }
-  set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$index"]
+  set pin_buffer [odb::dbInst_create $block $pin_master "sram_clock_buffer_$index"]
   set net [odb::dbNet_create $block "sram_clock_$index"]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $tap
-  [$buffer findITerm Y] connect $net
+  [$pin_buffer findITerm A] connect $branch
+  [$pin_buffer findITerm Y] connect $net
   $iterm connect $net
-  $buffer setLocation [expr {int($buffer_x)}] [expr {int($pin_y)}]
-  $buffer setPlacementStatus PLACED
-  lappend buffers [$buffer getName]
-  utl::report "SRAM clocks: $inst_name/$pin_name behind [$buffer getName] on [$tap getName],\
-    driver [format %.1f [expr {$best / 1000.0}]] um away"
+  $pin_buffer setLocation [expr {int($buffer_x)}] [expr {int($pin_y)}]
+  $pin_buffer setPlacementStatus PLACED
+  lappend taps [list $tap_buffer $pin_buffer $iterm $candidates $pin_x $pin_y]
   incr index
 }
 global_connect
 detailed_placement
+estimate_parasitics -placement
+
+# Corrections from the measured arrivals
+for {set round 0} {$round < 2} {incr round} {
+  foreach entry $taps {
+    lassign $entry tap_buffer pin_buffer iterm candidates pin_x pin_y
+    set tap     [[$tap_buffer findITerm A] getNet]
+    set arrival [late_arrival [driver_of $tap]]
+    lassign [[[driver_of $tap] getInst] getLocation] x y
+    set branch [expr {[late_arrival $iterm] - $arrival - $delay_per_dbu * (abs($x - $pin_x) + abs($y - $pin_y))}]
+    set better [best_tap $candidates $pin_x $pin_y $branch $target $delay_per_dbu $reach]
+    if {[[lindex $better 0] getName] ne [$tap getName]} {
+      place_tap $tap_buffer $better
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+set buffers {}
+set early {}
+foreach entry $taps {
+  lassign $entry tap_buffer pin_buffer iterm
+  set tap [[$tap_buffer findITerm A] getNet]
+  set arrival [late_arrival $iterm]
+  lappend early [expr {$register_mean - $arrival}]
+  utl::report [format "SRAM clocks: %s/%s on %s, %.1f late (%+.1f against the leaves)" \
+    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$tap getName] \
+    $arrival [expr {$arrival - $register_mean}]]
+  lappend buffers [$tap_buffer getName] [$pin_buffer getName]
+}
+set early [lsort -real $early]
+utl::report [format "SRAM clocks: %.1f to %.1f ahead of the leaves at the slow corner" \
+  [lindex $early 0] [lindex $early end]]
 set_dont_touch $buffers
 
 # Constraints with the built tree
@@ -134,6 +210,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Repair
-repair_timing_helper
+# The restitched scan links and the SRAM clock branches are new wires, so
+# slew and length are repaired ahead of timing.
+repair_design_helper
+repair_timing_helper {*}$::env(HOLD_REPAIR_ARGS)
 detailed_placement
 check_placement -verbose
