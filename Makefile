@@ -49,7 +49,7 @@ cases-check:
 # ----------------------------------------------------------------------------
 
 function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(CI_DIR)/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 
 early-synth: $(SYNTH_NETLIST)
 	signoff run $(CONFIG) --early $(SYNTH_NETLIST) --out $(CI_DIR)/early_synth

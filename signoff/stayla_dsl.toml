@@ -76,6 +76,15 @@ input_ns  = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 
 # ----------------------------------------------------------------------------
+# Netlist structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["pix_tdata[172]", "pix_tdata[173]", "pix_tdata[174]", "pix_tdata[175]"]
+reason = "reserved bits of the pixel word, ignored by the block"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 

@@ -50,3 +50,7 @@ set total [expr {[dict get $counts L] + [dict get $counts R] + [dict get $counts
 dict for {flavour count} $counts {
   puts [format "cells %-2s %7d  %5.1f%%" $flavour $count [expr {100.0 * $count / max($total, 1)}]]
 }
+
+# Slew, capacitance and fanout limits
+puts "\n== Electrical"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
