@@ -10,8 +10,9 @@ work, by working concrete cases through it. Every finding below is fixed in
 the design as specified in the STAYLA-DSL Specification and the STAYLA-DSL
 Interface. Rows R1 to R13 are the findings on the plan, and rows C1 and C2 are
 two further cases in the register handshake. Row A1 is a later change of the
-architecture, made after the first placement and recorded in the same form.
-Testbench runs are named by their ``+test`` argument.
+architecture, made after the first placement and recorded in the same form,
+and its own review is given in section 2. Testbench runs are named by their
+``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -105,14 +106,14 @@ Testbench runs are named by their ``+test`` argument.
        with the 16-way fan-out of w, against about 560 ps available.
      - minor
      - Two stages for the splat multiply. The latency becomes 24 cycles.
-     - placed timing records under ``runs/`` (stage slack table)
+     - placed timing records of the runs (stage slack table)
    * - R10
      - A general cell pitch needs a multiply, which did not fit the two
        position and cell-index cycles.
      - minor
      - The cell pitch is a power of two, so the cell index is a subtraction
        and a shift.
-     - placed timing records under ``runs/``
+     - placed timing records of the runs
    * - R11
      - A throughput figure taken over a whole run includes 512 readout
        cycles a tile, about 4.5 cycles a pixel at 1,000 pixels a tile.
@@ -171,8 +172,91 @@ Testbench runs are named by their ``+test`` argument.
        4 to 7 each share one registered readout bus (2 x 377 bits in place
        of 8 x 376). Every bank has its own phase register and its own
        registers for the readout's commands, loaded a cycle ahead, so SRAM
-       pins are driven from bank registers.
-     - runs r02 and r03 under ``runs/``: global route overflow of 69 tracks
-       with 0.0% of the die over capacity, setup at global route met with
-       +11.2 ps of worst slack, placed WNS before repair -76.1 ps on the
-       banks' partial-product stage
+       pins are driven from bank registers. The forward select moved into
+       the read stage.
+     - runs r02 and r03 (global route overflow of 69 tracks with 0.0% of
+       the die over capacity, setup at global route met with +11.2 ps of
+       worst slack, placed WNS before repair -76.1 ps on the banks'
+       partial-product stage); ``+test=contention`` (back-to-back
+       forwarding), ``+test=workload``, ``+test=reset_core``; bank unit
+       test ``tb_back_bank``
+
+
+2 Review of change A1
+=====================
+
+Change A1 was reviewed in the same way, by reviewers who had no part in it
+and were given only the requirements, the architecture plan and the
+specification. The faults they showed are listed below, and each is fixed in
+the STAYLA-DSL Specification or stated there as open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The synthesized count (119,935 cells before the change, 127,804
+       after it and about 128,800 on the current RTL) lies above the
+       roughly 110,000 synthesized cells at which a one-level sign-off run
+       is known to fit the build machine. The cell budget quoted only the
+       170,000 ceiling, so the excess was never stated.
+     - serious
+     - The cell budget states the machine limit and records the miss. The
+       miss stays open and is listed among the open items.
+     - runs r01, r03 and r04 (cell counts); sign-off size check
+   * - F2
+     - The outline was still drawn for 12,600 um^2 of cells (85,000 cells)
+       and a 497 x 124 um core. At the synthesized count the cells take
+       about 19,000 um^2, so that core would start near 73% utilization in
+       place of 63%.
+     - serious
+     - The floorplan sizes the core from the synthesized netlist at 63%
+       and 4:1. The current core is 546.48 x 136.62 um in a die of
+       550.80 x 140.94 um (2.16 um margin), and the outline, region and pin
+       figures of the specification follow it. The outline is fixed at RTL
+       freeze, which has not been declared.
+     - utilization check in run r04 (63.0%, 4.000:1)
+   * - F3
+     - The bank multiply split was unbalanced. Stage one formed both
+       complete partial products with their carry-propagate adds, about
+       525 ps against about 560 ps available, while stage two held a single
+       add of about 200 ps. This matches the worst placed paths of run r04
+       (-49.3 ps).
+     - serious
+     - Stage one ends in carry-save form and stage two does one 16-bit
+       carry-propagate add. The bank input register holds four copies of
+       the weight, each driving four channels. The latency is unchanged.
+       The placed trial of commit c117790 gave a WNS of -13.7 ps.
+     - multiply unit test ``tb_back_multiply`` (every weight against every
+       feature); the testbench; placed timing
+   * - F4
+     - Requirement 5 (the 22-bit saturating add and the forward select
+       between the read register and the write data close in one cycle) was
+       no longer traced once the select had moved into the read-register
+       stage, and the timing budget still quoted the old estimate of
+       510 ps for the select and the add together.
+     - minor
+     - The select loads the read register from the write register in the
+       read stage, and the saturating adds alone fill the add stage, so each
+       closes in one cycle with margin. The specification states this and
+       the budget is updated. The flow's routed slack of the add stage is
+       positive.
+     - ``+test=contention`` (back-to-back forwarding), ``+test=workload``,
+       ``+test=reset_core``; bank unit test ``tb_back_bank``
+
+The review checked the following and found them sound: the window pairing
+and the 24-cycle latency, one-level forwarding with the new select, the
+absence of a readout clear between two updates of one cell, the side-bus
+timing, the readout command timing, the bank phase copies after reset, the
+bus widths (206 and 2 x 377 bits) and the cycle budget.
+
+The review could not settle whether the 22-entry output FIFO still covers
+the credit loop now that reads are decided one cycle earlier, and no proof
+of it was made. It is covered by the readout unit test, which runs tiles
+with ``bev_tready`` high in 60% and in 15% of cycles and loses no beat, and
+by ``+test=backpressure``, which passes.

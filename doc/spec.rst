@@ -19,7 +19,7 @@ weight sum and streamed out as 16 INT8 channel values. The NPU carries four
 instances, and each lifts 16 of the 64 feature channels.
 
 The block is one flat ASAP7 hard macro (top module ``stayla_dsl``) with a core
-clock of 1.475 GHz, about 128,000 standard cells after synthesis and 20 SRAM
+clock of 1.475 GHz, about 128,800 standard cells after synthesis and 20 SRAM
 macros. Ports, registers and the behaviour seen at them are given in the
 STAYLA-DSL Interface.
 
@@ -295,8 +295,8 @@ E5           E8          issue register, one group of ``LANES`` slots
 E6 to E14    E9 to E17   weight pipeline, 9 stages
 E15, E16     E18, E19    transport stages, lane output bus at E16 and E19
 E17          E20         bank input register
-E19          E21         SRAM read (odd edge) and partial products
-E20          E22         read register with forward select, full products
+E19          E21         SRAM read (odd edge), carry-save products
+E20          E22         read register with forward select, 16-bit products
 E21          E23         saturating adds into the write register
 E22          E24         SRAM write (even edge)
 ===========  ==========  ================================================================
@@ -369,9 +369,10 @@ Signal               Width                  Content
 
 For every bank the crossbar selects the lane whose ``lane_valid`` is 1 and
 whose ``lane_bank`` equals the bank number, and loads the bank's input
-register with that lane's address and weight and the group's features. The
-input register is 144 bits with its load flag. An RTL assertion checks that
-no two lanes select one bank in one group.
+register with that lane's address, four copies of its weight and the group's
+features. Each weight copy drives the multipliers of four channels. The
+input register is 6 + 4 x 9 + 128 = 170 bits, 171 with its load flag. An RTL
+assertion checks that no two lanes select one bank in one group.
 
 3.4 Banks
 ---------
@@ -383,17 +384,20 @@ at the next odd edge after it loads. The stages are listed below.
 =======  ======================================================================
 Edge     Bank stage
 =======  ======================================================================
-R        SRAM read at the input address, partial products of the features
-         with the low and high parts of w
-R+1      read register (SRAM output or forwarded sum), full 16-bit products
+R        SRAM read at the input address, products of the features and w
+         in carry-save form
+R+1      read register (SRAM output or forwarded sum), 16-bit products
 R+2      write register, 16 saturating channel adds and the weight add
 R+3      SRAM write (even edge)
 =======  ======================================================================
 
-The first multiply stage forms the products of each feature with w[3:0] and
-with w[8:4], and the second adds them. An RTL assertion in the bank checks
-that its input register is never loaded again before it has been read, which
-would mean two reads in one read slot.
+The first multiply stage reduces the nine partial-product rows of each
+8 x 9 product with 3:2 compressors to a sum and a carry vector, and the
+second stage adds the two in one 16-bit carry-propagate add. The carry-save
+register holds 26 bits a channel, because the five low carry bits are always
+zero and only the exclusive OR of the two bit-15 values matters modulo 2^16.
+An RTL assertion in the bank checks that its input register is never loaded
+again before it has been read, which would mean two reads in one read slot.
 
 The read register takes the bank's write register in place of the SRAM output
 only when the update of the immediately preceding read slot of that bank hit
@@ -403,6 +407,10 @@ and the add stage holds only the 16 + 1 saturating adds. An update two read
 slots back has already been written, so this one-level forward covers every
 back-to-back case. A readout clear withdraws the forward, so the first update
 of the next tile always starts from zero.
+
+The forward select and the 22-bit saturating add therefore close in one
+cycle each, as the STAYLA-DSL Requirements ask in item 5, and the add stage
+has positive routed slack (section 7.1).
 
 Each bank keeps its own copy of the phase bit, with the same reset value as
 the central one. The readout sends its read, clear and address commands one
@@ -513,7 +521,9 @@ the STAYLA-DSL Interface.
 to ``scan_en``. The datapath registers of the banks, the lanes and the
 readout are gated, each group enabled by its own valid. The valid and control
 flops stay on the ungated clock, so none of them can keep a power-up value
-while its gate is closed during reset.
+while its gate is closed during reset. This includes ``bev_tlast``, which
+resets to 0 and loads with every beat, while ``bev_tdata`` and ``bev_tuser``
+load through the output clock gate.
 
 4.4 Scan
 --------
@@ -559,8 +569,10 @@ shrinks to about 30 ps, so flops that launch into SRAM inputs are not SLVT.
 6.1 Outline
 -----------
 
-The outline is a 4:1 rectangle at 63% starting utilization and is fixed at RTL
-freeze. Its size follows from the macro and cell areas below.
+The outline is a 4:1 rectangle at 63% starting utilization. It is sized from
+the synthesized netlist, with every flop counted as its scan flop, and is
+fixed at RTL freeze. Until the freeze it follows the netlist. The areas of
+the current netlist are given below.
 
 =========================================  =================
 Item                                       Area (um^2)
@@ -568,11 +580,16 @@ Item                                       Area (um^2)
 16 x 33.25 x 46.80                         24,898
 4 x 8.36 x 42.00                           1,404
 Macros                                     26,302
-Standard cells with scan flops (about)     12,600
-Core at 63% utilization                    61,750
+Standard cells with scan flops             20,700
+Core at 63% utilization                    74,600
 =========================================  =================
 
-A 4:1 core of 61,750 um^2 is about 497 x 124 um.
+A 4:1 core of 74,600 um^2 is about 546 x 137 um. The width is rounded up to
+a multiple of both the site and the M5 pitch and the height to whole rows,
+which gives a core of 546.48 x 136.62 um (74,660 um^2). A margin of 2.16 um
+on every side keeps the core origin on the row, M4 and M5 grids, so the die
+is 550.80 x 140.94 um. The utilization check measures 63.0% and 4.000:1 on
+this floorplan (Run r04).
 
 6.2 Regions
 -----------
@@ -585,36 +602,39 @@ banks sit in a west and an east region, four banks a side.
 
 Each bank is a pair of macros facing a 20 um channel that holds the bank's
 logic, in the order MY, channel, R0, since the macro pins lie on one vertical
-edge in M4. Macros keep R0 or MY. A bank is 2 x 33.25 + 20 = 86.5 um wide, so
-two banks take 173 um, and the centre column keeps 497 - 2 x 173 = 151 um. In
-each side region two banks form a row flush with the north edge and two a row
-flush with the south edge. The two 46.8 um rows leave a band of about
-124.2 - 93.6 = 30.6 um between them for the 206-bit lane output bus and the
+edge in M4. Macros keep R0 or MY. A bank is 2 x 33.25 + 20 = 86.5 um wide.
+Two banks with a 3 um gap between them (twice the 1.5 um macro halo) take
+176 um, so the centre column keeps 546.48 - 2 x 176 = 194.5 um. In each side
+region two banks form a row flush with the north edge of the core and two a
+row flush with the south edge. The two 46.8 um rows leave a band of
+136.62 - 93.6 = 43.0 um between them for the 206-bit lane output bus and the
 377-bit readout bus of each side, which also use M6 over the macros (M1 to M4
 are blocked there). A channel offers 20 x 46.8 = 936 um^2 for the bank's
 logic, which includes its 16 multipliers.
 
-The farthest bank is about 200 um from the lanes, which one buffered cycle
-crosses. The multipliers sit in the banks because the first placement, with
-16 products per lane on the crossbar and all eight read registers running to
-the readout, overflowed global routing in the band (STAYLA-DSL Design Review,
-row A1).
+The farthest bank channel is about 230 um from the middle of the core, which
+one buffered cycle crosses. The multipliers sit in the banks because the
+first placement, with 16 products per lane on the crossbar and all eight read
+registers running to the readout, overflowed global routing in the band
+(STAYLA-DSL Design Review, row A1).
 
 6.3 Pins
 --------
 
-Pins are placed by interface on the edges listed below.
+Pins are placed by interface on the edges listed below. The north and south
+pins lie over the centre column and the west pins in the band, each 2 um
+clear of the bank macros.
 
 ==============================================  ======  ======  ===================
 Interface                                       Edge    Pins    Length (um)
 ==============================================  ======  ======  ===================
-Pixel stream                                    north   179     497
-BEV stream                                      south   140     497
-Clocks, resets, register port and scan          west    116     30.6 (band)
+Pixel stream                                    north   179     190.5
+BEV stream                                      south   140     190.5
+Clocks, resets, register port and scan          west    116     39.0
 ==============================================  ======  ======  ===================
 
-The west pins lie between the bank rows, at an average pitch of 0.26 um, with
-the ``clk_reg`` logic beside them.
+The west pins have an average pitch of 0.34 um, with the ``clk_reg`` logic
+beside them.
 
 6.4 Layers and power
 --------------------
@@ -648,23 +668,34 @@ Left for clock-to-output, logic, wire and setup               about 560
 ============================================================  ============
 
 At LVT and SS a 16 x 16 multiply needs two stages, and so does the 8 x 9
-splat product with its 16-way fan-out of w. The planning estimates for the
-tightest single-cycle paths were about 240 ps for an SRAM read into the read
-register with derate, about 510 ps for the forward select with the 22-bit
-saturating add, and about 300 ps for the 200 um crossbar hop. The forward
-select now lies in the read stage (section 3.4), which leaves the add stage
-the saturating adds alone. Placed timing replaces these estimates.
+splat product. The bank splits it after the carry-save reduction, with the
+one 16-bit carry-propagate add in the second stage, and each of the four
+weight copies drives four channels (section 3.4). The forward select loads
+the read register in the read stage, so the add stage holds only the 22-bit
+saturating adds and the 24-bit weight add. The planning estimates for the
+other tight single-cycle paths were about 240 ps for an SRAM read into the
+read register with derate and about 300 ps for a 200 um crossbar hop.
+
+Placed and routed timing replaces these estimates. In the placed trial of
+commit c117790 the placed WNS was -13.7 ps, against -49.3 ps in Run r04,
+whose worst paths lay in the bank's first multiply stage. The flow's routed timing in
+Run r04 met setup with +8.8 ps of worst slack, so the bank add stage has
+positive routed slack.
 
 7.2 Cells and thresholds
 ------------------------
 
 The planned count was about 85,000 cells at ``LANES`` = 4. The ceiling on
 the synthesized netlist is 170,000 cells, twice the estimate, because
-synthesis settings alone move the count by half. ``LANES`` stays at the value
-from 2 to 5 nearest 85,000 that still meets the throughput, which is 4. The
-first synthesis gave 119,935 cells, and the multipliers in the banks raise
-the count to 127,804 (Run r03, section 1). SLVT cells are limited to
-35% of all cells, and LVT is free.
+synthesis settings alone move the count by half. A one-level sign-off run is
+known to fit the build machine only up to about 110,000 synthesized cells.
+``LANES`` stays at the value from 2 to 5 nearest 85,000 that still meets the
+throughput, which is 4.
+
+The first synthesis gave 119,935 cells, the multipliers in the banks raised
+the count to 127,804 (Run r03, section 1), and the current RTL gives about
+128,800. The count is under the ceiling but above the machine limit, and this
+miss is open. SLVT cells are limited to 35% of all cells, and LVT is free.
 
 7.3 Known risks
 ---------------
@@ -675,5 +706,5 @@ leaves four cycles for wire stages. The bank phase is held in every bank.
 Other high-fanout registers (issue valid and the broadcast operands) are
 duplicated from placed timing, and each clone's fanout and slack are recorded
 before and after. Two margins are thin: routing in the band, where global
-route leaves 69 tracks of overflow (Run r03, section 1), and SRAM input hold
-at FF with the early clock tap.
+route leaves 118 tracks of overflow (Run r04), and SRAM input hold at FF with
+the early clock tap.
