@@ -16,6 +16,7 @@ r01    4859d89   synthesis     +2 (est.)  0           n/a       n/a          n/a
 r02    4859d89   global route  -264.8     -30,861     +1.9      102,611      n/a    47,353
 r03    037188c   global route  0.0        0.0         met       69           n/a    47,969
 r04    23e8d77   final report  0.0        0.0         met       118          0      49,961
+r05    405ede1   sign-off      +16.8      0.0         +4.6      72           0      48,106
 =====  ========  ============  =========  ==========  ========  ===========  =====  =========
 
 r02 and r03 give the placed WNS in their records (-264.8 and -76.1 ps);

@@ -211,8 +211,13 @@ estimate_parasitics -placement
 
 # Repair
 # The restitched scan links and the SRAM clock branches are new wires, so
-# slew and length are repaired ahead of timing.
+# slew and length are repaired ahead of timing. Case analysis holds scan_en
+# constant and the repair then leaves its net alone, which left 80 clock-gate
+# SE pins over the slew limit at sign-off, so the hold is lifted for this
+# repair.
+unset_case_analysis [get_ports scan_en]
 repair_design_helper
+set_case_analysis 0 [get_ports scan_en]
 repair_timing_helper {*}$::env(HOLD_REPAIR_ARGS)
 detailed_placement
 check_placement -verbose

@@ -19,11 +19,13 @@ and the crossbar and readout buses in the band between the rows.
 ## Status
 
 The design is **not signed off**. The RTL is complete at full size and passes
-its testbench bit-exact against the reference model. The layout flow runs at
-full size through detailed routing with no router DRC violation and no
-negative setup slack in the flow's own final report. The complete sign-off
-run, IR drop, DRC and LVS decks, the hand-off views and RTL freeze are still
-open. Every open item stands in `signoff/pending`.
+its testbench bit-exact against the reference model. The first complete
+sign-off run (r05, commit 405ede1) passed 25 checks, among them setup and hold
+in both modes at both corners, DRC, LVS, IR drop, crossings, equivalence with
+the synthesized netlist, coverage and mutants, and failed two: slew on 80
+clock-gate SE pins of scan_en, and the register-by-register comparison with
+the RTL on the banks' carry-save multiply. Both stand in `signoff/pending`
+with their next step. The hand-off views and RTL freeze are still open.
 
 The table gives the specification's targets against the latest measured
 results. Runs are recorded under `runs/`.
@@ -34,18 +36,18 @@ results. Runs are recorded under `runs/`.
 | Latency, handshake to bank write of slot 15 | at most 28 cycles | 24 (readout start checked cycle-exact) | bench `test=tlast`, c70d74b |
 | Bit-exact BEV output against the model | every beat | 9 of 9 runs pass | sign-off bench check, c70d74b |
 | Mutants caught | 26 of 30, 14 of 20 | passed, 2 survivors | sign-off mutants, 037188c |
-| Core clock at SS with 5% OCV | 677.9 ps | +8.8 ps worst slack after routing (flow's extraction) | r04, 23e8d77 |
-| Placed setup slack before repair | within about 34 ps | -49.3 ps | r04, 23e8d77 |
-| Hold at SS and FF | no negative slack | repaired in the flow, not signed off | r04, 23e8d77 |
-| Synthesized cells | ceiling 170,000 (about 110,000 fits one sign-off run) | 128,326 | r04, c70d74b |
-| SLVT share of cells | at most 35% | 5.8% placed | r04, 23e8d77 |
+| Core clock at SS with 5% OCV | 677.9 ps | +16.8 ps setup, sign-off, both modes | r05, 405ede1 |
+| Placed setup slack before repair | within about 34 ps | -30.3 ps | flow at 831ca39 |
+| Hold at SS and FF | no negative slack | +4.6 ps, sign-off | r05, 405ede1 |
+| Synthesized cells | ceiling 170,000 (about 110,000 fits one sign-off run) | 127,854 | r05, 405ede1 |
+| SLVT share of cells | at most 35% | 15.2% routed | CI at 405ede1 |
 | Starting utilization and outline | 63%, 4:1 | 63.0%, 546.48 x 136.62 um core (die 550.80 x 140.94 um) | r04, 23e8d77 |
 | Global route overflow | none | 118 tracks, 0.0% of the die over capacity | r04, 23e8d77 |
 | Router DRC violations | none | 0 | r04, 23e8d77 |
 | Signal layers and supply layers | M1 to M7, M8 and M9 | held by the floorplan check | r04, 23e8d77 |
-| Static IR drop per rail | within 3% | not run | |
-| Weight-stage slack balance | within 15% of the period | not measured | |
-| DRC and LVS decks, full sign-off | SIGNOFF PASS | not run | |
+| Static IR drop per rail | within 3% | passed | r05, 405ede1 |
+| Weight-stage slack balance | within 15% of the period (101.7 ps) | 50.7 ps spread | CI at 405ede1 |
+| DRC and LVS, full sign-off | SIGNOFF PASS | DRC and LVS passed; SIGNOFF FAIL on electrical and rtl | r05, 405ede1 |
 
 ## Running it
 
@@ -87,8 +89,7 @@ equivalence tools, their versions and the step each one runs are listed in
 The cell count is above the roughly 110,000 synthesized cells at which a
 one-level sign-off is known to fit this machine, mostly because every ASAP7
 scan flop has only an inverted output and because eight banks each hold 16
-multipliers since the crossbar fallback (run r03). The flow inserts several
-thousand hold buffers, most on scan inputs between neighbouring flops. The
-independent review of the crossbar change found the bank's multiply split
-unbalanced, which matches the worst placed path. These are the next work,
-together with the complete sign-off run.
+multipliers since the crossbar fallback (run r03). A complete sign-off
+run of 127,854 synthesized cells nevertheless fitted (three cores, 58
+minutes). Hand-off views (`make handoff`) are being written and are not part
+of this tree yet, and RTL freeze has not been declared.
