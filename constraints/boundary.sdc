@@ -4,7 +4,12 @@
 
 # Port drivers
 # The neighbouring blocks drive every input, clocks included, through a BUFx4.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The integration views are written without them (handoff.sdc sets
+# without_port_drivers), because a timing model would count the clock
+# driver into every arc and the parent times its own drivers.
+if {![info exists without_port_drivers] || !$without_port_drivers} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 
 # Port loads
 # An input of a BUFx4 at the neighbour and a short abutment wire.

@@ -1,0 +1,34 @@
+# ============================================================================
+# handoff_abstract.tcl : abstract LEF of the routed block
+# ============================================================================
+
+read_db $::env(HANDOFF_DB)
+
+# Grid above M7 off the abstract
+# Every occupied layer becomes a whole-die obstruction, which would bury the
+# M9 supply pins. The M8 and M9 straps and their vias are dropped from the
+# session's copy only, so the abstract blocks M1 to M7 and keeps the pins.
+set block   [ord::get_db_block]
+set removed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        set top [expr {$via eq "NULL" ? "" : [[$via getTopLayer] getName]}]
+      } else {
+        set top [[$box getTechLayer] getName]
+      }
+      if {$top in {M8 M9}} {
+        odb::dbSBox_destroy $box
+        incr removed
+      }
+    }
+  }
+}
+puts "Grid shapes on M8 and M9 left out: $removed"
+
+write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_LEF)
