@@ -9,6 +9,7 @@ CI_DIR  := build/ci
 include tools/synth.mk
 include tools/layout.mk
 include tools/checks.mk
+include tools/handoff.mk
 include tools/sim.mk
 include flow/checks.mk
 

@@ -1,0 +1,85 @@
+# ============================================================================
+# handoff.mk : integration views of the routed block
+# ============================================================================
+
+# Needs the variables of layout.mk, so it is read after it. The flow's
+# results are only read.
+
+HANDOFF_DIR     ?= build/handoff
+HANDOFF_SDC     ?= $(abspath constraints/handoff.sdc)
+HANDOFF_THREADS ?= 4
+HANDOFF_PORTS   ?= bev_tvalid pix_tready reg_ack
+HANDOFF_ROUTER   = $(LAYOUT_ROUTER) -threads $(HANDOFF_THREADS) -no_init -exit
+HANDOFF_VIEWS    = $(addprefix $(HANDOFF_DIR)/stayla_dsl,.gds .lef _ss.lib _ff.lib _ss.sdc _ff.sdc .v .spef)
+
+.PHONY: handoff handoff-check handoff-clean
+
+handoff: $(HANDOFF_VIEWS) handoff-check
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+$(HANDOFF_DIR)/stayla_dsl.gds: $(LAYOUT_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/stayla_dsl.lef: $(LAYOUT_RESULTS)/6_final.odb flow/scripts/handoff_abstract.tcl
+	mkdir -p $(@D)/logs
+	HANDOFF_DB=$(abspath $<) HANDOFF_LEF=$(abspath $@) \
+	  $(HANDOFF_ROUTER) $(abspath flow/scripts/handoff_abstract.tcl) > $(@D)/logs/abstract.log 2>&1 \
+	  || { tail -20 $(@D)/logs/abstract.log; rm -f $@; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Timing models
+# ----------------------------------------------------------------------------
+
+# One session a corner. The library lists are the flow's own, read back
+# from its settings.
+HANDOFF_LIBRARIES_ss = SLOW_LIB_FILES
+HANDOFF_LIBRARIES_ff = FAST_LIB_FILES
+
+# Each corner's session also writes the constraints as it resolved them.
+# The port budgets' reference registers differ between the corners, so the
+# constraints come one a corner too.
+$(HANDOFF_DIR)/stayla_dsl_%.lib $(HANDOFF_DIR)/stayla_dsl_%.sdc: \
+  $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/6_final.spef \
+  flow/scripts/handoff_model.tcl $(wildcard constraints/*.sdc)
+	mkdir -p $(@D)/logs
+	libraries=$$($(LAYOUT_FLOW) print-$(HANDOFF_LIBRARIES_$*) | sed 's/^[A-Z_]*: //'); \
+	test -n "$$libraries" || { echo "handoff: no libraries for corner $*"; exit 1; }; \
+	HANDOFF_CORNER=$* HANDOFF_LIBS="$$libraries" \
+	HANDOFF_DB=$(LAYOUT_RESULTS)/6_final.odb HANDOFF_SPEF=$(LAYOUT_RESULTS)/6_final.spef \
+	HANDOFF_SDC=$(HANDOFF_SDC) HANDOFF_LIB=$(abspath $(@D)/stayla_dsl_$*.lib) \
+	HANDOFF_SDC_OUT=$(abspath $(@D)/stayla_dsl_$*.sdc) \
+	HANDOFF_REFERENCE=$(abspath $(@D)/logs/reference_$*.txt) HANDOFF_PORTS="$(HANDOFF_PORTS)" \
+	  $(HANDOFF_ROUTER) $(abspath flow/scripts/handoff_model.tcl) > $(@D)/logs/model_$*.log 2>&1 \
+	  || { tail -20 $(@D)/logs/model_$*.log; rm -f $(@D)/stayla_dsl_$*.lib $(@D)/stayla_dsl_$*.sdc; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Netlist and parasitics
+# ----------------------------------------------------------------------------
+
+$(HANDOFF_DIR)/stayla_dsl.v: $(LAYOUT_RESULTS)/6_final.v tools/strip_netlist.awk
+	mkdir -p $(@D)
+	awk -v ports="" -f tools/strip_netlist.awk $< > $@.part
+	mv $@.part $@
+
+# The flow extracts one SPEF, which serves both corners.
+$(HANDOFF_DIR)/stayla_dsl.spef: $(LAYOUT_RESULTS)/6_final.spef
+	mkdir -p $(@D)
+	cp $< $@
+
+# ----------------------------------------------------------------------------
+# Model check
+# ----------------------------------------------------------------------------
+
+# OpenSTA reads both models, and their clock-to-output must match the flat
+# arrivals of each corner and differ between the corners.
+handoff-check: $(HANDOFF_DIR)/stayla_dsl_ss.lib $(HANDOFF_DIR)/stayla_dsl_ff.lib
+	cd $(HANDOFF_DIR) && HANDOFF_PORTS="$(HANDOFF_PORTS)" \
+	  sta -no_init -exit $(abspath flow/scripts/handoff_check.tcl) 2>&1 | tee logs/check.log; \
+	  exit $${PIPESTATUS[0]}
+
+handoff-clean:
+	rm -rf $(HANDOFF_DIR)
