@@ -26,7 +26,7 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 LAYOUT_DEF = $(LAYOUT_ROUTER) -no_init -exit $(abspath flow/scripts/write_def.tcl)
 
 .PHONY: layout-netlist layout-floorplan layout-place layout-cts layout-grt layout-route layout-final \
-        layout-timing layout-timing-final layout-check layout-picture layout-early layout-clean
+        layout-timing layout-timing-final layout-fanout layout-check layout-picture layout-early layout-clean
 
 # A copy keeps its date when the content is unchanged, so the flow redoes a
 # stage only when its input really changed.
@@ -67,6 +67,12 @@ layout-timing:
 layout-timing-final:
 	$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/scripts/report_timing.tcl) TIMING_STAGE=6_final \
 	  RUN_LOG_NAME_STEM=6_final_timing
+
+# Registers by fanout with their placed setup slack, for the clone record.
+# FANOUT_MIN and FANOUT_NAMES pass through the environment.
+layout-fanout:
+	$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/scripts/fanout_report.tcl) TIMING_STAGE=3_place \
+	  RUN_LOG_NAME_STEM=3_place_fanout
 
 layout-check:
 	python3 flow/check_floorplan.py --config flow/config.mk \
