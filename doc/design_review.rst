@@ -216,10 +216,10 @@ the STAYLA-DSL Specification or stated there as open.
        place of 63%.
      - serious
      - The floorplan sizes the core from the synthesized netlist at 63%
-       and 4:1. The current core is 546.48 x 136.62 um in a die of
-       550.80 x 140.94 um (2.16 um margin), and the outline, region and pin
-       figures of the specification follow it. The outline is fixed at RTL
-       freeze, which has not been declared.
+       and 4:1. At RTL freeze (RTL of commit 23704ee) this gave a core of
+       545.184 x 136.350 um in a die of 549.504 x 140.670 um (2.16 um
+       margin), now fixed in the layout settings; the outline, region and
+       pin figures of the specification follow it.
      - utilization check in run r04 (63.0%, 4.000:1)
    * - F3
      - The bank multiply split was unbalanced. Stage one formed both

@@ -569,10 +569,10 @@ shrinks to about 30 ps, so flops that launch into SRAM inputs are not SLVT.
 6.1 Outline
 -----------
 
-The outline is a 4:1 rectangle at 63% starting utilization. It is sized from
-the synthesized netlist, with every flop counted as its scan flop, and is
-fixed at RTL freeze. Until the freeze it follows the netlist. The areas of
-the current netlist are given below.
+The outline is a 4:1 rectangle at 63% starting utilization. It was sized
+from the synthesized netlist, with every flop counted as its scan flop, and
+is fixed at RTL freeze (section 6.5). The areas of the frozen netlist, as the
+floorplan script measures them, are given below.
 
 =========================================  =================
 Item                                       Area (um^2)
@@ -580,16 +580,17 @@ Item                                       Area (um^2)
 16 x 33.25 x 46.80                         24,898
 4 x 8.36 x 42.00                           1,404
 Macros                                     26,302
-Standard cells with scan flops             20,700
-Core at 63% utilization                    74,600
+Standard cells with scan flops             20,500
+Core at 63% utilization                    74,290
 =========================================  =================
 
-A 4:1 core of 74,600 um^2 is about 546 x 137 um. The width is rounded up to
+A 4:1 core of 74,290 um^2 is about 545 x 136 um. The width is rounded up to
 a multiple of both the site and the M5 pitch and the height to whole rows,
-which gives a core of 546.48 x 136.62 um (74,660 um^2). A margin of 2.16 um
+which gives a core of 545.184 x 136.350 um (74,336 um^2). A margin of 2.16 um
 on every side keeps the core origin on the row, M4 and M5 grids, so the die
-is 550.80 x 140.94 um. The utilization check measures 63.0% and 4.000:1 on
-this floorplan (Run r04).
+is 549.504 x 140.670 um (77,298.7 um^2). The utilization check measures
+63.0% and 4.00:1 on this floorplan. The die and core are now fixed in the
+layout settings, and the floorplan script only reports against them.
 
 6.2 Regions
 -----------
@@ -604,10 +605,10 @@ Each bank is a pair of macros facing a 20 um channel that holds the bank's
 logic, in the order MY, channel, R0, since the macro pins lie on one vertical
 edge in M4. Macros keep R0 or MY. A bank is 2 x 33.25 + 20 = 86.5 um wide.
 Two banks with a 3 um gap between them (twice the 1.5 um macro halo) take
-176 um, so the centre column keeps 546.48 - 2 x 176 = 194.5 um. In each side
+176 um, so the centre column keeps 545.18 - 2 x 176 = 193.2 um. In each side
 region two banks form a row flush with the north edge of the core and two a
 row flush with the south edge. The two 46.8 um rows leave a band of
-136.62 - 93.6 = 43.0 um between them for the 206-bit lane output bus and the
+136.35 - 93.6 = 42.75 um between them for the 206-bit lane output bus and the
 377-bit readout bus of each side, which also use M6 over the macros (M1 to M4
 are blocked there). A channel offers 20 x 46.8 = 936 um^2 for the bank's
 logic, which includes its 16 multipliers.
@@ -645,6 +646,21 @@ IR drop must stay within 3% of the supply on each rail (19 mV at 0.63 V). The
 IR analysis takes 4 mW for each active 64x256 macro and 1.5 mW for each
 256x32 macro, 70 mW in all, and the cell power from the workload run on the
 routed netlist.
+
+6.5 RTL freeze
+--------------
+
+RTL freeze is declared on the RTL of commit 23704ee, the last commit that
+changed ``rtl/``. From the freeze on:
+
+- the die (549.504 x 140.670 um) and core (545.184 x 136.350 um at 2.16 um
+  from each edge) are fixed in the layout settings, and the pin edges and
+  regions of sections 6.2 and 6.3 stay as they are;
+- the port list of the interface specification is fixed;
+- an RTL change is made only for a functional fault or a sign-off miss that
+  no constraint or layout step can close. Its commit message names the fault
+  or miss, and the change is recorded in the STAYLA-DSL Design Review with
+  its reason before the layout is rerun.
 
 
 7 Budgets

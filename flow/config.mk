@@ -33,6 +33,11 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
 export FLOORPLAN_UTILIZATION = 0.63
 export FLOORPLAN_ASPECT      = 4
 export FLOORPLAN_MARGIN      = 2.16
+# Outline fixed at RTL freeze (RTL of commit 23704ee): the die and core that
+# floorplan.tcl sized for that netlist at the settings above. The script now
+# only reports utilization and aspect against them.
+export DIE_AREA              = 0 0 549.504 140.670
+export CORE_AREA             = 2.160 2.160 547.344 138.510
 export PRE_FLOORPLAN_TCL     = $(LAYOUT_SCRIPTS)/floorplan.tcl
 export POST_FLOORPLAN_TCL    = $(LAYOUT_SCRIPTS)/scan_swap.tcl
 
