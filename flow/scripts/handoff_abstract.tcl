@@ -4,10 +4,11 @@
 
 read_db $::env(HANDOFF_DB)
 
-# Grid above M7 off the abstract
+# M9 grid off the abstract
 # Every occupied layer becomes a whole-die obstruction, which would bury the
-# M9 supply pins. The M8 and M9 straps and their vias are dropped from the
-# session's copy only, so the abstract blocks M1 to M7 and keeps the pins.
+# M9 supply pins. The M9 straps and the vias up to them are dropped from the
+# session's copy only, so the abstract blocks M1 to M8, where the block's own
+# straps run, and keeps the M9 pins.
 set block   [ord::get_db_block]
 set removed 0
 foreach net [$block getNets] {
@@ -22,13 +23,13 @@ foreach net [$block getNets] {
       } else {
         set top [[$box getTechLayer] getName]
       }
-      if {$top in {M8 M9}} {
+      if {$top eq "M9"} {
         odb::dbSBox_destroy $box
         incr removed
       }
     }
   }
 }
-puts "Grid shapes on M8 and M9 left out: $removed"
+puts "Grid shapes on M9 left out: $removed"
 
 write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_LEF)
