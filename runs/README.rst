@@ -17,7 +17,11 @@ r02    4859d89   global route  -264.8     -30,861     +1.9      102,611      n/a
 r03    037188c   global route  0.0        0.0         met       69           n/a    47,969
 r04    23e8d77   final report  0.0        0.0         met       118          0      49,961
 r05    405ede1   sign-off      +16.8      0.0         +4.6      72           0      48,106
+r06    23704ee   placement     -30.3      -232.4      -3.3      n/a          n/a    n/a
 =====  ========  ============  =========  ==========  ========  ===========  =====  =========
 
 r02 and r03 give the placed WNS in their records (-264.8 and -76.1 ps);
 the table gives the last stage reached. r04's placed WNS was -49.3 ps.
+r06 is the clone record: the RTL with and without its register copies,
+placed at the frozen outline; the table gives the committed RTL, and the
+record gives both.
