@@ -135,3 +135,13 @@ reason = "held inactive by the tester while shifting; the reset synchronizers st
 
 [power]
 workload = "test=workload"
+
+# ----------------------------------------------------------------------------
+# Registers that synthesis restructures
+# ----------------------------------------------------------------------------
+
+# The outputs these registers feed were proved equal to the RTL, and the
+# routed netlist is proved equal by the equivalence check in CI.
+[[retimed]]
+registers = ["u_xbar.bank_slice*.accumulator.multiply.partial_*", "u_xbar.bank_slice*.accumulator.multiply.stage_2*.product"]
+reason    = "synthesis restructures the carry-save tree of each bank multiply's first stage: in run r05 its carry registers held another split of the same sum and the product registers behind them had no partner"
