@@ -32,7 +32,7 @@ Port               Dir    Width  Clock           Function
 ``reg_addr``       in     12     ``clk_reg``     word address
 ``reg_wdata``      in     32     ``clk_reg``     write data
 ``reg_ack``        out    1      ``clk_reg``     access done
-``reg_rdata``      out    32     ``clk_reg``     read data, valid while ``reg_ack`` is 1
+``reg_rdata``      out    32     ``clk_reg``     read data of the last read
 ``scan_en``        in     1                      scan shift enable
 ``scan_in``        in     16                     scan chain inputs
 ``scan_out``       out    16                     scan chain outputs
@@ -120,7 +120,10 @@ The register port uses a four-phase handshake in ``clk_reg``:
    for a write, ``reg_wdata``. These may settle up to 2.5 ns after a
    ``clk_reg`` edge, and they must stay stable while ``reg_req`` is 1.
 2. The block performs the access and raises ``reg_ack``. For a read,
-   ``reg_rdata`` is valid from the same edge.
+   ``reg_rdata`` is valid from the same edge. It then holds until the edge
+   at which the next read is acknowledged, and writes leave it unchanged.
+   From the assertion of ``rst_reg_n`` it is undefined until a read is
+   acknowledged.
 3. The requester drops ``reg_req``.
 4. The block drops ``reg_ack`` at the edge after it samples ``reg_req`` low.
 

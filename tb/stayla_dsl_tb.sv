@@ -162,6 +162,8 @@ module stayla_dsl_tb;
   logic reg_abort     = 1'b0;
   logic ack_before    = 1'b0;
   int   reg_acks      = 0;
+  logic rdata_known   = 1'b0;
+  logic [31:0] rdata_before;
 
   // Register shadow: index 0..7 for the map, 8 + column for the ray table
   logic [31:0] shadow_value  [0:SHADOW_SIZE-1];
@@ -481,6 +483,16 @@ module stayla_dsl_tb;
           fail("reg_ack fell while reg_req is still high");
         end
       end
+
+      // Read data changes only at a read's acknowledge
+      if (!rst_reg_n) begin
+        rdata_known = 1'b0;
+      end else if (reg_ack === 1'b1 && !ack_before && reg_write === 1'b0) begin
+        rdata_known = 1'b1;
+      end else if (rdata_known && reg_checks_on && reg_rdata !== rdata_before) begin
+        fail($sformatf("reg_rdata changed from 0x%08h to 0x%08h outside a read acknowledge", rdata_before, reg_rdata));
+      end
+      rdata_before = reg_rdata;
       ack_before = (reg_ack === 1'b1);
     end
   end
