@@ -709,8 +709,8 @@ known to fit the build machine only up to about 110,000 synthesized cells.
 throughput, which is 4.
 
 The first synthesis gave 119,935 cells, the multipliers in the banks raised
-the count to 127,804 (Run r03, section 1), and the current RTL gives about
-128,800. The count is under the ceiling but above the machine limit, and this
+the count to 127,804 (Run r03, section 1), and the frozen RTL gives 127,854.
+The count is under the ceiling but above the machine limit, and this
 miss is open. SLVT cells are limited to 35% of all cells, and LVT is free.
 
 7.3 Known risks
@@ -718,9 +718,52 @@ miss is open. SLVT cells are limited to 35% of all cells, and LVT is free.
 
 The mean, inverse sigma and features are broadcast along the 4:1 length to
 lanes spread across it, the crossbar spans every bank, and the fixed latency
-leaves four cycles for wire stages. The bank phase is held in every bank.
-Other high-fanout registers (issue valid and the broadcast operands) are
-duplicated from placed timing, and each clone's fanout and slack are recorded
-before and after. Two margins are thin: routing in the band, where global
-route leaves 118 tracks of overflow (Run r04), and SRAM input hold at FF with
-the early clock tap.
+leaves four cycles for wire stages. The bank phase is held in every bank,
+each bank holds four copies of its weight, and the scheduler's state flops
+have copies for the group decision. Run r06 records the fanout and placed
+slack of each copy before and after. The issue valid and the broadcast
+operands keep one register each, because their placed slack is positive
+(Run r06, section 3). Two margins are thin: routing in the band, where global
+route leaves 59 tracks of overflow on the frozen outline, and SRAM input hold
+at FF with the early clock tap.
+
+
+8 Verification
+==============
+
+The testbench drives the ports from the reference model's cases and checks
+every BEV beat bit for bit, the cycle of the first beat after TLAST and every
+register access. The runs are listed below.
+
+================  ============================================================================
+Run               Content
+================  ============================================================================
+``workload``      conflict-free 16-bin windows, throughput and latency
+``contention``    slots of one pixel, of successive pixels and of successive tiles on one bank
+``backpressure``  random ``bev_tready``, pixel gaps and register reads in a tile
+``extremes``      saturating sums, extreme variances, means, features, pitches and origins
+``tlast``         readout start after TLAST, cycle by cycle
+``reset_core``    core reset alone, in mid-traffic and in each cycle of an access
+``reset_reg``     register reset alone, likewise
+``reset_both``    both resets together
+``reg_late``      register inputs settling 2.5 ns after the edge
+================  ============================================================================
+
+The register monitor checks that ``reg_rdata`` changes only at the edge at
+which a read is acknowledged. This check was added for a mutant of the
+register port that copies the core's read data in every other cycle, which
+the earlier checks, reading ``reg_rdata`` only at the acknowledge, did not
+catch. With the mutant applied by hand, every run of the testbench fails.
+
+One mutant of the mutation check is equivalent at the ports. It loads the
+pitch and origin registers of the ingress in every cycle except the pixel's
+edge E1, in place of only at E1, so a pixel uses the configuration of one
+cycle earlier and the registers follow the configuration while the pixel
+moves on. A register write reaches the core no sooner than about ten core
+cycles after ``reg_req`` rises, so every pixel that could see the difference
+lies in the window in which the STAYLA-DSL Interface (section 5.2) allows
+either value. No test can tell the two apart, and it stays a survivor.
+
+The scan shift test flushes a pattern through each chain on the routed
+netlist. It checks each chain's length and connection, but two flops that
+trade places within one chain shift the same pattern and pass.
