@@ -26,7 +26,7 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 LAYOUT_DEF = $(LAYOUT_ROUTER) -no_init -exit $(abspath flow/scripts/write_def.tcl)
 
 .PHONY: layout-netlist layout-floorplan layout-place layout-cts layout-grt layout-route layout-final \
-        layout-timing layout-timing-final layout-fanout layout-check layout-picture layout-early layout-clean
+        layout-timing layout-timing-final layout-fanout layout-clocks layout-check layout-picture layout-early layout-clean
 
 # A copy keeps its date when the content is unchanged, so the flow redoes a
 # stage only when its input really changed.
@@ -73,6 +73,22 @@ layout-timing-final:
 layout-fanout:
 	$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/scripts/fanout_report.tcl) TIMING_STAGE=3_place \
 	  RUN_LOG_NAME_STEM=3_place_fanout
+
+# Clock tree latency, skew and SRAM lead on the routed database, one
+# session a corner with the flow's own library lists.
+CLOCK_LIBRARIES_ss = SLOW_LIB_FILES
+CLOCK_LIBRARIES_ff = FAST_LIB_FILES
+
+layout-clocks: layout-clocks-ss layout-clocks-ff
+
+layout-clocks-%:
+	libraries=$$($(LAYOUT_FLOW) print-$(CLOCK_LIBRARIES_$*) | sed 's/^[A-Z_]*: //'); \
+	test -n "$$libraries" || { echo "layout-clocks: no libraries for corner $*"; exit 1; }; \
+	CLOCK_CORNER=$* CLOCK_LIBS="$$libraries" CLOCK_DB=$(LAYOUT_RESULTS)/6_final.odb \
+	CLOCK_SPEF=$(LAYOUT_RESULTS)/6_final.spef CLOCK_SDC=$(LAYOUT_SDC) \
+	  $(LAYOUT_ROUTER) -threads $(LAYOUT_CORES) -no_init -exit $(abspath flow/scripts/clock_report.tcl) \
+	  > $(LAYOUT_LOGS)/6_clocks_$*.log 2>&1 || { tail -20 $(LAYOUT_LOGS)/6_clocks_$*.log; exit 1; }
+	sed -n '/== Clock tree/,$$p' $(LAYOUT_LOGS)/6_clocks_$*.log | grep -v '^u_\|^  '
 
 layout-check:
 	python3 flow/check_floorplan.py --config flow/config.mk \
