@@ -84,7 +84,7 @@ picture: layout-picture
 # Full sign-off, outside CI
 # ----------------------------------------------------------------------------
 
-signoff: synth layout-final layout-eqcheck scan-shift four-state own-checks
+signoff: synth layout-final layout-eqcheck scan-shift four-state own-checks layout-clocks handoff
 	signoff run $(CONFIG) --out build/signoff/stayla_dsl
 
 clean-ci:
