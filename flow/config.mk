@@ -75,7 +75,7 @@ export POST_CTS_TCL           = $(LAYOUT_SCRIPTS)/cts_post.tcl
 export CTS_ARGS               = -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} \
                                 -max_skew 30 -repair_clock_nets
 # Times in ps, the kit's unit
-export HOLD_SLACK_MARGIN      = 10
+export HOLD_SLACK_MARGIN      = 15
 # Hold repair pads only the ends that miss the margin, after the tree and at
 # global route (grt_pre.tcl).
 export HOLD_REPAIR_ARGS       = -hold_missed_only
@@ -89,6 +89,10 @@ export SRAM_CLOCK_BUFFER      = BUFx8_ASAP7_75t_L
 # Global route
 # ---------------------------------------------------------------------------
 export PRE_GLOBAL_ROUTE_TCL   = $(LAYOUT_SCRIPTS)/grt_pre.tcl
+# Slew limit at every pin (ps), the cells' default_max_transition, and the
+# percent of it kept in hand by the repair after global route
+export PIN_SLEW_LIMIT         = 320
+export GRT_SLEW_MARGIN        = 25
 
 # ---------------------------------------------------------------------------
 # Final report

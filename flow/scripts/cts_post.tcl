@@ -214,7 +214,9 @@ estimate_parasitics -placement
 # slew and length are repaired ahead of timing. Case analysis holds scan_en
 # constant and the repair then leaves its net alone, which left 80 clock-gate
 # SE pins over the slew limit at sign-off, so the hold is lifted for this
-# repair.
+# repair. The cells' slew limit sits on their outputs only, and sign-off
+# holds every input to it as well, so the same limit is set on the design.
+set_max_transition $::env(PIN_SLEW_LIMIT) [current_design]
 unset_case_analysis [get_ports scan_en]
 repair_design_helper
 set_case_analysis 0 [get_ports scan_en]

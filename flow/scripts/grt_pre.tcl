@@ -1,7 +1,8 @@
 # ============================================================================
-# grt_pre.tcl : hold repair options for the global route step
+# grt_pre.tcl : repair options for the global route step
 # ============================================================================
 
+# Hold repair
 # The stock step calls repair_timing_helper without options. By default the
 # repair goes on padding ends that already meet HOLD_SLACK_MARGIN, which cost
 # 2,000 to 3,000 cells here for no failing end, so HOLD_REPAIR_ARGS are added
@@ -10,5 +11,24 @@ if {[info commands repair_timing_helper_stock] eq ""} {
   rename repair_timing_helper repair_timing_helper_stock
   proc repair_timing_helper {args} {
     repair_timing_helper_stock {*}$args {*}$::env(HOLD_REPAIR_ARGS)
+  }
+}
+
+# Slew repair
+# Case analysis holds scan_en, and a constant net has no slew to repair, so
+# the stock repair leaves the scan_en nets as the tree step buffered them
+# from placement estimates. The cells' slew limit sits on their outputs
+# only, and the far loads of those long nets were over it at sign-off (67
+# pins in run r07), where they also read about 20% slower than in the
+# flow's own extraction. The repair after global route therefore runs with
+# the case analysis lifted and the limit set on every pin, and keeps
+# GRT_SLEW_MARGIN percent of it in hand.
+if {[info commands repair_design_helper_stock] eq ""} {
+  rename repair_design_helper repair_design_helper_stock
+  proc repair_design_helper {} {
+    set_max_transition $::env(PIN_SLEW_LIMIT) [current_design]
+    unset_case_analysis [get_ports scan_en]
+    log_cmd repair_design -verbose -slew_margin $::env(GRT_SLEW_MARGIN)
+    set_case_analysis 0 [get_ports scan_en]
   }
 }
