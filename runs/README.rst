@@ -18,6 +18,7 @@ r03    037188c   global route  0.0        0.0         met       69           n/a
 r04    23e8d77   final report  0.0        0.0         met       118          0      49,961
 r05    405ede1   sign-off      +16.8      0.0         +4.6      72           0      48,106
 r06    23704ee   placement     -30.3      -232.4      -3.3      n/a          n/a    n/a
+r07    91d9a2c   sign-off      +14.7      0.0         +2.2      59           0      47,798
 =====  ========  ============  =========  ==========  ========  ===========  =====  =========
 
 r02 and r03 give the placed WNS in their records (-264.8 and -76.1 ps);
