@@ -57,7 +57,7 @@ block's own and the parent's drivers count once.
 
 The models hold no on-chip variation: the block is closed with 5% derate on
 cells and nets, and the parent applies its own derate to the model's arcs.
-The hold margin left in the block at FF was +4.6 ps in sign-off run r05, so
+The hold margin left in the block at FF was +5.9 ps in sign-off run r08, so
 the parent should not count on more.
 
 The models do not carry the block's timing exceptions. At the parent:
@@ -88,6 +88,6 @@ the M9 straps. The parent's own drop adds to it.
 ==========================
 
 - No Liberty power tables are written; the workload power of sign-off run
-  r05 is the figure to budget from.
+  r08 (194 mW, 153 mW of it in the SRAMs) is the figure to budget from.
 - The SPEF is one extraction; sign-off extracts each corner on its own.
 - The LEF carries no antenna figures for the pins.

@@ -724,7 +724,7 @@ have copies for the group decision. Run r06 records the fanout and placed
 slack of each copy before and after. The issue valid and the broadcast
 operands keep one register each, because their placed slack is positive
 (Run r06, section 3). Two margins are thin: routing in the band, where global
-route leaves 59 tracks of overflow on the frozen outline, and SRAM input hold
+route leaves 61 tracks of overflow on the frozen outline, and SRAM input hold
 at FF with the early clock tap.
 
 

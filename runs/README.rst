@@ -19,6 +19,7 @@ r04    23e8d77   final report  0.0        0.0         met       118          0  
 r05    405ede1   sign-off      +16.8      0.0         +4.6      72           0      48,106
 r06    23704ee   placement     -30.3      -232.4      -3.3      n/a          n/a    n/a
 r07    91d9a2c   sign-off      +14.7      0.0         +2.2      59           0      47,798
+r08    15c55ca   sign-off      +15.4      0.0         +5.9      61           0      48,200
 =====  ========  ============  =========  ==========  ========  ===========  =====  =========
 
 r02 and r03 give the placed WNS in their records (-264.8 and -76.1 ps);

@@ -11,43 +11,54 @@ hard macro, `stayla_dsl`, with a core clock of 1.475 GHz (677.9 ps) at SS and
 
 ![Routed layout, lower metal layers](doc/layout.png)
 
-The picture shows the routed layout of the run of commit 23e8d77 (flow) on the
-RTL of commit c70d74b: banks in two rows at the west and east ends, their
-channels between the macro pairs, the ray tables at the north of the centre,
-and the crossbar and readout buses in the band between the rows.
+The picture shows the routed layout of sign-off run r08 (flow and RTL of
+commit 15c55ca, RTL frozen at commit 23704ee): banks in two rows at the west
+and east ends, their channels between the macro pairs, the ray tables at the
+north of the centre, and the crossbar and readout buses in the band between
+the rows.
 
 ## Status
 
-The design is **not signed off**. The RTL is complete at full size and passes
-its testbench bit-exact against the reference model. The first complete
-sign-off run (r05, commit 405ede1) passed 25 checks, among them setup and hold
-in both modes at both corners, DRC, LVS, IR drop, crossings, equivalence with
-the synthesized netlist, coverage and mutants, and failed two: slew on 80
-clock-gate SE pins of scan_en, and the register-by-register comparison with
-the RTL on the banks' carry-save multiply. Both stand in `signoff/pending`
-with their next step. The hand-off views and RTL freeze are still open.
+The design is **signed off**: sign-off run r08 on the layout of commit
+15c55ca gave SIGNOFF PASS with 28 checks passed and six with nothing to
+judge. It ran from a clean checkout of that commit on the database that the
+flow built from it; `make signoff` was not run as one command. The project's
+own scripts (scan shift through every chain, four-state reset, SLVT share,
+utilization and aspect, weight-stage slack balance) passed in CI on a clean
+build of the same commit, whose flow gave the same figures. The RTL is frozen at commit 23704ee, and the
+die and core are fixed in the layout settings. The hand-off views are built
+and checked by `make handoff`; sign-off does not judge them.
 
 The table gives the specification's targets against the latest measured
-results. Runs are recorded under `runs/`.
+results. Runs are recorded under `runs/`, and sign-off's figures of the last
+complete run under `runs/signoff.csv`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput on conflict-free 16-bin windows | at most 4.0 cycles a pixel | 4.000 | bench `test=workload`, c70d74b |
-| Latency, handshake to bank write of slot 15 | at most 28 cycles | 24 (readout start checked cycle-exact) | bench `test=tlast`, c70d74b |
-| Bit-exact BEV output against the model | every beat | 9 of 9 runs pass | sign-off bench check, c70d74b |
-| Mutants caught | 26 of 30, 14 of 20 | passed, 2 survivors | sign-off mutants, 037188c |
-| Core clock at SS with 5% OCV | 677.9 ps | +16.8 ps setup, sign-off, both modes | r05, 405ede1 |
-| Placed setup slack before repair | within about 34 ps | -30.3 ps | flow at 831ca39 |
-| Hold at SS and FF | no negative slack | +4.6 ps, sign-off | r05, 405ede1 |
-| Synthesized cells | ceiling 170,000 (about 110,000 fits one sign-off run) | 127,854 | r05, 405ede1 |
-| SLVT share of cells | at most 35% | 15.2% routed | CI at 405ede1 |
-| Starting utilization and outline | 63%, 4:1 | 63.0%, 546.48 x 136.62 um core (die 550.80 x 140.94 um) | r04, 23e8d77 |
-| Global route overflow | none | 118 tracks, 0.0% of the die over capacity | r04, 23e8d77 |
-| Router DRC violations | none | 0 | r04, 23e8d77 |
-| Signal layers and supply layers | M1 to M7, M8 and M9 | held by the floorplan check | r04, 23e8d77 |
-| Static IR drop per rail | within 3% | passed | r05, 405ede1 |
-| Weight-stage slack balance | within 15% of the period (101.7 ps) | 50.7 ps spread | CI at 405ede1 |
-| DRC and LVS, full sign-off | SIGNOFF PASS | DRC and LVS passed; SIGNOFF FAIL on electrical and rtl | r05, 405ede1 |
+| Throughput on conflict-free 16-bin windows | at most 4.0 cycles a pixel | 4.000 | r08 bench `test=workload`, 15c55ca |
+| Latency, handshake to bank write of slot 15 | at most 28 cycles | 24, readout start checked cycle-exact | r08 bench `test=tlast`, 15c55ca |
+| Bit-exact BEV output against the model | every beat | 9 of 9 runs pass | r08 bench, 15c55ca |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 20 of 20 in control; the survivor is equivalent | r08, 15c55ca |
+| Core clock at SS with 5% OCV | 677.9 ps | +15.4 ps setup slack, both modes | r08, 15c55ca |
+| Placed setup slack before repair | within about 34 ps | -30.3 ps | r06, 23704ee |
+| Hold at SS and FF | no negative slack | +5.9 ps (FF, pixel input) | r08, 15c55ca |
+| Slew, capacitance at every pin | Liberty limits | none over, worst slew 0.231 ns of 0.32 | r08, 15c55ca |
+| Synthesized cells | ceiling 170,000 (about 110,000 fits one sign-off run) | 127,854 | r08, 15c55ca |
+| SLVT share of cells | at most 35% | 15.8% of 139,872 logic cells | own check, 15c55ca |
+| Starting utilization and outline | 63%, 4:1 | 63.0%, 3.998:1; core 545.184 x 136.350 um, die 549.504 x 140.670 um | own check, 15c55ca |
+| Global route overflow | none | 61 tracks on 61 edges, none short of tracks | flow, 15c55ca |
+| Router DRC violations | none | 0 | r08, 15c55ca |
+| Signal layers and supply layers | M1 to M7, M8 and M9 | no net above M7, no supply above M9 | r08, 15c55ca |
+| Static IR drop per rail | within 3% | 2.50% on VDD, 1.94% on VSS | r08, 15c55ca |
+| Weight-stage slack balance | within 15% of the period (101.7 ps) | 63.5 ps spread | own check, 15c55ca |
+| Clock trees, SS | measured | `clk_core` 439.4 to 465.5 ps, 26.1 ps skew; SRAM clocks 24.8 to 77.0 ps early | `make layout-clocks`, 15c55ca |
+| Clock trees, FF | measured | `clk_core` 267.9 to 286.0 ps, 18.1 ps skew; SRAM clocks 12.3 to 45.0 ps early | `make layout-clocks`, 15c55ca |
+| DRC, LVS, full sign-off | SIGNOFF PASS | SIGNOFF PASS; DRC and LVS passed, 0 router violations | r08, 15c55ca |
+
+The block is flat, one level, so no timing across a hierarchy is needed:
+sign-off times the whole block at once. The SDC sets no slew limit on clock
+paths, so the own check of clock-path slew does not apply; the clock report
+measures the register clock pins anyway (at most 46.5 ps at SS).
 
 ## Running it
 
@@ -57,10 +68,18 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the model tests, the unit testbenches, a check that the committed
 testbench cases are what the generator writes, the function sign-off (design,
-bench and mutants), synthesis with its equivalence check, the early sign-off
-on the netlist and on the placed layout, the layout flow at full size, the
-floorplan and scan check and the placed-slack check. `make signoff` rebuilds
-everything and runs the whole sign-off.
+bench, coverage and mutants), synthesis with its equivalence check, the early
+sign-off on the netlist and on the placed layout, the layout flow at full size
+through detailed routing, the floorplan, scan and slack checks, the router's
+violation report, the equivalence of the routed netlist with the RTL, the scan
+shift and four-state simulations and the project's own checks (SLVT share,
+utilization and aspect, weight-stage slack balance).
+
+`make signoff` rebuilds everything from the checkout, runs those scripts,
+measures the clock trees (`make layout-clocks`), builds and checks the
+hand-off views (`make handoff`) and runs the whole sign-off. `make handoff`
+alone writes the GDS, LEF, SS and FF Liberty, SDC, netlist and SPEF into
+`build/handoff` from a routed build; `doc/integration.rst` describes them.
 
 The project needs the installed `signoff` command, which is the project's
 sign-off: only SIGNOFF PASS signs the design off. It also needs
@@ -80,16 +99,31 @@ equivalence tools, their versions and the step each one runs are listed in
 | `constraints/` | SDC by clock and interface, one entry file per mode |
 | `flow/` | layout settings, hook scripts and the project's own layout checks |
 | `signoff/` | sign-off configuration, locked limits and open items |
-| `doc/` | specification, interface, design review |
-| `runs/` | run table and records |
+| `doc/` | specification, interface, integration notes, design review |
+| `runs/` | run table, records and the figures of the last sign-off |
 | `tools/` | everything that names the implementation tools |
 
 ## Open items
 
-The cell count is above the roughly 110,000 synthesized cells at which a
-one-level sign-off is known to fit this machine, mostly because every ASAP7
-scan flop has only an inverted output and because eight banks each hold 16
-multipliers since the crossbar fallback (run r03). A complete sign-off
-run of 127,854 synthesized cells nevertheless fitted (three cores, 58
-minutes). Hand-off views (`make handoff`) are being written and are not part
-of this tree yet, and RTL freeze has not been declared.
+Nothing that sign-off judges is open. The items below are known and left
+as they are.
+
+- The synthesized count, 127,854 cells, is above the roughly 110,000 at
+  which a one-level sign-off is known to fit this machine. It fitted with
+  three cores in 89 minutes (run r08).
+- Placed setup slack is -30.3 ps before the repair that follows the clock
+  tree, inside the -34 ps that `signoff/pending` allows. The ingress
+  direction registers on those paths were not copied (run r06, section 3).
+- Hold is thin: +5.9 ps at FF on a pixel input at sign-off, and +1.7 ps in
+  the flow's own report.
+- One mutant of the ingress survives and is equivalent at the ports
+  (STAYLA-DSL Specification, section 8). The scan shift test cannot tell two
+  flops that trade places within a chain.
+- The register comparison with the RTL leaves the banks' carry-save
+  registers, which synthesis restructures, and a few hundred other points to
+  random simulation.
+- The timing models carry no on-chip variation and none of the block's
+  timing exceptions, the LEF has no antenna figures, and the SPEF is one
+  extraction for both corners (`doc/integration.rst`).
+- The outline is fixed in the specification and the layout settings; the
+  locked limits have no entry for it.
