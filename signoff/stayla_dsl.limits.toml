@@ -69,3 +69,9 @@ macro_mw.fakeram7_256x32 = 1.5
 [[goal]]
 figure = "bench_cycles_per_pixel"
 max    = 4.0
+
+# Outline frozen with the RTL: 4:1 core at 63% starting utilization,
+# die 549.504 x 140.670 um
+[[goal]]
+figure = "die_area_um2"
+max    = 77299
