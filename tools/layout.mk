@@ -25,7 +25,7 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 LAYOUT_DEF = $(LAYOUT_ROUTER) -no_init -exit $(abspath flow/scripts/write_def.tcl)
 
-.PHONY: layout-netlist layout-floorplan layout-place layout-cts layout-grt layout-route layout-final \
+.PHONY: layout-extract layout-netlist layout-floorplan layout-place layout-cts layout-grt layout-route layout-final \
         layout-timing layout-timing-final layout-fanout layout-clocks layout-check layout-picture layout-early layout-clean
 
 # A copy keeps its date when the content is unchanged, so the flow redoes a
@@ -64,9 +64,39 @@ layout-timing:
 	$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/scripts/report_timing.tcl) TIMING_STAGE=3_place \
 	  RUN_LOG_NAME_STEM=3_place_timing
 
-layout-timing-final:
-	$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/scripts/report_timing.tcl) TIMING_STAGE=6_final \
-	  RUN_LOG_NAME_STEM=6_final_timing
+# Routed parasitics
+# laypnr's own extraction read setup 4.6 ps and fast hold 3.5 ps away from
+# sign-off in run r08, so the routed DEF is extracted by OpenROAD with the
+# kit's rules, as sign-off extracts it. Every routed report and view reads
+# this SPEF.
+LAYOUT_SPEF = $(LAYOUT_RESULTS)/6_final_rcx.spef
+
+$(LAYOUT_SPEF): $(LAYOUT_RESULTS)/6_final.def flow/scripts/extract.tcl
+	lefs=$$($(LAYOUT_FLOW) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //' | paste -sd' '); \
+	rules=$$($(LAYOUT_FLOW) print-RCX_RULES | sed 's/^[A-Z_]*: //'); \
+	test -n "$$rules" || { echo "layout: no extraction rules"; exit 1; }; \
+	EXTRACT_LEFS="$$lefs" EXTRACT_DEF=$(LAYOUT_RESULTS)/6_final.def EXTRACT_RULES=$$rules \
+	EXTRACT_SPEF=$@.part openroad -threads $(LAYOUT_CORES) -no_init -exit $(abspath flow/scripts/extract.tcl) \
+	  > $(LAYOUT_LOGS)/6_extract.log 2>&1 || { tail -20 $(LAYOUT_LOGS)/6_extract.log; rm -f $@.part; exit 1; }
+	mv $@.part $@
+
+layout-extract: $(LAYOUT_SPEF)
+
+# Routed timing in one session a corner, with the flow's own library lists,
+# read as sign-off reads them.
+TIMING_LIBRARIES_ss = SLOW_LIB_FILES
+TIMING_LIBRARIES_ff = FAST_LIB_FILES
+
+layout-timing-final: layout-timing-final-ss layout-timing-final-ff
+
+layout-timing-final-%: $(LAYOUT_SPEF)
+	libraries=$$($(LAYOUT_FLOW) print-$(TIMING_LIBRARIES_$*) | sed 's/^[A-Z_]*: //'); \
+	test -n "$$libraries" || { echo "layout-timing-final: no libraries for corner $*"; exit 1; }; \
+	TIMING_CORNER=$* TIMING_LIBS="$$libraries" TIMING_DB=$(LAYOUT_RESULTS)/6_final.odb \
+	TIMING_SPEF=$(LAYOUT_SPEF) TIMING_SDC=$(LAYOUT_SDC) \
+	  $(LAYOUT_ROUTER) -threads $(LAYOUT_CORES) -no_init -exit $(abspath flow/scripts/final_timing.tcl) \
+	  > $(LAYOUT_LOGS)/6_final_timing_$*.log 2>&1 || { tail -20 $(LAYOUT_LOGS)/6_final_timing_$*.log; exit 1; }
+	grep '^worst slack' $(LAYOUT_LOGS)/6_final_timing_$*.log
 
 # Registers by fanout with their placed setup slack, for the clone record.
 # FANOUT_MIN and FANOUT_NAMES pass through the environment.
@@ -81,11 +111,11 @@ CLOCK_LIBRARIES_ff = FAST_LIB_FILES
 
 layout-clocks: layout-clocks-ss layout-clocks-ff
 
-layout-clocks-%:
+layout-clocks-%: $(LAYOUT_SPEF)
 	libraries=$$($(LAYOUT_FLOW) print-$(CLOCK_LIBRARIES_$*) | sed 's/^[A-Z_]*: //'); \
 	test -n "$$libraries" || { echo "layout-clocks: no libraries for corner $*"; exit 1; }; \
 	CLOCK_CORNER=$* CLOCK_LIBS="$$libraries" CLOCK_DB=$(LAYOUT_RESULTS)/6_final.odb \
-	CLOCK_SPEF=$(LAYOUT_RESULTS)/6_final.spef CLOCK_SDC=$(LAYOUT_SDC) \
+	CLOCK_SPEF=$(LAYOUT_SPEF) CLOCK_SDC=$(LAYOUT_SDC) \
 	  $(LAYOUT_ROUTER) -threads $(LAYOUT_CORES) -no_init -exit $(abspath flow/scripts/clock_report.tcl) \
 	  > $(LAYOUT_LOGS)/6_clocks_$*.log 2>&1 || { tail -20 $(LAYOUT_LOGS)/6_clocks_$*.log; exit 1; }
 	sed -n '/== Clock tree/,$$p' $(LAYOUT_LOGS)/6_clocks_$*.log | grep -v '^u_\|^  '
