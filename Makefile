@@ -68,7 +68,8 @@ early-place:
 
 slack-check:
 	python3 flow/check_slack.py --pending signoff/pending --stage placed $(LAYOUT_LOGS)/3_place_timing.log
-	python3 flow/check_slack.py --pending signoff/pending --stage routed $(LAYOUT_LOGS)/6_final_timing.log
+	python3 flow/check_slack.py --pending signoff/pending --stage routed \
+	  $(LAYOUT_LOGS)/6_final_timing_ss.log $(LAYOUT_LOGS)/6_final_timing_ff.log
 
 # The router's violation report must exist and be empty.
 LAYOUT_REPORTS = $(LAYOUT_DIR)/reports/asap7/stayla_dsl/base

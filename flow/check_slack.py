@@ -19,7 +19,7 @@ import sys
 from pathlib import Path
 
 PATTERNS = {
-    "setup_slack": re.compile(r"^wns max (-?[0-9.]+)\s*$"),
+    "setup_slack": re.compile(r"^(?:wns|worst slack) max (-?[0-9.]+)\s*$"),
     "hold_slack": re.compile(r"^worst slack min (-?[0-9.]+)\s*$"),
 }
 LIMIT = re.compile(r"\blimit (-?[0-9.]+) ps\b")
@@ -35,6 +35,20 @@ def read_report(path, stage):
     return found
 
 
+def read_reports(paths, stage):
+    """Worst figure over the reports; each report must give every figure."""
+    worst = {}
+    for path in paths:
+        found = read_report(path, stage)
+        for key in PATTERNS:
+            name = f"{stage}_{key}"
+            if name not in found:
+                worst[name] = None
+            elif worst.get(name, 0.0) is not None:
+                worst[name] = min(found[name], worst.get(name, found[name]))
+    return {name: value for name, value in worst.items() if value is not None}
+
+
 def read_pending(path, keys):
     rows = {}
     for line in Path(path).read_text().splitlines():
@@ -46,19 +60,19 @@ def read_pending(path, keys):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("report", help="placed timing report (report_wns and report_worst_slack lines)")
+    parser.add_argument("reports", nargs="+", help="timing reports (report_wns or report_worst_slack lines)")
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--stage", default="placed", help="prefix of the pending keys")
     args = parser.parse_args()
 
     keys = [f"{args.stage}_{key}" for key in PATTERNS]
-    slacks = read_report(args.report, args.stage)
+    slacks = read_reports(args.reports, args.stage)
     rows = read_pending(args.pending, keys)
     failures = 0
 
     for key in keys:
         if key not in slacks:
-            print(f"FAIL {key}: no figure in {args.report}")
+            print(f"FAIL {key}: no figure in one of {', '.join(args.reports)}")
             failures += 1
             continue
         slack = slacks[key]
