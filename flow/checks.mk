@@ -8,7 +8,7 @@ OWN_CHECKS_DIR     ?= build/ownchecks
 OWN_CHECKS_THREADS ?= 4
 OWN_CHECKS_LEF_DIR  = $(FLOW_HOME)/platforms/asap7/lef
 
-.PHONY: own-checks vt-check outline-check stage-slack stage-slack-check
+.PHONY: own-checks vt-check outline-check stage-slack stage-slack-check stage-slack-table
 
 own-checks: vt-check outline-check stage-slack-check
 
@@ -35,5 +35,24 @@ stage-slack:
 	$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/scripts/stage_slack.tcl) TIMING_STAGE=6_final \
 	  LOG_DIR=$(abspath $(OWN_CHECKS_DIR)) RUN_LOG_NAME_STEM=6_final_stage_slack
 
+STAGE_SLACK_PERIOD = 677.9
+STAGE_SLACK_LOG    = $(OWN_CHECKS_DIR)/6_final_stage_slack.log
+
 stage-slack-check: stage-slack
-	python3 flow/check_stage_slack.py --period 677.9 $(OWN_CHECKS_DIR)/6_final_stage_slack.log
+	python3 flow/check_stage_slack.py --period $(STAGE_SLACK_PERIOD) $(STAGE_SLACK_LOG)
+
+# Table for runs/. The layout's commit and run are given on the command line
+# (STAGE_SLACK_COMMIT, STAGE_SLACK_RUN) because the layout folder can hold an
+# older build than the checkout.
+STAGE_SLACK_TABLE ?= runs/stage_slack.rst
+
+# Make keeps the command line's variables last first, so they are turned
+# round for the record.
+reverse_words = $(if $(1),$(call reverse_words,$(wordlist 2,$(words $(1)),$(1))) $(firstword $(1)))
+
+stage-slack-table: stage-slack
+	test -n "$(STAGE_SLACK_COMMIT)" -a -n "$(STAGE_SLACK_RUN)" || \
+	  { echo "stage-slack-table: give STAGE_SLACK_COMMIT and STAGE_SLACK_RUN of the layout"; exit 1; }
+	python3 flow/check_stage_slack.py --period $(STAGE_SLACK_PERIOD) $(STAGE_SLACK_LOG) \
+	  --table $(STAGE_SLACK_TABLE) --commit $(STAGE_SLACK_COMMIT) --run $(STAGE_SLACK_RUN) \
+	  --command "make stage-slack-table $(strip $(call reverse_words,$(MAKEOVERRIDES)))"
