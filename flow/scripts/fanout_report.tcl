@@ -1,5 +1,5 @@
 # ============================================================================
-# fanout_report.tcl : high-fanout registers and their placed setup slack
+# fanout_report.tcl : high-fanout registers and their setup slack
 # ============================================================================
 #
 # Lists every register whose output reaches at least FANOUT_MIN loads and
@@ -7,13 +7,38 @@
 # counted through the buffers and inverters that follow the register (an
 # ASAP7 scan flop has only QN, so every register drives an inverter first),
 # the way a clone would split them. Registers whose name matches
-# FANOUT_NAMES (a list of glob patterns) are listed whatever their fanout.
-# The stage is read with placement parasitics, so the figures are those
-# that the clone decisions are taken from.
+# FANOUT_NAMES (a list of glob patterns) are listed whatever their fanout,
+# and a pattern that matches no register stops the run.
+#
+# A placed stage (3_*) is read with placement parasitics and ideal clocks. A
+# finished stage (6_*) is read with propagated clocks and the flow's own
+# extraction at the slow corner, which must exist.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(TIMING_STAGE).odb $::env(TIMING_STAGE).sdc
-estimate_parasitics -placement
+set stage $::env(TIMING_STAGE)
+load_design $stage.odb $stage.sdc
+
+# Parasitics by stage
+switch -glob $stage {
+  3_* {
+    set mode placed
+    estimate_parasitics -placement
+  }
+  6_* {
+    set mode routed
+    set spef $::env(RESULTS_DIR)/$stage.spef
+    if {![file exists $spef]} {
+      puts "fanout_report: no extracted parasitics at $spef"
+      exit 1
+    }
+    set_propagated_clock [all_clocks]
+    read_spef -corner slow $spef
+  }
+  default {
+    puts "fanout_report: stage $stage is neither placed (3_*) nor finished (6_*)"
+    exit 1
+  }
+}
 
 set fanout_min [expr {[info exists ::env(FANOUT_MIN)] ? $::env(FANOUT_MIN) : 24}]
 set names      [expr {[info exists ::env(FANOUT_NAMES)] ? $::env(FANOUT_NAMES) : {}}]
@@ -47,7 +72,36 @@ proc end_loads {net} {
   return $count
 }
 
+# Worst setup slack through a pin at the slow corner, empty when untimed
+proc slow_slack {pin} {
+  set paths [find_timing_paths -through $pin -corner slow -path_delay max]
+  if {[llength $paths] == 0} {
+    return ""
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+# Whole block at the slow corner, from its own paths because the slack
+# reports take the worst of both corners
+set worst 1e30
+foreach path [find_timing_paths -corner slow -path_delay max -group_path_count 1] {
+  set worst [expr {min($worst, [get_property $path slack])}]
+}
+set total 0.0
+foreach path [find_timing_paths -corner slow -path_delay max -slack_max 0 \
+    -group_path_count 1000000 -endpoint_path_count 1] {
+  set total [expr {$total + [get_property $path slack]}]
+}
+puts "\n== Setup at the slow corner, $mode"
+puts [format "worst slack max %.1f" $worst]
+puts [format "wns max %.1f" [expr {min($worst, 0.0)}]]
+puts [format "tns max %.1f" $total]
+
 set rows {}
+set matched [dict create]
+foreach pattern $names {
+  dict set matched $pattern 0
+}
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -58,8 +112,8 @@ foreach inst [$block getInsts] {
   set named 0
   foreach pattern $names {
     if {[string match $pattern $name]} {
+      dict incr matched $pattern
       set named 1
-      break
     }
   }
   foreach iterm [$inst getITerms] {
@@ -69,13 +123,12 @@ foreach inst [$block getInsts] {
     set loads [end_loads [$iterm getNet]]
     if {$loads >= $fanout_min || $named} {
       set pin [get_pins -of_objects [get_cells $name] -filter "direction == output"]
-      set slack [get_property [lindex $pin 0] slack_max]
-      lappend rows [list $name $master $loads $slack]
+      lappend rows [list $name $master $loads [slow_slack [lindex $pin 0]]]
     }
   }
 }
 
-puts "\n== Registers by fanout, placed setup slack at the slow corner (ps)"
+puts "\n== Registers by fanout, $mode setup slack at the slow corner (ps)"
 puts [format "%-72s %-22s %6s %9s" register cell fanout slack]
 foreach row [lsort -integer -decreasing -index 2 $rows] {
   lassign $row name master loads slack
@@ -87,3 +140,17 @@ foreach row [lsort -integer -decreasing -index 2 $rows] {
   puts [format "%-72s %-22s %6d %9s" $name $master $loads $slack]
 }
 puts "\n== Registers listed: [llength $rows] (fanout of $fanout_min and more, or named)"
+
+# A pattern that names no register is a stale list, not an empty result
+puts "\n== Registers by pattern"
+set unmatched 0
+dict for {pattern count} $matched {
+  puts [format "%-60s %6d" $pattern $count]
+  if {$count == 0} {
+    incr unmatched
+  }
+}
+if {$unmatched > 0} {
+  puts "fanout_report: $unmatched of the FANOUT_NAMES patterns match no register"
+  exit 1
+}
