@@ -26,7 +26,7 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 LAYOUT_DEF = $(LAYOUT_ROUTER) -no_init -exit $(abspath flow/scripts/write_def.tcl)
 
 .PHONY: layout-netlist layout-floorplan layout-place layout-cts layout-grt layout-route layout-final \
-        layout-timing layout-timing-final layout-fanout layout-clocks layout-check layout-picture layout-early layout-clean
+        layout-timing layout-timing-final layout-fanout layout-fanout-routed layout-clocks layout-check layout-picture layout-early layout-clean
 
 # A copy keeps its date when the content is unchanged, so the flow redoes a
 # stage only when its input really changed.
@@ -68,11 +68,18 @@ layout-timing-final:
 	$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/scripts/report_timing.tcl) TIMING_STAGE=6_final \
 	  RUN_LOG_NAME_STEM=6_final_timing
 
-# Registers by fanout with their placed setup slack, for the clone record.
-# FANOUT_MIN and FANOUT_NAMES pass through the environment.
+# Registers by fanout with their setup slack at SS, placed or routed, for
+# the clone record. FANOUT_MIN and FANOUT_NAMES pass through the
+# environment, and the report is checked section by section.
 layout-fanout:
 	$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/scripts/fanout_report.tcl) TIMING_STAGE=3_place \
 	  RUN_LOG_NAME_STEM=3_place_fanout
+	python3 flow/check_fanout.py $(LAYOUT_LOGS)/3_place_fanout.log
+
+layout-fanout-routed:
+	$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/scripts/fanout_report.tcl) TIMING_STAGE=6_final \
+	  RUN_LOG_NAME_STEM=6_final_fanout
+	python3 flow/check_fanout.py $(LAYOUT_LOGS)/6_final_fanout.log
 
 # Clock tree latency, skew and SRAM lead on the routed database, one
 # session a corner with the flow's own library lists.
