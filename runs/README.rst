@@ -20,10 +20,14 @@ r05    405ede1   sign-off      +16.8      0.0         +4.6      72           0  
 r06    23704ee   placement     -30.3      -232.4      -3.3      n/a          n/a    n/a
 r07    91d9a2c   sign-off      +14.7      0.0         +2.2      59           0      47,798
 r08    15c55ca   sign-off      +15.4      0.0         +5.9      61           0      48,200
+r09    3294754   final report  0.0        0.0         +1.7      61           0      48,200
 =====  ========  ============  =========  ==========  ========  ===========  =====  =========
 
 r02 and r03 give the placed WNS in their records (-264.8 and -76.1 ps);
 the table gives the last stage reached. r04's placed WNS was -49.3 ps.
 r06 is the clone record: the RTL with and without its register copies,
 placed at the frozen outline; the table gives the committed RTL, and the
-record gives both.
+record gives both. r09 repeats that comparison on the routed layout, with
+a third variant that keeps only the weight copies. Its row gives the
+committed RTL (the r08 layout) from the flow's final report, and the record
+gives all three.
