@@ -2,6 +2,7 @@
 # handoff_abstract.tcl : abstract LEF of the routed block
 # ============================================================================
 
+source [file join [file dirname [info script]] handoff_common.tcl]
 read_db $::env(HANDOFF_DB)
 
 # M9 grid off the abstract
@@ -33,3 +34,4 @@ foreach net [$block getNets] {
 puts "Grid shapes on M9 left out: $removed"
 
 write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_LEF)
+handoff_header $::env(HANDOFF_LEF) "#" ""
