@@ -8,11 +8,13 @@
 HANDOFF_DIR     ?= build/handoff
 HANDOFF_SDC     ?= $(abspath constraints/handoff.sdc)
 HANDOFF_THREADS ?= 4
-HANDOFF_PORTS   ?= bev_tvalid pix_tready reg_ack
+
 HANDOFF_ROUTER   = $(LAYOUT_ROUTER) -threads $(HANDOFF_THREADS) -no_init -exit
 HANDOFF_VIEWS    = $(addprefix $(HANDOFF_DIR)/stayla_dsl,.gds .lef _ss.lib _ff.lib _ss.sdc _ff.sdc .v .spef)
+HANDOFF_COMMITTED = stayla_dsl.lef stayla_dsl_ss.lib stayla_dsl_ff.lib stayla_dsl_ss.sdc stayla_dsl_ff.sdc
+HANDOFF_SUMMED    = stayla_dsl.gds stayla_dsl.v stayla_dsl.spef
 
-.PHONY: handoff handoff-check handoff-clean
+.PHONY: handoff handoff-check handoff-views handoff-sums handoff-clean
 
 handoff: $(HANDOFF_VIEWS) handoff-check
 
@@ -24,7 +26,8 @@ $(HANDOFF_DIR)/stayla_dsl.gds: $(LAYOUT_RESULTS)/6_final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/stayla_dsl.lef: $(LAYOUT_RESULTS)/6_final.odb flow/scripts/handoff_abstract.tcl
+$(HANDOFF_DIR)/stayla_dsl.lef: $(LAYOUT_RESULTS)/6_final.odb flow/scripts/handoff_abstract.tcl \
+  flow/scripts/handoff_common.tcl
 	mkdir -p $(@D)/logs
 	HANDOFF_DB=$(abspath $<) HANDOFF_LEF=$(abspath $@) \
 	  $(HANDOFF_ROUTER) $(abspath flow/scripts/handoff_abstract.tcl) > $(@D)/logs/abstract.log 2>&1 \
@@ -44,7 +47,7 @@ HANDOFF_LIBRARIES_ff = FAST_LIB_FILES
 # constraints come one a corner too.
 $(HANDOFF_DIR)/stayla_dsl_%.lib $(HANDOFF_DIR)/stayla_dsl_%.sdc: \
   $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/6_final.spef \
-  flow/scripts/handoff_model.tcl $(wildcard constraints/*.sdc)
+  flow/scripts/handoff_model.tcl flow/scripts/handoff_common.tcl $(wildcard constraints/*.sdc)
 	mkdir -p $(@D)/logs
 	libraries=$$($(LAYOUT_FLOW) print-$(HANDOFF_LIBRARIES_$*) | sed 's/^[A-Z_]*: //'); \
 	test -n "$$libraries" || { echo "handoff: no libraries for corner $*"; exit 1; }; \
@@ -52,7 +55,7 @@ $(HANDOFF_DIR)/stayla_dsl_%.lib $(HANDOFF_DIR)/stayla_dsl_%.sdc: \
 	HANDOFF_DB=$(LAYOUT_RESULTS)/6_final.odb HANDOFF_SPEF=$(LAYOUT_RESULTS)/6_final.spef \
 	HANDOFF_SDC=$(HANDOFF_SDC) HANDOFF_LIB=$(abspath $(@D)/stayla_dsl_$*.lib) \
 	HANDOFF_SDC_OUT=$(abspath $(@D)/stayla_dsl_$*.sdc) \
-	HANDOFF_REFERENCE=$(abspath $(@D)/logs/reference_$*.txt) HANDOFF_PORTS="$(HANDOFF_PORTS)" \
+	HANDOFF_REFERENCE=$(abspath $(@D)/logs/reference_$*.txt) \
 	  $(HANDOFF_ROUTER) $(abspath flow/scripts/handoff_model.tcl) > $(@D)/logs/model_$*.log 2>&1 \
 	  || { tail -20 $(@D)/logs/model_$*.log; rm -f $(@D)/stayla_dsl_$*.lib $(@D)/stayla_dsl_$*.sdc; exit 1; }
 
@@ -74,12 +77,27 @@ $(HANDOFF_DIR)/stayla_dsl.spef: $(LAYOUT_RESULTS)/6_final.spef
 # Model check
 # ----------------------------------------------------------------------------
 
-# OpenSTA reads both models, and their clock-to-output must match the flat
-# arrivals of each corner and differ between the corners.
+# OpenSTA reads both models in one instance of the block, and the setup and
+# hold slack of every data port must match the flat slack of each corner.
 handoff-check: $(HANDOFF_DIR)/stayla_dsl_ss.lib $(HANDOFF_DIR)/stayla_dsl_ff.lib
-	cd $(HANDOFF_DIR) && HANDOFF_PORTS="$(HANDOFF_PORTS)" \
+	cd $(HANDOFF_DIR) && HANDOFF_CONSTRAINTS=$(abspath constraints) \
 	  sta -no_init -exit $(abspath flow/scripts/handoff_check.tcl) 2>&1 | tee logs/check.log; \
 	  exit $${PIPESTATUS[0]}
+
+# ----------------------------------------------------------------------------
+# Committed views and release sums
+# ----------------------------------------------------------------------------
+
+# The views under views/ are renewed only from a build whose check passed.
+handoff-views: handoff
+	mkdir -p views
+	cp $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_COMMITTED)) views/
+
+# Size and SHA-256 of the views that are not committed, for the release notes
+handoff-sums: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SUMMED))
+	cd $(HANDOFF_DIR) && sha256sum $(HANDOFF_SUMMED) > SHA256SUMS
+	cd $(HANDOFF_DIR) && while read -r sum name; do \
+	  printf '%-18s %12s  %s\n' $$name $$(stat -c %s $$name) $$sum; done < SHA256SUMS
 
 handoff-clean:
 	rm -rf $(HANDOFF_DIR)
