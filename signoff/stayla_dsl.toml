@@ -145,3 +145,20 @@ workload = "test=workload"
 [[retimed]]
 registers = ["u_xbar.bank_slice*.accumulator.multiply.partial_*", "u_xbar.bank_slice*.accumulator.multiply.stage_2*.product"]
 reason    = "synthesis restructures the carry-save tree of each bank multiply's first stage: in run r05 its carry registers held another split of the same sum and the product registers behind them had no partner"
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Committed copies of the views that make handoff-views writes
+[[rebuilt]]
+committed = "views/stayla_dsl.lef"
+built     = "build/handoff/stayla_dsl.lef"
+
+[[rebuilt]]
+committed = "views/stayla_dsl_*.lib"
+built     = "build/handoff/stayla_dsl_*.lib"
+
+[[rebuilt]]
+committed = "views/stayla_dsl_*.sdc"
+built     = "build/handoff/stayla_dsl_*.sdc"

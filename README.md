@@ -27,7 +27,8 @@ own scripts (scan shift through every chain, four-state reset, SLVT share,
 utilization and aspect, weight-stage slack balance) passed in CI on a clean
 build of the same commit, whose flow gave the same figures. The RTL is frozen at commit 23704ee, and the
 die and core are fixed in the layout settings. The hand-off views are built
-and checked by `make handoff`; sign-off does not judge them.
+and checked by `make handoff`. The LEF, Liberty and SDC views are committed
+under `views/`, and sign-off's rebuilt check compares them with a new build.
 
 The table gives the specification's targets against the latest measured
 results. Runs are recorded under `runs/`, and sign-off's figures of the last
@@ -79,7 +80,10 @@ utilization and aspect, weight-stage slack balance).
 measures the clock trees (`make layout-clocks`), builds and checks the
 hand-off views (`make handoff`) and runs the whole sign-off. `make handoff`
 alone writes the GDS, LEF, SS and FF Liberty, SDC, netlist and SPEF into
-`build/handoff` from a routed build; `doc/integration.rst` describes them.
+`build/handoff` from a routed build, `make handoff-views` also copies the
+LEF, Liberty and SDC into `views/`, and `make handoff-sums` writes the size
+and SHA-256 of the GDS, netlist and SPEF. `doc/integration.rst` describes
+the views.
 
 The project needs the installed `signoff` command, which is the project's
 sign-off: only SIGNOFF PASS signs the design off. It also needs
