@@ -46,13 +46,13 @@ HANDOFF_LIBRARIES_ff = FAST_LIB_FILES
 # The port budgets' reference registers differ between the corners, so the
 # constraints come one a corner too.
 $(HANDOFF_DIR)/stayla_dsl_%.lib $(HANDOFF_DIR)/stayla_dsl_%.sdc: \
-  $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/6_final.spef \
+  $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_SPEF) \
   flow/scripts/handoff_model.tcl flow/scripts/handoff_common.tcl $(wildcard constraints/*.sdc)
 	mkdir -p $(@D)/logs
 	libraries=$$($(LAYOUT_FLOW) print-$(HANDOFF_LIBRARIES_$*) | sed 's/^[A-Z_]*: //'); \
 	test -n "$$libraries" || { echo "handoff: no libraries for corner $*"; exit 1; }; \
 	HANDOFF_CORNER=$* HANDOFF_LIBS="$$libraries" \
-	HANDOFF_DB=$(LAYOUT_RESULTS)/6_final.odb HANDOFF_SPEF=$(LAYOUT_RESULTS)/6_final.spef \
+	HANDOFF_DB=$(LAYOUT_RESULTS)/6_final.odb HANDOFF_SPEF=$(LAYOUT_SPEF) \
 	HANDOFF_SDC=$(HANDOFF_SDC) HANDOFF_LIB=$(abspath $(@D)/stayla_dsl_$*.lib) \
 	HANDOFF_SDC_OUT=$(abspath $(@D)/stayla_dsl_$*.sdc) \
 	HANDOFF_REFERENCE=$(abspath $(@D)/logs/reference_$*.txt) \
@@ -68,8 +68,8 @@ $(HANDOFF_DIR)/stayla_dsl.v: $(LAYOUT_RESULTS)/6_final.v tools/strip_netlist.awk
 	awk -v ports="" -f tools/strip_netlist.awk $< > $@.part
 	mv $@.part $@
 
-# The flow extracts one SPEF, which serves both corners.
-$(HANDOFF_DIR)/stayla_dsl.spef: $(LAYOUT_RESULTS)/6_final.spef
+# One extraction, as at sign-off, serves both corners.
+$(HANDOFF_DIR)/stayla_dsl.spef: $(LAYOUT_SPEF)
 	mkdir -p $(@D)
 	cp $< $@
 

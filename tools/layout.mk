@@ -107,8 +107,8 @@ layout-fanout:
 	  RUN_LOG_NAME_STEM=3_place_fanout
 	python3 flow/check_fanout.py $(LAYOUT_LOGS)/3_place_fanout.log
 
-layout-fanout-routed:
-	$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/scripts/fanout_report.tcl) TIMING_STAGE=6_final \
+layout-fanout-routed: $(LAYOUT_SPEF)
+	$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/scripts/fanout_report.tcl) TIMING_STAGE=6_final ROUTED_SPEF=$(LAYOUT_SPEF) \
 	  RUN_LOG_NAME_STEM=6_final_fanout
 	python3 flow/check_fanout.py $(LAYOUT_LOGS)/6_final_fanout.log
 
