@@ -30,9 +30,9 @@ outline-check:
 # The report is read from the flow's results and written here, so the log
 # folder is moved out of the flow's work area.
 stage-slack: LAYOUT_CORES = $(OWN_CHECKS_THREADS)
-stage-slack:
+stage-slack: $(LAYOUT_SPEF)
 	mkdir -p $(OWN_CHECKS_DIR)
-	$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/scripts/stage_slack.tcl) TIMING_STAGE=6_final \
+	$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/scripts/stage_slack.tcl) TIMING_STAGE=6_final ROUTED_SPEF=$(LAYOUT_SPEF) \
 	  LOG_DIR=$(abspath $(OWN_CHECKS_DIR)) RUN_LOG_NAME_STEM=6_final_stage_slack
 
 STAGE_SLACK_PERIOD = 677.9

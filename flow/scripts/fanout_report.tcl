@@ -26,7 +26,7 @@ switch -glob $stage {
   }
   6_* {
     set mode routed
-    set spef $::env(RESULTS_DIR)/$stage.spef
+    set spef $::env(ROUTED_SPEF)
     if {![file exists $spef]} {
       puts "fanout_report: no extracted parasitics at $spef"
       exit 1

@@ -8,7 +8,7 @@ load_design $::env(TIMING_STAGE).odb $::env(TIMING_STAGE).sdc
 # Extracted parasitics
 # Placement estimates would make the stages look alike, so the run stops
 # when the stage has no SPEF. Only the slow corner is reported.
-set spef $::env(RESULTS_DIR)/$::env(TIMING_STAGE).spef
+set spef $::env(ROUTED_SPEF)
 if {![file exists $spef]} {
   puts "stage slack: no parasitics at $spef"
   exit 1
