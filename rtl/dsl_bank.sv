@@ -8,6 +8,7 @@ module dsl_bank #(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  input  logic         phase,
 
   input  logic         update_load,
   input  logic [5:0]   update_address,
@@ -27,22 +28,10 @@ module dsl_bank #(
   localparam int WORD_BITS = CHANNELS * SUM_BITS + WEIGHT_BITS;
   localparam int LOW_BITS = 8 * SUM_BITS + WEIGHT_BITS;
   localparam int HIGH_BITS = 8 * SUM_BITS;
-  localparam int WEIGHT_COPIES = 4;
 
   // --------------------------------------------------------------------------
   // Bank phase and readout commands
   // --------------------------------------------------------------------------
-
-  // Local copy of the top-level phase: same reset value, so equal in every cycle
-  logic phase;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      phase <= 1'b0;
-    end else begin
-      phase <= ~phase;
-    end
-  end
 
   // The readout sends its commands one cycle early, so only bank flops drive
   // the macro pins. The reset value clears address 0 while reset is held.
@@ -170,14 +159,13 @@ module dsl_bank #(
   // Input register
   // --------------------------------------------------------------------------
 
-  // Each weight copy drives the multipliers of four channels
-  logic [5:0]                 input_address;
-  logic [WEIGHT_COPIES*9-1:0] input_weights;
-  logic [127:0]               input_features;
+  logic [5:0]   input_address;
+  logic [8:0]   input_weight;
+  logic [127:0] input_features;
 
   always_ff @(posedge input_clk) begin
     input_address  <= update_address;
-    input_weights  <= {WEIGHT_COPIES{update_weight}};
+    input_weight   <= update_weight;
     input_features <= update_features;
   end
 
@@ -191,15 +179,15 @@ module dsl_bank #(
 
   always_ff @(posedge slot_clk) begin
     slot_address <= input_address;
-    slot_weight  <= input_weights[8:0];
+    slot_weight  <= input_weight;
   end
 
   dsl_splat_lane #(
-    .COPIES (WEIGHT_COPIES)
+    .COPIES (1)
   ) multiply (
     .first_clk  (slot_clk),
     .second_clk (product_clk),
-    .weights    (input_weights),
+    .weights    (input_weight),
     .features   (input_features),
     .products   (slot_products)
   );

@@ -66,8 +66,6 @@ module dsl_bin_sched #(
   logic                   cur_last;
 
   // Next slots of the pixel being dispatched
-  logic                   head_current;
-  logic                   head_waiting;
   logic [LANES:0]         head_live;
   logic [LANES-1:0]       head_valid;
   logic [LANES-1:0][2:0]  head_bank;
@@ -134,7 +132,7 @@ module dsl_bin_sched #(
   assign desc_available = desc_valid || desc_hold;
   assign from_wait      = !cur_valid && wait_valid;
   assign from_desc      = !cur_valid && !wait_valid && desc_available;
-  assign active         = head_current || head_waiting || desc_available;
+  assign active         = cur_valid || wait_valid || desc_available;
 
   always_comb begin
     if (wait_valid) begin
@@ -205,17 +203,17 @@ module dsl_bin_sched #(
   end
 
   // The group decision reads the head registers, which hold the same slots
-  // as the shifted view straight from flops. head_current and head_waiting
-  // copy cur_valid and wait_valid, so the wide source muxes stay off this path.
+  // as the shifted view straight from flops, so the wide source muxes stay
+  // off this path.
   always_comb begin
     for (int lane = 0; lane <= LANES; lane++) begin
-      lane_live[lane] = (lane < SLOTS) && (!head_current || head_live[lane]);
+      lane_live[lane] = (lane < SLOTS) && (!cur_valid || head_live[lane]);
     end
     for (int lane = 0; lane < LANES; lane++) begin
-      if (head_current) begin
+      if (cur_valid) begin
         lane_valid[lane] = head_valid[lane];
         lane_bank[lane]  = head_bank[lane];
-      end else if (head_waiting) begin
+      end else if (wait_valid) begin
         lane_valid[lane] = wait_slot_valid[lane];
         lane_bank[lane]  = wait_slot_bank[lane];
       end else begin
@@ -303,13 +301,11 @@ module dsl_bin_sched #(
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cur_valid    <= 1'b0;
-      head_current <= 1'b0;
-      cur_shift    <= (LANES+1)'(1);
+      cur_valid <= 1'b0;
+      cur_shift <= (LANES+1)'(1);
     end else begin
-      cur_valid    <= active && !finish;
-      head_current <= active && !finish;
-      cur_shift    <= advance;
+      cur_valid <= active && !finish;
+      cur_shift <= advance;
     end
   end
 
@@ -363,13 +359,11 @@ module dsl_bin_sched #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      wait_valid   <= 1'b0;
-      head_waiting <= 1'b0;
-      desc_hold    <= 1'b0;
+      wait_valid <= 1'b0;
+      desc_hold  <= 1'b0;
     end else begin
-      wait_valid   <= move_desc || (wait_valid && !from_wait);
-      head_waiting <= move_desc || (wait_valid && !from_wait);
-      desc_hold    <= desc_available && !from_desc && !move_desc;
+      wait_valid <= move_desc || (wait_valid && !from_wait);
+      desc_hold  <= desc_available && !from_desc && !move_desc;
     end
   end
 
@@ -418,8 +412,6 @@ module dsl_bin_sched #(
         else $error("pixel descriptor overwritten before it was queued");
       assert (!(pixel_accepted && (outstanding == 2'd3)))
         else $error("pixel accepted with no descriptor space");
-      assert ((head_current == cur_valid) && (head_waiting == wait_valid))
-        else $error("scheduler state copies differ");
     end
   end
 

@@ -84,6 +84,7 @@ module dsl_xbar #(
       .clk             (clk),
       .rst_n           (rst_n),
       .scan_en         (scan_en),
+      .phase           (phase),
       .update_load     (load),
       .update_address  (address),
       .update_weight   (weight),
