@@ -25,7 +25,7 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 LAYOUT_DEF = $(LAYOUT_ROUTER) -no_init -exit $(abspath flow/scripts/write_def.tcl)
 
-.PHONY: layout-extract layout-netlist layout-floorplan layout-place layout-cts layout-grt layout-route layout-final \
+.PHONY: layout-extract layout-hold-drift layout-netlist layout-floorplan layout-place layout-cts layout-grt layout-route layout-final \
         layout-timing layout-timing-final layout-fanout layout-fanout-routed layout-clocks layout-check layout-picture \
         layout-early layout-clean
 
@@ -98,6 +98,25 @@ layout-timing-final-%: $(LAYOUT_SPEF)
 	  $(LAYOUT_ROUTER) -threads $(LAYOUT_CORES) -no_init -exit $(abspath flow/scripts/final_timing.tcl) \
 	  > $(LAYOUT_LOGS)/6_final_timing_$*.log 2>&1 || { tail -20 $(LAYOUT_LOGS)/6_final_timing_$*.log; exit 1; }
 	grep '^worst slack' $(LAYOUT_LOGS)/6_final_timing_$*.log
+
+# Fast-corner hold lost between the view of the repair after global route and
+# the routed block as sign-off times it, the measure for HOLD_SLACK_MARGIN.
+HOLD_DRIFT_BOUND ?= 60
+
+layout-hold-drift: $(LAYOUT_SPEF)
+	slow=$$($(LAYOUT_FLOW) print-SLOW_LIB_FILES | sed 's/^[A-Z_]*: //'); \
+	fast=$$($(LAYOUT_FLOW) print-FAST_LIB_FILES | sed 's/^[A-Z_]*: //'); \
+	set_rc=$$($(LAYOUT_FLOW) print-SET_RC_TCL | sed 's/^[A-Z_]*: //'); \
+	test -n "$$slow" -a -n "$$fast" -a -n "$$set_rc" || { echo "layout-hold-drift: no libraries"; exit 1; }; \
+	HOLD_VIEW=repair HOLD_SLOW_LIBS="$$slow" HOLD_FAST_LIBS="$$fast" HOLD_SET_RC=$$set_rc \
+	HOLD_DB=$(LAYOUT_RESULTS)/5_1_grt.odb HOLD_SDC=$(LAYOUT_RESULTS)/5_1_grt.sdc HOLD_SLACK_MAX=$(HOLD_DRIFT_BOUND) \
+	  $(LAYOUT_ROUTER) -threads $(LAYOUT_CORES) -no_init -exit $(abspath flow/scripts/hold_drift.tcl) \
+	  > $(LAYOUT_LOGS)/5_1_grt_hold.log 2>&1 || { tail -20 $(LAYOUT_LOGS)/5_1_grt_hold.log; exit 1; }; \
+	HOLD_VIEW=routed HOLD_FAST_LIBS="$$fast" HOLD_DB=$(LAYOUT_RESULTS)/6_final.odb HOLD_SPEF=$(LAYOUT_SPEF) \
+	HOLD_SDC=$(LAYOUT_SDC) HOLD_SLACK_MAX=$$(( $(HOLD_DRIFT_BOUND) + 20 )) \
+	  $(LAYOUT_ROUTER) -threads $(LAYOUT_CORES) -no_init -exit $(abspath flow/scripts/hold_drift.tcl) \
+	  > $(LAYOUT_LOGS)/6_final_hold.log 2>&1 || { tail -20 $(LAYOUT_LOGS)/6_final_hold.log; exit 1; }
+	python3 flow/hold_drift.py --below $(HOLD_DRIFT_BOUND) $(LAYOUT_LOGS)/5_1_grt_hold.log $(LAYOUT_LOGS)/6_final_hold.log
 
 # Registers by fanout with their setup slack at SS, placed or routed, for
 # the clone record. FANOUT_MIN and FANOUT_NAMES pass through the
