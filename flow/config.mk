@@ -60,6 +60,11 @@ export PRE_IO_PLACEMENT_TCL          = $(LAYOUT_SCRIPTS)/pins.tcl
 export PLACE_DENSITY                 = 0.55
 export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
+# The placer swells cells until routing demand meets this share of capacity.
+# At the default of 1.0 global routing left 40 to 60 gcell edges one track
+# over in the band and at the bank pin edges, at 0.9 about 25, at 0.8 about
+# 20 (run r10).
+export GLOBAL_PLACEMENT_ARGS         = -routability_target_rc_metric 0.8
 
 # ---------------------------------------------------------------------------
 # Clock tree
@@ -74,8 +79,12 @@ export POST_CTS_TCL           = $(LAYOUT_SCRIPTS)/cts_post.tcl
 # pays for it at the fast corner.
 export CTS_ARGS               = -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} \
                                 -max_skew 30 -repair_clock_nets
-# Times in ps, the kit's unit
-export HOLD_SLACK_MARGIN      = 15
+# Times in ps, the kit's unit. The margin covers the hold that an end loses
+# between the repair after global route and the routed block as sign-off
+# times it (make layout-hold-drift): at most 11.6 ps on the layout of run
+# r08, and 5 to 6 ps at the 1st percentile in run r10, where a few ends lost
+# up to 15.7 ps and kept 1.7 ps at the fast corner.
+export HOLD_SLACK_MARGIN      = 12
 # Hold repair pads only the ends that miss the margin, after the tree and at
 # global route (grt_pre.tcl).
 export HOLD_REPAIR_ARGS       = -hold_missed_only

@@ -169,3 +169,29 @@ foreach inst $macros {
     block_area $block [$box xMin] [$core yMin] [$box xMax] $y0
   }
 }
+
+# Read-data escape
+# The 256 read-data pins fill every M4 track over the lowest 12.3 um of a
+# bank macro's pin edge. In the north row they face the channel mouth, where
+# global routing overflowed in run r08, so cells are kept out of a strip
+# beside them and of the corner below.
+set escape_width [expr {round(3.0 * $dbu)}]
+set escape_below [expr {round(4.0 * $dbu)}]
+set escape_span  [expr {round(13.0 * $dbu)}]
+foreach inst $bank_macros {
+  set box [$inst getBBox]
+  if {[$box yMin] < ([$core yMin] + [$core yMax]) / 2} {
+    continue
+  }
+  set y0 [expr {[$box yMin] - $escape_below}]
+  set y1 [expr {[$box yMin] + $escape_span}]
+  if {[$inst getOrient] eq "MY"} {
+    set x0 [$box xMax]
+    set x1 [expr {[$box xMax] + $halo_dbu + $escape_width}]
+  } else {
+    set x0 [expr {[$box xMin] - $halo_dbu - $escape_width}]
+    set x1 [$box xMin]
+  }
+  # Soft, so the taps and row ends already there stay legal
+  [odb::dbBlockage_create $block $x0 $y0 $x1 $y1] setSoft
+}
