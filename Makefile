@@ -67,8 +67,8 @@ early-place:
 	signoff run $(CONFIG) --early $(LAYOUT_RESULTS)/3_place.def --out $(CI_DIR)/early_place
 
 slack-check:
-	python3 flow/check_slack.py --pending signoff/pending --stage placed $(LAYOUT_LOGS)/3_place_timing.log
-	python3 flow/check_slack.py --pending signoff/pending --stage routed \
+	python3 flow/check_slack.py --stage placed $(LAYOUT_LOGS)/3_place_timing.log
+	python3 flow/check_slack.py --stage routed \
 	  $(LAYOUT_LOGS)/6_final_timing_ss.log $(LAYOUT_LOGS)/6_final_timing_ff.log
 
 # The router's violation report must exist and be empty.
