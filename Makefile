@@ -22,7 +22,8 @@ include flow/checks.mk
 
 ci: test-model test-unit cases-check function synth synth-cells synth-eqcheck \
     early-synth implement place-check early-place slack-check route-check \
-    layout-check-db layout-eqcheck scan-shift four-state own-checks
+    layout-check-db layout-eqcheck scan-shift scan-capture scan-capture-fault scan-view-fault \
+    four-state own-checks
 	@echo "ci: every step passed"
 
 # ----------------------------------------------------------------------------
@@ -84,7 +85,7 @@ picture: layout-picture
 # Full sign-off, outside CI
 # ----------------------------------------------------------------------------
 
-signoff: synth layout-final layout-eqcheck scan-shift four-state own-checks layout-clocks handoff
+signoff: synth layout-final layout-eqcheck scan-shift scan-capture four-state own-checks layout-clocks handoff
 	signoff run $(CONFIG) --out build/signoff/stayla_dsl
 
 clean-ci:
