@@ -10,7 +10,7 @@ HANDOFF_SDC     ?= $(abspath constraints/handoff.sdc)
 HANDOFF_THREADS ?= 4
 HANDOFF_PORTS   ?= bev_tvalid pix_tready reg_ack
 HANDOFF_ROUTER   = $(LAYOUT_ROUTER) -threads $(HANDOFF_THREADS) -no_init -exit
-HANDOFF_VIEWS    = $(addprefix $(HANDOFF_DIR)/stayla_dsl,.gds .lef _ss.lib _ff.lib _ss.sdc _ff.sdc .v .spef)
+HANDOFF_VIEWS    = $(addprefix $(HANDOFF_DIR)/stayla_dsl,.gds .lef _ss.lib _ff.lib _ss.sdc _ff.sdc .v .spef .scan)
 
 .PHONY: handoff handoff-check handoff-clean
 
@@ -69,6 +69,22 @@ $(HANDOFF_DIR)/stayla_dsl.v: $(LAYOUT_RESULTS)/6_final.v tools/strip_netlist.awk
 $(HANDOFF_DIR)/stayla_dsl.spef: $(LAYOUT_RESULTS)/6_final.spef
 	mkdir -p $(@D)
 	cp $< $@
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# Pin directions come from the cell and macro LEF views the flow placed.
+HANDOFF_SCAN_CHAINS ?= 16
+HANDOFF_SCAN_LEFS    = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/, \
+  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+  fakeram7_64x256.lef fakeram7_256x32.lef)
+
+$(HANDOFF_DIR)/stayla_dsl.scan: $(LAYOUT_RESULTS)/6_final.v flow/scan_view.py
+	mkdir -p $(@D)
+	python3 flow/scan_view.py --netlist $< --lef $(HANDOFF_SCAN_LEFS) \
+	  --chains $(HANDOFF_SCAN_CHAINS) --out $@.part
+	mv $@.part $@
 
 # ----------------------------------------------------------------------------
 # Model check

@@ -9,7 +9,7 @@ SIM_THREADS ?= 4
 SIM_SEED    ?= 1
 SIM          = poppy sim --seed $(SIM_SEED) --threads $(SIM_THREADS) --timescale 1ns/1ps
 
-.PHONY: scan-shift four-state four-state-rtl four-state-synth
+.PHONY: scan-shift scan-capture scan-capture-fault scan-view-fault four-state four-state-rtl four-state-synth
 
 # ----------------------------------------------------------------------------
 # Cell models
@@ -51,6 +51,65 @@ scan-shift: $(SIM_CELLS)
 	  +chain_report=$(abspath $(SCAN_REPORT)) 2>&1 | tee $(SCAN_DIR)/scan_shift.log; \
 	  exit $${PIPESTATUS[0]}
 	grep -q '^scan: all 16 chains PASS' $(SCAN_DIR)/scan_shift.log
+
+# ----------------------------------------------------------------------------
+# Load, capture and unload on the routed netlist
+# ----------------------------------------------------------------------------
+
+SCAN_VIEW         ?= build/handoff/stayla_dsl.scan
+CAPTURE_DIR        = $(SIM_DIR)/capture
+CAPTURE_PATTERNS  ?= 4
+CAPTURE_UNKNOWN   ?= 0
+FAULT_CHAIN       ?= 3
+FAULT_POSITION    ?= 900
+
+# $(call run_capture,NETLIST,FOLDER) runs the predicting and then the loading
+# simulation, leaves their logs in FOLDER and passes the simulator's exit
+# code on.
+CAPTURE_ARGS = --top scan_capture_tb -nospecify +patterns=$(CAPTURE_PATTERNS) +max_unknown=$(CAPTURE_UNKNOWN)
+
+define run_capture
+mkdir -p $(2)
+rm -f $(2)/expected.txt $(2)/predict.log $(2)/capture.log
+python3 tests/scan/scan_map.py $(SCAN_VIEW) --out $(2)/capture_map.svh
+printf '%s\n' $(abspath $(SIM_CELLS) $(SIM_OWN_CELLS) $(SIM_MACROS) $(1) tests/scan/scan_capture_tb.sv) \
+  > $(2)/files.f
+$(SIM) -f $(2)/files.f $(CAPTURE_ARGS) +incdir+$(abspath $(2)) +define+CAPTURE_PREDICT \
+  +expected=$(abspath $(2))/expected.txt > $(2)/predict.log 2>&1 \
+  || { tail -20 $(2)/predict.log; exit 1; }
+grep -q '^capture: expected values' $(2)/predict.log
+$(SIM) -f $(2)/files.f $(CAPTURE_ARGS) +incdir+$(abspath $(2)) \
+  +expected=$(abspath $(2))/expected.txt > $(2)/capture.log 2>&1; \
+  status=$$?; grep '^\(capture\|mismatch\|unpredictable\)' $(2)/capture.log; exit $$status
+endef
+
+scan-capture: $(SIM_CELLS) $(SCAN_VIEW)
+	test -s $(SCAN_NETLIST)
+	$(call run_capture,$(SCAN_NETLIST),$(CAPTURE_DIR)/good)
+	grep -q '^capture: PASS' $(CAPTURE_DIR)/good/capture.log
+
+# Two neighbours of one chain trade places in a copy of the netlist, and the
+# capture test, still given the view of the true netlist, must find it.
+scan-capture-fault: $(SIM_CELLS) $(SCAN_VIEW)
+	mkdir -p $(CAPTURE_DIR)/swapped
+	python3 tests/scan/scan_fault.py swap --netlist $(SCAN_NETLIST) --view $(SCAN_VIEW) \
+	  --chain $(FAULT_CHAIN) --position $(FAULT_POSITION) --out $(CAPTURE_DIR)/swapped/netlist.v
+	-$(call run_capture,$(CAPTURE_DIR)/swapped/netlist.v,$(CAPTURE_DIR)/swapped)
+	! grep -q '^capture: PASS' $(CAPTURE_DIR)/swapped/capture.log
+	grep -q '^capture: FAIL [1-9][0-9]* mismatches' $(CAPTURE_DIR)/swapped/capture.log
+	@echo "scan-capture-fault: the swapped flops were found"
+
+# The view must refuse a chain whose flop has its SI tied off.
+scan-view-fault: $(SCAN_VIEW)
+	mkdir -p $(CAPTURE_DIR)/cut
+	python3 tests/scan/scan_fault.py cut --netlist $(SCAN_NETLIST) --view $(SCAN_VIEW) \
+	  --chain $(FAULT_CHAIN) --position $(FAULT_POSITION) --out $(CAPTURE_DIR)/cut/netlist.v
+	! python3 flow/scan_view.py --netlist $(CAPTURE_DIR)/cut/netlist.v --lef $(HANDOFF_SCAN_LEFS) \
+	  --chains $(HANDOFF_SCAN_CHAINS) --out $(CAPTURE_DIR)/cut/stayla_dsl.scan 2> $(CAPTURE_DIR)/cut/view.log
+	cat $(CAPTURE_DIR)/cut/view.log
+	grep -q '^scan view: ERROR chain $(FAULT_CHAIN):' $(CAPTURE_DIR)/cut/view.log
+	test ! -e $(CAPTURE_DIR)/cut/stayla_dsl.scan
+	@echo "scan-view-fault: the cut chain was refused"
 
 # ----------------------------------------------------------------------------
 # Four-state reset check on the RTL and the synthesized netlist
