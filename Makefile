@@ -86,8 +86,13 @@ picture: layout-picture
 # Full sign-off, outside CI
 # ----------------------------------------------------------------------------
 
+# Three sign-off jobs fit this machine's memory at 130,000 cells. SIGNOFF_ARGS
+# passes --release or --record.
+SIGNOFF_JOBS ?= 3
+SIGNOFF_ARGS ?=
+
 signoff: synth layout-final layout-eqcheck scan-shift scan-capture four-state own-checks layout-clocks handoff
-	signoff run $(CONFIG) --out build/signoff/stayla_dsl
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/stayla_dsl
 
 clean-ci:
 	rm -rf $(CI_DIR)

@@ -162,3 +162,7 @@ built     = "build/handoff/stayla_dsl_*.lib"
 [[rebuilt]]
 committed = "views/stayla_dsl_*.sdc"
 built     = "build/handoff/stayla_dsl_*.sdc"
+
+[[rebuilt]]
+committed = "views/stayla_dsl.scan"
+built     = "build/handoff/stayla_dsl.scan"
