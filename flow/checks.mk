@@ -8,7 +8,7 @@ OWN_CHECKS_DIR     ?= build/ownchecks
 OWN_CHECKS_THREADS ?= 4
 OWN_CHECKS_LEF_DIR  = $(FLOW_HOME)/platforms/asap7/lef
 
-.PHONY: own-checks vt-check outline-check stage-slack stage-slack-check stage-slack-table
+.PHONY: own-checks vt-check outline-check stage-slack stage-slack-check congestion-picture stage-slack-table
 
 own-checks: vt-check outline-check stage-slack-check
 
@@ -56,3 +56,17 @@ stage-slack-table: stage-slack
 	python3 flow/check_stage_slack.py --period $(STAGE_SLACK_PERIOD) $(STAGE_SLACK_LOG) \
 	  --table $(STAGE_SLACK_TABLE) --commit $(STAGE_SLACK_COMMIT) --run $(STAGE_SLACK_RUN) \
 	  --command "make stage-slack-table $(strip $(call reverse_words,$(MAKEOVERRIDES)))"
+
+# ----------------------------------------------------------------------------
+# Global route overflow picture (needs Python's pillow)
+# ----------------------------------------------------------------------------
+
+CONGESTION_REPORT ?= $(LAYOUT_DIR)/reports/asap7/stayla_dsl/base/congestion.rpt
+CONGESTION_IMAGE  ?= build/congestion.png
+CONGESTION_TITLE  ?= global route overflow
+
+congestion-picture:
+	python3 flow/congestion_map.py --def $(LAYOUT_RESULTS)/3_place.def \
+	  $(addprefix --lef $(OWN_CHECKS_LEF_DIR)/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
+	  asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x256.lef fakeram7_256x32.lef) \
+	  --congestion $(CONGESTION_REPORT) --title "$(CONGESTION_TITLE)" $(CONGESTION_IMAGE)

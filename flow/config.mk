@@ -82,8 +82,7 @@ export CTS_ARGS               = -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L 
 # Times in ps, the kit's unit. The margin covers the hold that an end loses
 # between the repair after global route and the routed block as sign-off
 # times it (make layout-hold-drift): at most 11.6 ps on the layout of run
-# r08, and 5 to 6 ps at the 1st percentile in run r10, where a few ends lost
-# up to 15.7 ps and kept 1.7 ps at the fast corner.
+# r08 and 10.1 ps on that of run r10, 5 to 6 ps at the 1st percentile.
 export HOLD_SLACK_MARGIN      = 12
 # Hold repair pads only the ends that miss the margin, after the tree and at
 # global route (grt_pre.tcl).
