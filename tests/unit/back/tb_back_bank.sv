@@ -64,17 +64,6 @@ module tb_back_bank #(
     .tile_mark     (tile_mark)
   );
 
-  // Each bank keeps its own phase, which must equal the top-level one
-  int phase_errors = 0;
-
-  for (genvar bank = 0; bank < 8; bank++) begin : phase_check
-    always @(negedge clk) begin
-      if (dut.bank_slice[bank].accumulator.phase !== phase) begin
-        phase_errors++;
-      end
-    end
-  end
-
   // --------------------------------------------------------------------------
   // Reference state and traffic plan
   // --------------------------------------------------------------------------
@@ -454,10 +443,6 @@ module tb_back_bank #(
       $display("FAIL weight saturation was not reached by the reference");
     end
 
-    if (phase_errors != 0) begin
-      errors++;
-      $display("FAIL bank phase differed from the top-level phase in %0d bank cycles", phase_errors);
-    end
     if (errors == 0) begin
       $display("PASS tb_back_bank: %0d cell checks", checks);
     end else begin

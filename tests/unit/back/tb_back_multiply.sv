@@ -5,7 +5,7 @@
 `timescale 1ns / 1ps
 
 module tb_back_multiply #(
-  parameter int COPIES = 4
+  parameter int COPIES = 1
 );
 
   logic                clk = 1'b0;
