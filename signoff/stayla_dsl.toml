@@ -76,6 +76,15 @@ input_ns  = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 
 # ----------------------------------------------------------------------------
+# Further benches
+# ----------------------------------------------------------------------------
+
+# A pitch write landing inside one pixel's configuration sample
+[[extra_bench]]
+top      = "stayla_dsl_pitch_tb"
+files    = ["tb/stayla_dsl_pitch_tb.sv"]
+
+# ----------------------------------------------------------------------------
 # Netlist structure
 # ----------------------------------------------------------------------------
 
