@@ -9,9 +9,10 @@ The architecture plan was reviewed against the requirements before design
 work, by working concrete cases through it. Every finding below is fixed in
 the design as specified in the STAYLA-DSL Specification and the STAYLA-DSL
 Interface. Rows R1 to R13 are the findings on the plan, and rows C1 and C2 are
-two further cases in the register handshake. Row A1 is a later change of the
-architecture, made after the first placement and recorded in the same form,
-and its own review is given in section 2. Testbench runs are named by their
+two further cases in the register handshake. Rows A1 and A2 are later changes,
+recorded in the same form. A1 changed the architecture after the first
+placement and A2 removed register copies after the RTL freeze. Their own
+reviews are given in sections 2 and 3. Testbench runs are named by their
 ``+test`` argument.
 
 .. list-table::
@@ -180,6 +181,21 @@ and its own review is given in section 2. Testbench runs are named by their
        partial-product stage); ``+test=contention`` (back-to-back
        forwarding), ``+test=workload``, ``+test=reset_core``; bank unit
        test ``tb_back_bank``
+   * - A2
+     - The bank phase, the bank weight and the scheduler state were held in
+       register copies, made for placed slack (run r06). On the routed
+       layout no copy gained slack on a path that needs it (run r09). The
+       copies added 226 registers and an assertion, and relieved no path.
+     - minor
+     - The copies were removed in commit 05b7e1d. Every bank takes the
+       top-level phase through a new ``phase`` input, each bank's input
+       register holds one 9-bit weight for all 16 channels, and the
+       scheduler's group decision reads ``cur_valid`` and ``wait_valid``.
+       Ports, latency and function are unchanged.
+     - equivalence check of the synthesized netlist with the RTL; function
+       sign-off (all nine runs, the pitch sweep bench, coverage, mutants);
+       unit tests; four-state reset simulation; run r09 (routed slack
+       through each register)
 
 
 2 Review of change A1
@@ -260,3 +276,155 @@ the credit loop now that reads are decided one cycle earlier, and no proof
 of it was made. It is covered by the readout unit test, which runs tiles
 with ``bev_tready`` high in 60% and in 15% of cycles and loses no beat, and
 by ``+test=backpressure``, which passes.
+
+
+3 Review of change A2
+=====================
+
+Change A2 removes the register copies that run r06 added for placed slack.
+Commit 05b7e1d deletes the phase register of each bank, three of the four
+weight copies in each bank's input register, and the scheduler's
+``head_current`` and ``head_waiting`` flops with the RTL assertion that
+compared them with ``cur_valid`` and ``wait_valid``. The bank now takes the
+top-level phase through a ``phase`` input of ``dsl_bank``, and
+``dsl_splat_lane`` is built with one weight copy. Ports, latency and the
+cycle behaviour at the ports are unchanged. This change supersedes the bank
+phase register of change A1 and the weight copies of fix F3.
+
+The change is neither a functional fault nor a sign-off miss, which the
+freeze rule of the STAYLA-DSL Specification (section 6.5) asks for. It is
+recorded here with its reason before the layout is rerun, as that rule
+requires.
+
+3.1 Reason
+----------
+
+Run r09 built the RTL with and without the copies through the full flow and
+took the worst routed setup slack at SS through each register. A copy is
+needed only where the slack without it is negative or below 33.9 ps, 5% of
+the ``clk_core`` period. The table lists the figures of the build without
+copies (Run r09: clone record on the routed layout, section 2).
+
+=====================  ===========  ========================  ===========
+Register               Copies       Fanout without copies     Slack (ps)
+                       removed
+=====================  ===========  ========================  ===========
+``phase``              8            139                       +69.4
+weight, worst bit      216          93 to 149 a bit           +45.7
+``cur_valid``          1            581                       +111.0
+``wait_valid``         1            375                       +104.6
+=====================  ===========  ========================  ===========
+
+Every figure lies above the margin, so no copy is needed on routed timing
+(Run r09, section 4). The 226 copies relieved no path that needs it.
+
+3.2 Checks on the changed RTL
+-----------------------------
+
+The checks below were rerun on the RTL of commit 05b7e1d with four threads.
+Two unit testbenches were brought in line with the RTL first. The bank unit
+test compared each bank's own phase register with the top-level phase, and
+that comparison was dropped because the bank now reads the top-level phase
+directly. The multiply unit test now builds ``dsl_splat_lane`` with one
+weight copy, as the bank does, and was seen to fail with one channel's
+weight corrupted by hand. The function sign-off was run twice, as the
+testbench stood and again with the pitch sweep bench that was added for its
+one survivor.
+
+=============================  =============================================  ==========
+Check                          Result                                         Runtime
+=============================  =============================================  ==========
+Model tests                    50 passed                                      2 s
+Unit testbenches               front, lanes, back (multiply 131,072           2 min 5 s
+                               products, bank 2,049 cell checks, divider,
+                               readout 4,253 beats) and register port
+                               (10 seeds) pass
+Committed testbench cases      equal to what the generator writes             1 s
+Function sign-off 1            PASS: design, bench (9 of 9 runs), coverage,   6 min 7 s
+                               mutants (29 of 30, 20 of 20)
+Function sign-off 2            with the pitch sweep bench, PASS: design,      6 min 18 s
+                               bench, coverage, mutants (30 of 30, 20 of 20)
+Synthesis                      129,676 cells, 27,615 registers, 20 macros     45 s
+Synthesis equivalence          EQUIVALENT, exit 0                             40 s
+Four-state reset               PASS on the RTL and the synthesized netlist,   4 s
+                               ``pix_tready`` first 1 at edge R69
+=============================  =============================================  ==========
+
+The two function sign-off runs gave the figures below. Bench cycles and
+mutants of the first run match sign-off run r08 on the RTL with copies.
+
+===========================  ==================  ==========  ==========
+Figure                       r08 (copies)        Run 1       Run 2
+===========================  ==================  ==========  ==========
+Bench cycles, workload       3,485               3,485       3,485
+Cycles a pixel               4.000               4.000       4.000
+Line coverage                not recorded        100.0%      100.0%
+Branch coverage              not recorded        98.7%       98.7%
+Mutants caught               29 of 30            29 of 30    30 of 30
+Control mutants caught       20 of 20            20 of 20    20 of 20
+===========================  ==================  ==========  ==========
+
+The survivor of the first run is the ingress mutant that inverts ``valid0``
+as the load condition of the pitch and origin registers. It also survived
+in r08, where it was taken as equivalent at the ports. It is not, because a
+pitch write that lands at a pixel's edge E2 gives that pixel the tile range
+of one pitch and the cell shift of the other (STAYLA-DSL Specification,
+section 8). The pitch sweep bench catches it, and it passes on the RTL with
+24 of its 48 tiles at each pitch. Sign-off counts that bench for coverage
+and mutants but not at a release, where the figure of the testbench alone,
+29 of 30, applies. One control mutant (bank ``write_valid`` stuck at 0)
+was proved by sign-off to change no output and was replaced in the draw.
+The synthesized count equals that of the build without copies in run r09.
+
+The layout, the placed and routed slack checks, the routed equivalence
+check, the scan shift and the full sign-off were not rerun on this RTL.
+
+3.3 Risks
+---------
+
+The risks of the change are listed below. None of them is settled until the
+RTL has its own layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 8 42
+
+   * - No.
+     - Risk
+     - Severity
+     - Handling
+   * - G1
+     - One phase flop now drives every bank, 139 end loads across the die
+       where each bank had 16 to 18 behind its own copy. In each bank it
+       selects the control flops and the stage clock-gate enables, and it
+       reaches the SRAM enable and write pins through logic alone, so those
+       pins are no longer driven only from bank registers as change A1
+       intended. The SRAM clocks are tapped early, which leaves these
+       paths less time.
+     - minor
+     - Run r09 gave +69.4 ps through it, the SRAM pins included. Measure
+       it again on the new layout with the routed fanout report.
+   * - G2
+     - The scheduler's group decision and its ``active`` term now read
+       ``cur_valid`` and ``wait_valid`` directly, 581 and 375 end loads,
+       beside the wide source muxes that the copies kept off this path.
+     - minor
+     - Run r09 gave +111.0 ps and +104.6 ps. The assertion that compared
+       the copies is gone with them, and the scheduler's other assertions
+       and the bench runs cover the decision.
+   * - G3
+     - One weight register drives the 16 channel multipliers of each bank,
+       93 to 149 end loads a bit. Its worst bit, +45.7 ps, is 11.8 ps above
+       the margin, the smallest gap of the four.
+     - minor
+     - The spread between builds in run r09 was 20.6 ps of block slack.
+       Check the worst weight bit on the new layout.
+   * - G4
+     - The build without copies in run r09 met setup with only +4.6 ps of
+       worst block slack and needed 969 more hold buffers than the build
+       with copies. The sign-off figures of run r08 do not apply to this
+       RTL.
+     - serious
+     - Run the layout, the slack and routed equivalence checks, the scan
+       shift and the full sign-off on commit 05b7e1d before the change is
+       released.

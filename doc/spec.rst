@@ -369,9 +369,9 @@ Signal               Width                  Content
 
 For every bank the crossbar selects the lane whose ``lane_valid`` is 1 and
 whose ``lane_bank`` equals the bank number, and loads the bank's input
-register with that lane's address, four copies of its weight and the group's
-features. Each weight copy drives the multipliers of four channels. The
-input register is 6 + 4 x 9 + 128 = 170 bits, 171 with its load flag. An RTL
+register with that lane's address and weight and the group's features. The
+one weight register drives the multipliers of all 16 channels. The input
+register is 6 + 9 + 128 = 143 bits, 144 with its load flag. An RTL
 assertion checks that no two lanes select one bank in one group.
 
 3.4 Banks
@@ -412,10 +412,11 @@ The forward select and the 22-bit saturating add therefore close in one
 cycle each, as the STAYLA-DSL Requirements ask in item 5, and the add stage
 has positive routed slack (section 7.1).
 
-Each bank keeps its own copy of the phase bit, with the same reset value as
-the central one. The readout sends its read, clear and address commands one
-cycle ahead into registers of every bank, so every path to an SRAM pin
-starts at a register of the bank.
+Every bank takes the phase bit from the central phase register through its
+``phase`` input and holds no phase register of its own. The readout sends
+its read, clear and address commands one cycle ahead into registers of every
+bank, so every path to an SRAM pin starts at a register of the bank, except
+the paths from the central phase register to the enable and write pins.
 
 Each bank is two 64x256 macros at the same address. The word layout is given
 in the table below, and unused bits are written as zero.
@@ -650,8 +651,7 @@ routed netlist.
 6.5 RTL freeze
 --------------
 
-RTL freeze is declared on the RTL of commit 23704ee, the last commit that
-changed ``rtl/``. From the freeze on:
+RTL freeze is declared on the RTL of commit 23704ee. From the freeze on:
 
 - the die (549.504 x 140.670 um) and core (545.184 x 136.350 um at 2.16 um
   from each edge) are fixed in the layout settings, and the pin edges and
@@ -661,6 +661,11 @@ changed ``rtl/``. From the freeze on:
   no constraint or layout step can close. Its commit message names the fault
   or miss, and the change is recorded in the STAYLA-DSL Design Review with
   its reason before the layout is rerun.
+
+The one RTL change since the freeze, in commit 05b7e1d, removes the register
+copies of the bank phase, the bank weight and the scheduler state (section
+7.3). It is recorded as change A2 in the STAYLA-DSL Design Review. Ports,
+die, core and pins are unchanged.
 
 
 7 Budgets
@@ -685,9 +690,9 @@ Left for clock-to-output, logic, wire and setup               about 560
 
 At LVT and SS a 16 x 16 multiply needs two stages, and so does the 8 x 9
 splat product. The bank splits it after the carry-save reduction, with the
-one 16-bit carry-propagate add in the second stage, and each of the four
-weight copies drives four channels (section 3.4). The forward select loads
-the read register in the read stage, so the add stage holds only the 22-bit
+one 16-bit carry-propagate add in the second stage, and one weight register
+drives all 16 channels (section 3.3). The forward select loads the read
+register in the read stage, so the add stage holds only the 22-bit
 saturating adds and the 24-bit weight add. The planning estimates for the
 other tight single-cycle paths were about 240 ps for an SRAM read into the
 read register with derate and about 300 ps for a 200 um crossbar hop.
@@ -709,23 +714,34 @@ known to fit the build machine only up to about 110,000 synthesized cells.
 throughput, which is 4.
 
 The first synthesis gave 119,935 cells, the multipliers in the banks raised
-the count to 127,804 (Run r03, section 1), and the frozen RTL gives 127,854.
-The count is under the ceiling but above the machine limit, and this
-miss is open. SLVT cells are limited to 35% of all cells, and LVT is free.
+the count to 127,804 (Run r03, section 1), and the frozen RTL gave 127,854.
+Without the register copies (commit 05b7e1d) synthesis gives 129,676 cells,
+27,615 of them registers, the count of the build without copies in Run r09
+(section 3). The count is under the ceiling but above the machine limit, and
+this miss is open. SLVT cells are limited to 35% of all cells, and LVT is free.
 
 7.3 Known risks
 ---------------
 
 The mean, inverse sigma and features are broadcast along the 4:1 length to
 lanes spread across it, the crossbar spans every bank, and the fixed latency
-leaves four cycles for wire stages. The bank phase is held in every bank,
-each bank holds four copies of its weight, and the scheduler's state flops
-have copies for the group decision. Run r06 records the fanout and placed
-slack of each copy before and after. The issue valid and the broadcast
-operands keep one register each, because their placed slack is positive
-(Run r06, section 3). Two margins are thin: routing in the band, where global
-route leaves 61 tracks of overflow on the frozen outline, and SRAM input hold
-at FF with the early clock tap.
+leaves four cycles for wire stages. One phase register drives every bank,
+one weight register in each bank drives its 16 channels, and the group
+decision reads the scheduler's ``cur_valid`` and ``wait_valid`` directly.
+Earlier RTL held register copies of all three, which Run r06 judged on
+placed timing. Run r09 judged them on routed timing and found that none
+gains slack on a path that needs it (Run r09, section 4), so the copies were
+removed. Without them the worst routed setup slack at SS through each
+register is +69.4 ps for the phase, +45.7 ps for the worst weight bit,
+and for the scheduler +111.0 ps (``cur_valid``) and +104.6 ps
+(``wait_valid``), all above the 33.9 ps margin (Run r09, sections 1 and 2).
+The RTL without copies has no layout of its own yet, and the build of it
+in Run r09 met setup with only +4.6 ps of worst block slack (section 3 of
+that record). The issue valid and the broadcast operands keep one register
+each, because their placed slack is positive (Run r06, section 3). Two
+margins are thin: routing in the band, where global route leaves 61 tracks
+of overflow on the frozen outline, and SRAM input hold at FF with the early
+clock tap.
 
 
 8 Verification
@@ -755,14 +771,18 @@ register port that copies the core's read data in every other cycle, which
 the earlier checks, reading ``reg_rdata`` only at the acknowledge, did not
 catch. With the mutant applied by hand, every run of the testbench fails.
 
-One mutant of the mutation check is equivalent at the ports. It loads the
-pitch and origin registers of the ingress in every cycle except the pixel's
-edge E1, in place of only at E1, so a pixel uses the configuration of one
-cycle earlier and the registers follow the configuration while the pixel
-moves on. A register write reaches the core no sooner than about ten core
-cycles after ``reg_req`` rises, so every pixel that could see the difference
-lies in the window in which the STAYLA-DSL Interface (section 5.2) allows
-either value. No test can tell the two apart, and it stays a survivor.
+A further bench, ``stayla_dsl_pitch_tb``, offers one TLAST pixel at a
+growing delay after the request of a cell pitch write, one ``clk_core`` cycle
+a step over 48 steps. Each tile must equal the tile of the old or of the new
+pitch alone, and the sweep must give both. The bench was added for a mutant
+of the ingress that loads the pitch and origin registers in every cycle
+except the pixel's edge E1. That mutant takes the tile range of a pixel from
+the pitch held before E2 and the cell shift from the pitch held before E3,
+so a write that lands at the pixel's edge E2 mixes the two pitches, which the
+STAYLA-DSL Interface (section 5.2) does not allow. No earlier run landed a
+write inside a pixel's sample, and the mutant survived them. With the
+mutant applied by hand the bench fails at three steps of the sweep, and on
+the RTL it passes with 24 tiles at each pitch.
 
 The scan shift test flushes a pattern through each chain on the routed
 netlist. It checks each chain's length and connection, but two flops that
