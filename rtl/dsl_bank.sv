@@ -30,7 +30,7 @@ module dsl_bank #(
   localparam int HIGH_BITS = 8 * SUM_BITS;
 
   // --------------------------------------------------------------------------
-  // Bank phase and readout commands
+  // Readout commands
   // --------------------------------------------------------------------------
 
   // The readout sends its commands one cycle early, so only bank flops drive
