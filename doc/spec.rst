@@ -614,6 +614,12 @@ row flush with the south edge. The two 46.8 um rows leave a band of
 are blocked there). A channel offers 20 x 46.8 = 936 um^2 for the bank's
 logic, which includes its 16 multipliers.
 
+The 256 read-data pins of a bank macro take every M4 track over the lowest
+12.3 um of its pin edge. In the north row that span faces the channel
+mouth, so a soft keep-out 3 um wide beside the halo of each north-row bank
+macro, from 4 um below the macro to 13 um above its lower edge, leaves room
+for the read data to turn into the band (Run r10, section 2).
+
 The farthest bank channel is about 230 um from the middle of the core, which
 one buffered cycle crosses. The multipliers sit in the banks because the
 first placement, with 16 products per lane on the crossbar and all eight read
@@ -735,13 +741,13 @@ removed. Without them the worst routed setup slack at SS through each
 register is +69.4 ps for the phase, +45.7 ps for the worst weight bit,
 and for the scheduler +111.0 ps (``cur_valid``) and +104.6 ps
 (``wait_valid``), all above the 33.9 ps margin (Run r09, sections 1 and 2).
-The RTL without copies has no layout of its own yet, and the build of it
-in Run r09 met setup with only +4.6 ps of worst block slack (section 3 of
-that record). The issue valid and the broadcast operands keep one register
+On the layout of the RTL without copies (run r10) these figures are +102.0,
++51.7, +78.3 and +108.6 ps (Run r09, section 6). The issue valid and the broadcast operands keep one register
 each, because their placed slack is positive (Run r06, section 3). Two
-margins are thin: routing in the band, where global route leaves 61 tracks
-of overflow on the frozen outline, and SRAM input hold at FF with the early
-clock tap.
+margins are thin: routing in the band and at the north-row channel mouths,
+where global route leaves 21 gcell edges one track over its adjusted
+capacity on the frozen outline (Run r10, section 2), and SRAM input hold at
+FF with the early clock tap.
 
 
 8 Verification

@@ -225,12 +225,58 @@ r06 (setup -30.3 ps WNS and -232.4 ps TNS, same fanouts). One weight bit
 differed by 0.1 ps in the last digit, because slack is now taken from the
 slow-corner path, not from the pin.
 
-6 Not checked
+6 Final layout
+==============
+
+The copies were removed from the RTL (commit 05b7e1d), and run r10 is its
+layout with the flow of commit a99b087, whose routed SPEF comes from the
+kit-rules extraction that sign-off uses. To compare on that flow, the RTL
+with copies (commit 05b7e1d reverted in a separate work tree) was built with
+the same flow at six threads. Both were read by ``make
+layout-fanout-routed`` with ``FANOUT_MIN=100000`` and the names of
+section 1. The RTL keeps no copy, so the table gives each former copy kind
+before (the copies, same flow) and after (the final layout, run r10).
+
+=====================  ===========  ===========  ==========  ===========
+Register               Fanout       Fanout       Slack (ps)  Slack (ps)
+                       with copies  final        with copies final
+=====================  ===========  ===========  ==========  ===========
+Phase, top flop        39           150          +106.4      +102.0
+Phase, bank copies     16-18        removed      +95.7       removed
+Weight bit, worst      33-42        70-149       +46.4       +51.7
+Weight bit, median     33-42        130-149      +78.1       +86.4
+``cur_valid``          403          582          +82.6       +78.3
+``head_current``       25           removed      +124.4      removed
+``wait_valid``         28           376          +102.5      +108.6
+``head_waiting``       3            removed      +107.3      removed
+=====================  ===========  ===========  ==========  ===========
+
+Every former copy's register keeps at least 51.7 ps at SS on the final
+layout, above the 33.9 ps margin. The block figures of the two builds are
+listed below.
+
+=============================  =============  =============
+Figure                         with copies    final (r10)
+=============================  =============  =============
+Synthesized cells              127,854        129,656
+Placed WNS / TNS (ps)          -42.0 / -443   -30.6 / -195
+Setup at SS (ps)               +25.4          +18.5
+Hold at FF (ps)                +1.9           +4.7
+Hold buffers                   1,952          1,335
+Overflow, first / last route   16 / 11        21 / 14
+Design area (um^2)             48,355         48,289
+=============================  =============  =============
+
+Removing the copies did not lower the synthesized cell count, for the
+reason given in section 3, but it saved 617 hold buffers and 66 um^2 after
+layout on this flow.
+
+7 Not checked
 =============
 
 Each variant was built once, with one placement seed. The variants were not
 simulated, proven equal to their RTL or signed off. Slack at FF and the hold
 slack through each copy were not measured per register. Paths into the
 copies (the weight update and the phase toggle) are covered only by the
-block figures. The RTL change made from this record needs its own layout
-and sign-off run, because the none build has only +4.6 ps of setup slack.
+block figures. The final layout is signed off in its own run (Run r10:
+closure at the frozen outline).
