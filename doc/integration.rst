@@ -2,92 +2,645 @@
 STAYLA-DSL integration notes
 ==============================
 
-These notes are for the team that places ``stayla_dsl`` in the NPU. The
-STAYLA-DSL Specification gives the function, clocks and floorplan, and the
-STAYLA-DSL Interface gives the behaviour at the ports.
+``stayla_dsl`` is one flat ASAP7 hard macro with two clocks, 20 SRAM macros
+and full scan, and the NPU places four instances of it. These notes give the
+chip team what it needs to place, supply, time and test the block. Release
+1.0 is the routed layout of run r10, built from the RTL of commit 05b7e1d
+with the flow of commit a99b087. The STAYLA-DSL Specification gives the
+function and floorplan, and the STAYLA-DSL Interface gives the behaviour at
+the ports.
 
-1 Views
-=======
+Sign-off run r10 had not finished when these notes were written. Figures
+that only sign-off produces (block timing, power and IR drop) are those of
+sign-off run r08 on the layout of commit 15c55ca and are marked (run r08).
+Every other figure was measured on the r10 layout unless it names another.
+
+
+1 Release
+=========
+
+1.1 Views
+---------
 
 ``make handoff`` writes the views below into ``build/handoff`` from the
-routed database of the flow (``make implement`` first). No view is
-committed: every one is rebuilt from the checkout.
+routed layout, and ``make handoff-views`` also copies the abstract, the
+timing models, their constraints and the scan chain view into ``views/``,
+where they are committed. The GDS, netlist and SPEF are not committed and
+are identified by size and SHA-256 (section 1.2).
 
-=========================  ============================================================
-File                       Content
-=========================  ============================================================
-``stayla_dsl.gds``         the routed layout with fill, merged with the cells and macros
-``stayla_dsl.lef``         abstract: outline, pins, obstructions
-``stayla_dsl_ss.lib``      timing model at SS (0.63 V, 100 C), extracted parasitics
-``stayla_dsl_ff.lib``      timing model at FF, extracted parasitics
-``stayla_dsl_ss.sdc``      functional constraints as the SS model was written with them
-``stayla_dsl_ff.sdc``      the same at FF
-``stayla_dsl.v``           routed netlist, tap, fill and decap cells left out
-``stayla_dsl.spef``        parasitics of the routed block, one extraction for both corners
-=========================  ============================================================
+=======================  ==========  ======================================================
+File                     Kept in     Content
+=======================  ==========  ======================================================
+``stayla_dsl.lef``       ``views/``  abstract with outline, pins and obstructions
+``stayla_dsl_ss.lib``    ``views/``  timing model at SS (0.63 V, 100 C)
+``stayla_dsl_ff.lib``    ``views/``  timing model at FF (0.77 V, 0 C)
+``stayla_dsl_ss.sdc``    ``views/``  functional constraints as the SS model was written
+``stayla_dsl_ff.sdc``    ``views/``  functional constraints as the FF model was written
+``stayla_dsl.scan``      ``views/``  scan chain view (section 6.3)
+``stayla_dsl.gds``       build       routed layout with fill, cells and macros merged
+``stayla_dsl.v``         build       routed netlist without tap, fill and decap cells
+``stayla_dsl.spef``      build       parasitics of the routed block
+=======================  ==========  ======================================================
 
-``make handoff`` ends with a check that OpenSTA reads both models, that the
-clock-to-output of ``bev_tvalid``, ``pix_tready`` and ``reg_ack`` in each
-model lies within 0.02 ns of the flat routed timing at its corner, and that
-the two corners differ.
+Every committed view begins with a comment line saying that it was generated
+by ``make handoff-views``, and holds no date or path. Two builds from the
+r08 layout were identical byte for byte. The views are renewed for a new
+layout with the command below, which rebuilds every view, runs the model
+check of section 4.3 and copies the views only if it passes.
 
-2 Outline and abstract
-======================
+.. code-block:: text
 
-The die is 549.504 x 140.670 um, fixed at RTL freeze (STAYLA-DSL
-Specification, section 6.5). The abstract obstructs M1 to M8 over the whole
-die: the block routes signals on M1 to M7 and has its own power straps on
-M8. The supply pins ``VDD`` and ``VSS`` are the block's M9 straps, which run
-north to south across the die, 1.6 um wide, alternating every 12 um. The
-parent's grid joins them from above or by straps on M9 that cross the
-block; the parent routes no signal over the block below M9.
+   make handoff-views LAYOUT_DIR=<flow folder of the routed layout>
 
-Signal pins are on M5 on the north edge (pixel stream) and the south edge
-(BEV stream) and on M4 on the west edge (clocks, resets, register port and
-scan), as section 6.3 of the specification lists them.
+Sign-off's rebuilt check compares each committed view, the scan chain view
+included, with a new build of it. The LEF and SDC must be equal, and the
+Liberty figures may differ by 1% or 0.5 ps. Sign-off run r08 had no
+committed views, so the check has not yet judged these.
 
-3 Timing models
-===============
+The SPEF is extracted by OpenROAD with the kit's extraction rules and the
+platform's via resistances, the same extraction that sign-off uses. One
+extraction serves both corners, as it does at sign-off, and both timing
+models and the flat timing they are checked against were computed from it.
+
+1.2 Release sums
+----------------
+
+``make handoff-sums`` writes ``build/handoff/SHA256SUMS`` and prints the size
+of each file that is not committed. The figures of the r10 layout are given
+below, and the release notes refer to this table.
+
+===================  ============  ================================================================
+File                 Bytes         SHA-256
+===================  ============  ================================================================
+``stayla_dsl.gds``   209,832,040   ``b0ba11294191da67eb6a5f2379bd12016952d2fac1ab9583ca33c2fe17006895``
+``stayla_dsl.v``     37,195,096    ``c955cd2f13f5d524275f1dde446a914328a99de5adb33e1ab3cc5b347b581bb7``
+``stayla_dsl.spef``  236,995,059   ``e9cffb4abca96e0ce3c9e9f481156e32b047468fa7ff5623c1d121235dad6015``
+===================  ============  ================================================================
+
+
+2 Outline and pins
+==================
+
+2.1 Outline
+-----------
+
+The die is 549.504 x 140.670 um (77,298.7 um^2), with the core 2.16 um in
+from every edge, and is fixed at RTL freeze (STAYLA-DSL Specification,
+section 6.5). The abstract is ``CLASS BLOCK`` with its origin at the
+south-west corner and declares no symmetry. The pin sides below hold in the
+R0 orientation. A mirrored instance moves the west pins to the east edge.
+
+2.2 Signal pins
+---------------
+
+The signal pins lie on three edges, as listed below from the abstract of the
+r10 layout. Positions are pin centres from the die origin. Every pin is one
+shape at the die edge, 0.024 x 0.084 um on M5 and 0.084 x 0.024 um on M4.
+
+======================================  ======  =====  ====  =========================
+Interface                               Edge    Layer  Pins  Span of centres (um)
+======================================  ======  =====  ====  =========================
+Pixel stream                            north   M5     179   x 180.204 to 361.068
+BEV stream                              south   M5     140   x 225.228 to 356.172
+Clocks, resets, register port, scan     west    M4     116   y 50.988 to 89.676
+======================================  ======  =====  ====  =========================
+
+The flow places the pins inside fixed regions over the centre column and the
+west band (STAYLA-DSL Specification, section 6.3), but their positions
+within a region change from one layout to the next. The south pins of the
+r08 layout spanned x 187.020 to 308.748 um. The parent therefore takes the
+positions from the release LEF. The west pins have an average pitch of
+0.34 um, which makes the parent's channel at the west edge dense.
+
+2.3 Supply straps
+-----------------
+
+The block's grid ends in an M8 and M9 mesh with straps 1.6 um wide on a
+24 um pitch for each net. The M9 straps are the supply pins ``VDD`` and
+``VSS``. They run north to south over the core height only (y 2.151 to
+138.519 um), so they stop 2.15 um short of the north and south die edges.
+The straps of the r10 layout are listed below, with k counting from 0.
+
+=====  =====  ===========  =====  ===========================  =====================
+Layer  Net    Direction    Count  Centres (um)                 Extent (um)
+=====  =====  ===========  =====  ===========================  =====================
+M9     VSS    north-south  23     x = 8.16 + 24k, to 536.16    y 2.151 to 138.519
+M9     VDD    north-south  22     x = 20.16 + 24k, to 524.16   y 2.151 to 138.519
+M8     VSS    east-west    6      y = 8.16 + 24k, to 128.16    x 7.36 to 538.336
+M8     VDD    east-west    5      y = 20.16 + 24k, to 116.16   x 19.36 to 526.304
+=====  =====  ===========  =====  ===========================  =====================
+
+The M9 straps alternate VSS and VDD every 12 um, starting with VSS at the
+west, and leave gaps of 10.4 um between them. The M8 straps are inside the
+obstruction of the abstract and are listed only to show where the block's
+mesh lies.
+
+The parent joins the block at its M9 pins, in one of two ways. It can run
+straps on Pad (the horizontal layer above M9) east to west over the block,
+with V9 vias onto every M9 strap that they cross, or it can continue its own
+M9 straps at the same x positions into the ends of the pins. Parent M9 that runs
+across the block's straps would short ``VDD`` to ``VSS``. Every
+M9 strap must be connected, because the block's IR drop was computed with
+ideal supplies at all 45 pin shapes (section 7).
+
+2.4 Routing keep-outs
+---------------------
+
+The abstract obstructs M1 to M8 and the threshold-voltage layers over the
+whole die, so the parent places no cell and routes no wire over the block on
+those layers. M9 between the supply straps and Pad are open in the abstract.
+Signal wires of the parent there were not part of the block's sign-off, and
+their coupling into the block's M7 and M8 was not analysed, so they are kept
+off the block unless the parent's own timing and noise analysis covers
+them. The pins are reached from outside the die edge only. The project sets
+no halo round the block.
+
+
+3 Clocks
+========
+
+3.1 Clock pins
+--------------
+
+The block has two clocks, asynchronous to each other, each with its own tree
+built from its pin on the west edge. The pins, periods and clock uncertainty
+are listed below, with the pin capacitance of the SS model of the r10
+layout.
+
+=============  =========  ==========  ==========  ============  ===========  ============
+Clock          Pin (um)   Functional  Scan shift  Setup margin  Hold margin  Capacitance
+=============  =========  ==========  ==========  ============  ===========  ============
+``clk_core``   y 77.004   677.9 ps    10 ns       20 ps         8 ps         1.63 fF
+``clk_reg``    y 86.124   5 ns        10 ns       150 ps        8 ps         1.43 fF
+=============  =========  ==========  ==========  ============  ===========  ============
+
+The only paths between the clocks are those of the register port handshake
+(section 4.4).
+
+3.2 Insertion delay and skew
+----------------------------
+
+The arrival at the register clock pins was measured by ``make layout-clocks``
+on the r10 layout, one corner a session, with the kit-rules extraction. The
+table gives the late rising arrival from the clock pin.
+
+======  ============  ======  ================  =========
+Corner  Clock         Leaves  Arrival (ps)      Skew (ps)
+======  ============  ======  ================  =========
+SS      ``clk_core``  27,530  477.5 to 505.8    28.3
+SS      ``clk_reg``   85      197.9 to 199.8    1.9
+FF      ``clk_core``  27,530  290.0 to 315.1    25.1
+FF      ``clk_reg``   85      122.8 to 126.0    3.2
+======  ============  ======  ================  =========
+
+The mean ``clk_core`` arrival is 490.6 ps at SS and 302.5 ps at FF. The
+largest slew at a register clock pin is 45.0 ps at SS and 29.7 ps at FF. The
+port budgets of section 4.1 count from the mean arrival, so the parent
+balances its tree to the block's clock pin with the mean insertion delay as
+the pin's latency. The timing models also carry the insertion delay as
+minimum and maximum clock tree path arcs. Whether the parent's tree builder
+reads those arcs was not tried.
+
+3.3 SRAM clock lead
+-------------------
+
+The 20 SRAM clock pins are tapped from the ``clk_core`` tree ahead of the
+register leaves. On the r10 layout they lead the mean leaf arrival by 30.8
+to 78.4 ps (mean 58.3 ps) at SS and by 20.6 to 48.8 ps (mean 32.1 ps) at FF.
+The lead gives the SRAM read paths more time, and together with the data
+path delay it covers the macros' 50 ps input hold. The SRAM data inputs kept
+at least 6.0 ps of hold at FF in the flow's final report of run r10. The
+lead is inside the block and needs nothing from the parent.
+
+
+4 Timing at the ports
+=====================
+
+4.1 Port budgets
+----------------
+
+The input and output budgets of each interface are listed below, as the
+part of the clock period outside the block. Each counts from the mean clock
+arrival at the block's registers (section 3.2). The minimum of 0 means that
+a parent input must not change before that arrival, and that the block's
+outputs do not change before it either.
+
+===================================  ============  ==========  ==========
+Interface                            Clock         Maximum     Minimum
+===================================  ============  ==========  ==========
+Pixel stream (``pix_*``)             ``clk_core``  270 ps      0
+BEV stream (``bev_*``)               ``clk_core``  305 ps      0
+Register port (``reg_*``)            ``clk_reg``   2.5 ns      0
+===================================  ============  ==========  ==========
+
+The scan ports have budgets of their own in each mode (section 6.1). The
+hold margin left inside the block beyond the minimum budget was +5.9 ps at
+FF, on the pixel input ``pix_tdata[85]`` (run r08), so the parent must not
+count on more.
+
+4.2 Timing models
+-----------------
 
 Each model was written in a session that loaded only its own corner, from
-the routed database with its extracted parasitics and the functional
-constraints with propagated clocks. The constraints used leave out the
-drivers of the input ports, so the models carry no driver delay of the
-block's own and the parent's drivers count once.
+the routed database with the SPEF, propagated clocks and the functional
+constraints. The constraints leave out the drivers of the input ports,
+because the model writer would count the clock port's driver into every
+arc. The parent counts its own drivers once.
 
-The models hold no on-chip variation: the block is closed with 5% derate on
-cells and nets, and the parent applies its own derate to the model's arcs.
-The hold margin left in the block at FF was +5.9 ps in sign-off run r08, so
-the parent should not count on more.
+The constraints are kept one file a corner. The port budgets count from the
+register whose clock arrival lies nearest the mean arrival, and that
+register differs between the corners. For ``clk_core`` in the r10 views it
+is ``u_bin_sched.wait_slot_valid[10]`` at SS and
+``u_readout.fifo.slot[1].entry[28]`` at FF. One merged file would place the
+budgets of one corner against the reference register of the other. Each
+file holds the on-chip variation derates, the case analysis on ``scan_en``
+and the timing exceptions that its model was written with. The reference
+pins are inner pins of the block, so the SDC files serve flat timing of the
+parent with the block's netlist and SPEF.
 
-The models do not carry the block's timing exceptions. At the parent:
+The block is signed off with 5% on-chip variation, a derate of 0.95 early
+and 1.05 late on every cell and net delay, and 0.90 and 1.10 on the SRAM
+macros, which have a typical view only. The models are written with these
+derates loaded. The model writer applies them to the setup, hold, pulse
+width and period checks of the model, but to none of its clock-to-output
+arcs or clock tree paths. This was found at SS on the r08 layout by writing
+the model with and without the derates, with the differences listed below.
 
-- ``clk_core`` and ``clk_reg`` are asynchronous. The block's own
-  crossings are synchronized inside it; the parent declares the two clocks
-  asynchronous, or times only its own paths to each.
-- ``rst_core_n`` and ``rst_reg_n`` are asynchronous resets; each is
-  synchronized inside the block. Hold each low for at least four cycles of
-  its own clock.
-- ``scan_en`` is held at 0 in functional mode. Scan shift runs at 100 MHz
-  on both clocks, with ``scan_in`` and ``scan_out`` budgets of a quarter of
-  the shift period.
+=========================================  ============  ============
+Arc of the SS model                        No derate     Derate
+=========================================  ============  ============
+``bev_tready`` hold to ``clk_core``        315.9 ps      341.8 ps
+``bev_tready`` setup to ``clk_core``       -171.3 ps     -152.2 ps
+``clk_core`` minimum period                628.5 ps      667.1 ps
+``clk_core`` minimum pulse width, high     67.9 ps       110.6 ps
+clock-to-output, every output              unchanged     unchanged
+=========================================  ============  ============
 
-The port budgets of the block are those of the specification: the pixel
-stream's inputs and outputs within 270 ps of the clock at the port, the BEV
-stream's within 305 ps, and the register port's within 2.5 ns, counted from
-the mean clock arrival at the block's registers.
+The parent must therefore derate the model's delay arcs by 0.95 early and
+1.05 late, as a cell delay of the block's instance, and must not derate its
+timing checks (``-cell_check``). Without that derate the outputs of the
+models were up to 39.7 ps optimistic in setup at SS and up to 21.9 ps in
+hold at FF against flat timing (run r08).
 
-4 Power
-=======
+4.3 Model check
+---------------
 
-The block takes one supply, ``VDD`` at 0.63 V at SS, and ``VSS``. Its static
-IR drop stays within 3% of the supply in sign-off with the supply applied at
-the M9 straps. The parent's own drop adds to it.
+``make handoff`` ends with a check of both models against the block's own
+flat timing at every data port. The flat slack is taken in the session that
+writes each model. The check then times one instance of the model under the
+same conditions, which are listed below.
 
-5 What is not in the views
-==========================
+- Each clock reaches the block's clock pin with no latency of the parent.
+- Each data port has an external delay of 0 against its own clock
+  (``clk_reg`` for ``reg_*``, ``scan_in[15]`` and ``scan_out[15]``,
+  ``clk_core`` for the others).
+- The inputs have no driver and a transition of 0, and every output is
+  loaded with 4 fF.
+- The clocks, their uncertainty and the crossing bounds are read from the
+  block's own constraint files.
+- The model's delay arcs are derated as section 4.2 gives.
 
-- No Liberty power tables are written; the workload power of sign-off run
-  r08 (194 mW, 153 mW of it in the SRAMs) is the figure to budget from.
-- The SPEF is one extraction; sign-off extracts each corner on its own.
-- The LEF carries no antenna figures for the pins.
+The setup and hold slack of every data port is compared at both corners.
+The check fails when a port's slack differs by more than 3.0 ps, when a port
+is timed in one and not in the other, or when a flat reference is missing or
+cannot be read. The reserved inputs ``pix_tdata[175:172]`` are untimed in
+both, and the resets and ``scan_en`` are not compared (section 4.4).
+
+The check passed on the r10 layout. The worst difference of each group is
+listed below, as model slack less flat slack, in ps. A negative difference
+means that the model is pessimistic.
+
+==========  =====  ===========  ==========  ===========  ==========
+Ports       Count  Setup at SS  Hold at SS  Setup at FF  Hold at FF
+==========  =====  ===========  ==========  ===========  ==========
+pix in      174    0.0          0.0         0.0          0.0
+pix out     1      0.0          -0.6        0.0          -0.3
+bev in      1      0.0          0.0         0.0          0.0
+bev out     139    -0.3         -0.5        -0.3         -0.3
+reg in      46     0.0          0.0         0.0          0.0
+reg out     33     +0.6         -0.7        -0.3         -0.3
+scan in     16     0.0          0.0         0.0          0.0
+scan out    16     +0.8         -1.6        +0.8         -1.1
+==========  =====  ===========  ==========  ===========  ==========
+
+The largest difference is on ``scan_out[3]`` (hold at SS). The model is up
+to 0.8 ps optimistic in setup on ``scan_out[3]`` and 0.6 ps on
+``reg_rdata[8]``. The check was seen to fail with the SS model read in
+place of the FF model (852 failures), with the FF reference removed, and
+without the parent's derate on the delay arcs (756 failures), all on the
+r08 layout.
+
+4.4 Exceptions at the parent
+----------------------------
+
+The block's timing exceptions are listed below, as its constraint files
+give them.
+
+==============================  ================================================  ==============================
+Paths                           Exception                                         Reason
+==============================  ================================================  ==============================
+``clk_reg`` to ``clk_core``     max delay 600 ps without clock latency, hold cut  request and held access fields
+``clk_core`` to ``clk_reg``     max delay 600 ps without clock latency, hold cut  done and read data
+from ``rst_core_n``             max delay 600 ps without clock latency, hold cut  asynchronous reset
+from ``rst_reg_n``              max delay 4.5 ns without clock latency, hold cut  asynchronous reset
+``scan_en``                     constant 0                                        functional mode
+==============================  ================================================  ==============================
+
+The paths between the clocks inside the block start only at
+``u_reg_port.req_int``, ``held_write``, ``held_addr`` and ``held_wdata`` in
+``clk_reg``, and at ``u_csr.core_done`` and ``core_rdata`` in ``clk_core``.
+The request and done pass two-flop synchronizers, and the held fields and
+read data are sampled behind them (STAYLA-DSL Interface, section 4.2).
+
+With the Liberty models, the crossing lies wholly inside the model and
+needs nothing from the parent. The models give each reset a setup arc to
+its clock that includes the block's clock latency, whereas the block bounds
+the reset path from the port without it. The parent cuts both reset arcs.
+``scan_en`` has no arc in the models and is held at 0 in functional mode.
+
+In flat timing with the netlist and SPEF, the parent applies the exceptions
+of the table to the block's instance. The two clocks must not be declared
+as asynchronous clock groups or as false paths between each other, because
+that removes the crossing paths of the block together with their 600 ps
+bound. Paths of the parent's own between the two clocks are constrained by
+the parent without touching the block's crossing.
+
+4.5 Block timing
+----------------
+
+Sign-off closed setup at SS with +15.4 ps of slack in both modes and hold
+with +5.9 ps at FF, on the pixel input ``pix_tdata[85]`` into
+``u_ingress.pixel_features[85]`` (run r08). On the r10 layout, the flow's
+final report, one corner a session on the kit-rules extraction, gives
++18.5 ps of setup at SS and +4.7 ps of hold at FF, the latter at
+``u_xbar.bank_slice[3].accumulator.write_word[270]``. The same report was
+within 1 ps of sign-off at every corner and check on the r08 layout.
+
+
+5 Resets
+========
+
+Each clock domain has one active-low reset, which asserts asynchronously and
+is released through a two-flop synchronizer in its own clock. The parent
+drives each as listed below.
+
+==============  ============  ===================  ===============================
+Reset           Clock         Minimum low          Bound from the port
+==============  ============  ===================  ===============================
+``rst_core_n``  ``clk_core``  4 cycles (2.7 ns)    600 ps, without clock latency
+``rst_reg_n``   ``clk_reg``   4 cycles (20 ns)     4.5 ns, without clock latency
+==============  ============  ===================  ===============================
+
+The clock must run during the reset for the minimum to hold. The block needs
+no ordering between the two resets. After ``rst_core_n`` rises, the block
+clears its banks and first raises ``pix_tready`` at the 69th ``clk_core``
+edge (edge R69). The configuration registers return to their reset values
+and must be written again after every core reset, while the ray table keeps
+its contents (STAYLA-DSL Interface, section 6.2). Both resets are held
+inactive during scan shift and capture.
+
+
+6 Scan
+======
+
+6.1 Ports and budgets
+---------------------
+
+The block has full scan in 16 chains (STAYLA-DSL Specification, section
+4.4). The ports used in test mode are listed below. Every other input is
+held at a fixed value.
+
+===================  =========  ==================================================
+Port                 Direction  Use
+===================  =========  ==================================================
+``scan_en``          in         1 shifts every chain, 0 captures (functional mode)
+``scan_in[15:0]``    in         serial input of chain n
+``scan_out[15:0]``   out        serial output of chain n
+``clk_core``         in         shift and capture clock of chains 0 to 14
+``clk_reg``          in         shift and capture clock of chain 15
+``rst_core_n``       in         held at 1
+``rst_reg_n``        in         held at 1
+===================  =========  ==================================================
+
+The chains shift at 100 MHz on both clocks, and the clock gates pass the
+clock while ``scan_en`` is 1. Every scan port has a quarter of its chain's
+clock period in each mode, from the mean clock arrival, with a minimum of 0.
+The scan inputs of the flops are timed in functional mode too. The other
+interfaces keep their functional budgets while shifting. The maximum
+budgets are listed below.
+
+===================================  =============  ==========
+Ports                                Functional     Shift
+===================================  =============  ==========
+``scan_in``, ``scan_out`` [14:0]     169.5 ps       2.5 ns
+``scan_in``, ``scan_out`` [15]       1.25 ns        2.5 ns
+``pix_*``                            270 ps         270 ps
+``bev_*``                            305 ps         305 ps
+``reg_*``                            2.5 ns         2.5 ns
+===================================  =============  ==========
+
+No shift-mode model or constraint file is handed off. The parent times shift
+mode flat, with the netlist and SPEF.
+
+6.2 Chains
+----------
+
+The chains of the r10 layout are listed below, as the scan chain view gives
+them. Chains 0 to 2 hold 1,836 flops each and chains 3 to 14 hold 1,835.
+
+=======  ============  =============================  ==========
+Chains   Clock         Flops                          Shift rate
+=======  ============  =============================  ==========
+0 to 14  ``clk_core``  27,528 (1,835 or 1,836 each)   100 MHz
+15       ``clk_reg``   83                             100 MHz
+=======  ============  =============================  ==========
+
+The four reset-synchronizer flops are the only flops outside the chains.
+Every chain samples on the rising edge of its clock, and the scan flops of
+ASAP7 have only QN, so every stage inverts.
+
+6.3 Chain view
+--------------
+
+The chain view is written by ``make handoff`` from the routed netlist and
+committed as ``views/stayla_dsl.scan``. It is plain text, one item a line,
+with words separated by spaces and comments starting with ``#``. A header is
+followed by one block a chain and then by the state elements outside the
+chains. Instance names are those of the routed netlist without the Verilog
+escape. The beginning and end of the r10 view are shown below.
+
+.. code-block:: text
+
+   # scan chain view, format 1
+   design    stayla_dsl
+   netlist   6_final.v
+   scan_en   scan_en 1
+   chains    16
+   flops     27611
+
+   chain 0
+     scan_in     scan_in[0]
+     scan_out    scan_out[0]
+     clock       clk_core rising
+     length      1836
+     flop     0  0  SDFHx1_ASAP7_75t_R        u_xbar.bank_slice[0]...product[9]$_DFF_P_
+     flop     1  1  SDFHx1_ASAP7_75t_R        u_xbar.bank_slice[0]...input_features[88]$_DFF_P_
+     ...
+     out_invert  1
+   end
+
+   nonscan  flop   DFFASRHQNx1_ASAP7_75t_R   u_core_reset.stage$_DFF_PN0_
+   nonscan  macro  fakeram7_256x32           u_ray_table.g_macro[0].sram.macro  rd_out
+
+The lines of the view are described below.
+
+==============  ===============================================================
+Line            Content
+==============  ===============================================================
+``scan_en``     the scan enable port and its shift level
+``chain``       chain number, from 0, ending with ``end``
+``clock``       clock port and the edge at which the chain's flops sample
+``length``      number of flops in the chain
+``flop``        position (0 is next to ``scan_in``), inversion, cell, instance
+``out_invert``  inversion from the last flop's state to ``scan_out``
+``nonscan``     a flop or a macro output outside every chain
+==============  ===============================================================
+
+The state of a flop is the value it samples, so its QN carries the
+complement. The inversion of a ``flop`` line is the parity from the state of
+the stage before it (or from ``scan_in`` at position 0) to its own state.
+The QN of the previous flop counts once, and each inverter on the way once.
+The value to be shifted in for state s of the flop at position k is
+therefore s XOR the inversions of positions 0 to k. The state of the flop at
+position k leaves ``scan_out`` as its value XOR the inversions of the later
+positions and ``out_invert``.
+
+The view is traced back from each ``scan_out`` port through buffers and
+inverters, and from each flop's SI to the QN of the flop before it, until the
+chain's ``scan_in`` port is reached. The view is not written if a chain
+reaches anything else, a flop is met twice, a scan flop lies in no chain, or
+the flops of a chain do not share one clock and edge. ``make
+scan-view-fault`` ties the SI of one flop to 0 in a copy of the netlist and
+passes only if the view is refused with an error naming that chain. On the
+r10 layout it was refused for chain 3, as intended.
+
+6.4 Capture test
+----------------
+
+``make scan-capture`` checks load, capture and unload on the routed netlist
+with the cell models, without delays, in two simulations of the same
+netlist.
+
+1. The predicting simulation forces the SI of each flop, by instance name
+   from the view, to its pattern bit and applies one shift edge, so that
+   every chained flop holds its pattern. ``scan_en`` then falls, one
+   ``clk_core`` edge and then one ``clk_reg`` edge are applied, and every
+   flop is read back.
+2. The loading simulation shifts each pattern in with ``scan_en`` = 1,
+   applies the same capture edges with ``scan_en`` = 0, and shifts the
+   result out while the next pattern is shifted in.
+
+Every unloaded bit must equal the predicted one, and the primary outputs
+after each capture must agree between the two simulations. Patterns and
+fixed inputs come from a seeded generator (``+pattern_seed``), four patterns
+by default (``CAPTURE_PATTERNS``). Both simulations start with both resets
+low for four cycles, so the reset synchronizers outside the chains hold 1.
+The outputs of the 20 SRAM macros (``rd_out``) are forced to new seeded
+values before each capture in both simulations, so the flops they feed
+capture known values. A bit that is X in the prediction is counted as
+unpredictable, and the test fails when the count exceeds
+``CAPTURE_UNKNOWN`` (0 by default) or when no bit changes in capture.
+
+``make scan-capture-fault`` exchanges the SI connections of two neighbouring
+flops of one chain in a copy of the netlist, keeping their functional
+wiring, runs the capture test on it with the view of the true netlist, and
+passes only if the test fails with mismatches. The results on the r10
+layout are listed below.
+
+==============  ========  ========  =============  ========  ==========  ======
+Netlist         Patterns  Flops     Bits compared  Unknown   Mismatches  Result
+==============  ========  ========  =============  ========  ==========  ======
+routed          4         27,611    110,444        0         0           PASS
+swapped pair    4         27,611    110,444        0         4           FAIL
+==============  ========  ========  =============  ========  ==========  ======
+
+The test uses zero-delay models, so it checks the connectivity and the
+capture logic, not the timing of capture. The SRAMs themselves are not
+tested and their inputs are not observed. The inputs of the four
+reset-synchronizer flops are not observed. The equivalence checks and the
+sign-off compare the block with ``scan_en`` = 0 only, and leave
+``scan_out`` out.
+
+
+7 Power and IR drop
+===================
+
+The block takes one supply, ``VDD``, and ``VSS``. Its power on the activity
+of the workload testbench run (``test=workload``) is given below, at the TT
+corner (run r08). The activity comes from a simulation without cell delays,
+so glitch power is left out. The SRAMs have typical views only, and their
+figure is an estimate from the macros' Liberty views and the power per macro
+of the STAYLA-DSL Specification, section 5.
+
+=====================  ==========
+Part                   Power (mW)
+=====================  ==========
+SRAM macros            153.0
+Standard cells         41.4
+Total                  194.4
+=====================  ==========
+
+The static IR drop was computed on the routed grid with ideal supplies at
+the 22 ``VDD`` and 23 ``VSS`` strap pins on M9 and 0.70 V on ``VDD``. The
+worst drop was 17.5 mV (2.50%) on ``VDD`` and 13.6 mV (1.94%) on ``VSS``
+(run r08), against a limit of 3% on each rail. The drop of the parent's grid
+to the M9 straps adds to these figures.
+
+
+8 Four instances in the NPU
+===========================
+
+The NPU carries four instances of the block, and each lifts 16 of the 64
+feature channels (STAYLA-DSL Specification, section 1.1). The specification
+says nothing more about how they are joined. For the four to lift one set of
+pixels into one 64-channel tile, every instance takes the same depth mean,
+variance, camera and column with its own 16 features in ``pix_tdata``, and
+holds the same configuration and ray table. The totals for four instances
+follow from the figures of one, as listed below.
+
+=====================================  ===================================
+Figure                                 Four instances
+=====================================  ===================================
+Area (549.504 x 140.670 um each)       309,195 um^2
+Workload power at TT                   777.7 mW (run r08)
+Scan chains                            64, with 110,444 scan flops
+Supply pins on M9                      180 straps
+=====================================  ===================================
+
+Every instance has its own clock pins, resets, register port, scan ports and
+supply pins, and nothing is shared inside the block. The ID register reads
+0x44534C01 in all four. The parent's address decode tells them apart, and
+the configuration and ray table are written to each. The parent completes a
+pixel handshake with each instance on its own ``pix_tready`` and a BEV beat
+with each on its own ``bev_tvalid``. Whether four instances with the same
+configuration, the same stream and resets released at the same edge stall
+alike was not simulated and is not claimed. The IR drop of four
+instances on the parent's grid was not analysed.
+
+
+9 Not in the views and not checked
+==================================
+
+The views leave out the items below.
+
+- No typical-corner model, power tables or shift-mode model are written. The
+  model check covers functional mode only.
+- The ASAP7 kit has no antenna rules, and the abstract holds no antenna
+  figures for the pins. The parent's antenna check cannot judge the nets
+  that cross the block's edge.
+- The SPEF is one extraction, read at both corners.
+
+Both SDC files of the views of the r08 layout were read by OpenSTA with the
+hand-off netlist and the library of their corner, without an error or a
+warning of their own. The views were not read into the parent, and no flat
+timing of the parent was run.
