@@ -84,7 +84,9 @@ $(LAYOUT_SPEF): $(LAYOUT_RESULTS)/6_final.def flow/scripts/extract.tcl
 layout-extract: $(LAYOUT_SPEF)
 
 # Routed timing in one session a corner, with the flow's own library lists,
-# read as sign-off reads them.
+# read as sign-off reads them. laypnr's timer read an OA332 arc 7.5 ps slower
+# than OpenSTA on the layout of run r10, which put its setup at SS 7.5 ps
+# below sign-off's, so OpenROAD times the routed DEF.
 TIMING_LIBRARIES_ss = SLOW_LIB_FILES
 TIMING_LIBRARIES_ff = FAST_LIB_FILES
 
@@ -92,10 +94,11 @@ layout-timing-final: layout-timing-final-ss layout-timing-final-ff
 
 layout-timing-final-%: $(LAYOUT_SPEF)
 	libraries=$$($(LAYOUT_FLOW) print-$(TIMING_LIBRARIES_$*) | sed 's/^[A-Z_]*: //'); \
+	lefs=$$($(LAYOUT_FLOW) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //' | paste -sd' '); \
 	test -n "$$libraries" || { echo "layout-timing-final: no libraries for corner $*"; exit 1; }; \
-	TIMING_CORNER=$* TIMING_LIBS="$$libraries" TIMING_DB=$(LAYOUT_RESULTS)/6_final.odb \
+	TIMING_CORNER=$* TIMING_LIBS="$$libraries" TIMING_LEFS="$$lefs" TIMING_DEF=$(LAYOUT_RESULTS)/6_final.def \
 	TIMING_SPEF=$(LAYOUT_SPEF) TIMING_SDC=$(LAYOUT_SDC) \
-	  $(LAYOUT_ROUTER) -threads $(LAYOUT_CORES) -no_init -exit $(abspath flow/scripts/final_timing.tcl) \
+	  openroad -threads $(LAYOUT_CORES) -no_init -exit $(abspath flow/scripts/final_timing.tcl) \
 	  > $(LAYOUT_LOGS)/6_final_timing_$*.log 2>&1 || { tail -20 $(LAYOUT_LOGS)/6_final_timing_$*.log; exit 1; }
 	grep '^worst slack' $(LAYOUT_LOGS)/6_final_timing_$*.log
 
@@ -131,8 +134,9 @@ layout-fanout-routed: $(LAYOUT_SPEF)
 	  RUN_LOG_NAME_STEM=6_final_fanout
 	python3 flow/check_fanout.py $(LAYOUT_LOGS)/6_final_fanout.log
 
-# Clock tree latency, skew and SRAM lead on the routed database, one
-# session a corner with the flow's own library lists.
+# Clock tree latency, skew and SRAM lead on the routed DEF, one session a
+# corner with the flow's own library lists, timed by OpenROAD as the routed
+# report is.
 CLOCK_LIBRARIES_ss = SLOW_LIB_FILES
 CLOCK_LIBRARIES_ff = FAST_LIB_FILES
 
@@ -140,10 +144,11 @@ layout-clocks: layout-clocks-ss layout-clocks-ff
 
 layout-clocks-%: $(LAYOUT_SPEF)
 	libraries=$$($(LAYOUT_FLOW) print-$(CLOCK_LIBRARIES_$*) | sed 's/^[A-Z_]*: //'); \
+	lefs=$$($(LAYOUT_FLOW) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //' | paste -sd' '); \
 	test -n "$$libraries" || { echo "layout-clocks: no libraries for corner $*"; exit 1; }; \
-	CLOCK_CORNER=$* CLOCK_LIBS="$$libraries" CLOCK_DB=$(LAYOUT_RESULTS)/6_final.odb \
+	CLOCK_CORNER=$* CLOCK_LIBS="$$libraries" CLOCK_LEFS="$$lefs" CLOCK_DEF=$(LAYOUT_RESULTS)/6_final.def \
 	CLOCK_SPEF=$(LAYOUT_SPEF) CLOCK_SDC=$(LAYOUT_SDC) \
-	  $(LAYOUT_ROUTER) -threads $(LAYOUT_CORES) -no_init -exit $(abspath flow/scripts/clock_report.tcl) \
+	  openroad -threads $(LAYOUT_CORES) -no_init -exit $(abspath flow/scripts/clock_report.tcl) \
 	  > $(LAYOUT_LOGS)/6_clocks_$*.log 2>&1 || { tail -20 $(LAYOUT_LOGS)/6_clocks_$*.log; exit 1; }
 	sed -n '/== Clock tree/,$$p' $(LAYOUT_LOGS)/6_clocks_$*.log | grep -v '^u_\|^  '
 
