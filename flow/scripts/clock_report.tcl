@@ -9,7 +9,10 @@ foreach lib $::env(CLOCK_LIBS) {
   read_liberty -corner $corner $lib
 }
 
-read_db $::env(CLOCK_DB)
+foreach lef $::env(CLOCK_LEFS) {
+  read_lef $lef
+}
+read_def $::env(CLOCK_DEF)
 read_spef -corner $corner $::env(CLOCK_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
@@ -35,7 +38,7 @@ proc summary {values} {
 }
 
 proc is_sram {pin} {
-  string match fakeram7_* [get_property [get_property $pin instance] ref_name]
+  string match fakeram7_* [get_property [get_cells -of_objects $pin] ref_name]
 }
 
 # Register leaves by clock, SRAMs apart

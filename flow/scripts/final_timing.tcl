@@ -11,7 +11,10 @@ foreach lib $::env(TIMING_LIBS) {
   read_liberty -corner $corner $lib
 }
 
-read_db $::env(TIMING_DB)
+foreach lef $::env(TIMING_LEFS) {
+  read_lef $lef
+}
+read_def $::env(TIMING_DEF)
 read_spef -corner $corner $::env(TIMING_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
