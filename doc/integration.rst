@@ -10,10 +10,9 @@ with the flow of commit a99b087. The STAYLA-DSL Specification gives the
 function and floorplan, and the STAYLA-DSL Interface gives the behaviour at
 the ports.
 
-Sign-off run r10 had not finished when these notes were written. Figures
-that only sign-off produces (block timing, power and IR drop) are those of
-sign-off run r08 on the layout of commit 15c55ca and are marked (run r08).
-Every other figure was measured on the r10 layout unless it names another.
+Sign-off run r10 signed the layout off with SIGNOFF PASS from a clean
+checkout (Run r10: sign-off from a clean checkout). Every figure was
+measured on the r10 layout unless it names another run.
 
 
 1 Release
@@ -54,8 +53,8 @@ check of section 4.3 and copies the views only if it passes.
 
 Sign-off's rebuilt check compares each committed view, the scan chain view
 included, with a new build of it. The LEF and SDC must be equal, and the
-Liberty figures may differ by 1% or 0.5 ps. Sign-off run r08 had no
-committed views, so the check has not yet judged these.
+Liberty figures may differ by 1% or 0.5 ps. In sign-off run r10 every
+committed view passed it (6 of 6 items).
 
 The SPEF is extracted by OpenROAD with the kit's extraction rules and the
 platform's via resistances, the same extraction that sign-off uses. One
@@ -234,9 +233,9 @@ Register port (``reg_*``)            ``clk_reg``   2.5 ns      0
 ===================================  ============  ==========  ==========
 
 The scan ports have budgets of their own in each mode (section 6.1). The
-hold margin left inside the block beyond the minimum budget was +5.9 ps at
-FF, on the pixel input ``pix_tdata[85]`` (run r08), so the parent must not
-count on more.
+hold margin left inside the block beyond the minimum budget was +4.7 ps at
+FF, on the scan input ``scan_in[2]`` (sign-off run r10), so the parent must
+not count on more.
 
 4.2 Timing models
 -----------------
@@ -368,13 +367,12 @@ the parent without touching the block's crossing.
 4.5 Block timing
 ----------------
 
-Sign-off closed setup at SS with +15.4 ps of slack in both modes and hold
-with +5.9 ps at FF, on the pixel input ``pix_tdata[85]`` into
-``u_ingress.pixel_features[85]`` (run r08). On the r10 layout, the flow's
-final report, one corner a session on the kit-rules extraction, gives
-+18.5 ps of setup at SS and +4.7 ps of hold at FF, the latter at
-``u_xbar.bank_slice[3].accumulator.write_word[270]``. The same report was
-within 1 ps of sign-off at every corner and check on the r08 layout.
+Sign-off run r10 closed setup at SS with +26.0 ps of slack in functional
+mode (bank 7 ``read_word[291]`` to ``write_word[297]``) and +264.3 ps in
+shift mode, and hold with +4.7 ps at FF in both modes, from ``scan_in[2]``
+into ``u_xbar.bank_slice[3].accumulator.write_word[270]``. The flow's final
+report, one corner a session in OpenROAD on the kit-rules extraction, gives
+the same figures within 0.1 ps.
 
 
 5 Resets
@@ -577,7 +575,7 @@ sign-off compare the block with ``scan_en`` = 0 only, and leave
 
 The block takes one supply, ``VDD``, and ``VSS``. Its power on the activity
 of the workload testbench run (``test=workload``) is given below, at the TT
-corner (run r08). The activity comes from a simulation without cell delays,
+corner (sign-off run r10). The activity comes from a simulation without cell delays,
 so glitch power is left out. The SRAMs have typical views only, and their
 figure is an estimate from the macros' Liberty views and the power per macro
 of the STAYLA-DSL Specification, section 5.
@@ -586,14 +584,15 @@ of the STAYLA-DSL Specification, section 5.
 Part                   Power (mW)
 =====================  ==========
 SRAM macros            153.0
-Standard cells         41.4
-Total                  194.4
+Standard cells         41.8
+Total                  194.8
 =====================  ==========
 
 The static IR drop was computed on the routed grid with ideal supplies at
 the 22 ``VDD`` and 23 ``VSS`` strap pins on M9 and 0.70 V on ``VDD``. The
-worst drop was 17.5 mV (2.50%) on ``VDD`` and 13.6 mV (1.94%) on ``VSS``
-(run r08), against a limit of 3% on each rail. The drop of the parent's grid
+worst drop was 19.4 mV (2.77%) on ``VDD``, at
+``u_bin_sched.issue_features[24]``, and 13.8 mV (1.97%) on ``VSS``, at a ray
+table SRAM (sign-off run r10), against a limit of 3% on each rail. The drop of the parent's grid
 to the M9 straps adds to these figures.
 
 
@@ -612,7 +611,7 @@ follow from the figures of one, as listed below.
 Figure                                 Four instances
 =====================================  ===================================
 Area (549.504 x 140.670 um each)       309,195 um^2
-Workload power at TT                   777.7 mW (run r08)
+Workload power at TT                   779.2 mW (sign-off run r10)
 Scan chains                            64, with 110,444 scan flops
 Supply pins on M9                      180 straps
 =====================================  ===================================

@@ -21,6 +21,7 @@ r06    23704ee   placement     -30.3      -232.4      -3.3      n/a          n/a
 r07    91d9a2c   sign-off      +14.7      0.0         +2.2      59           0      47,798
 r08    15c55ca   sign-off      +15.4      0.0         +5.9      61           0      48,200
 r09    3294754   final report  0.0        0.0         +1.7      61           0      48,200
+r10    7c13ebc   sign-off      +26.0      0.0         +4.7      21           0      48,289
 =====  ========  ============  =========  ==========  ========  ===========  =====  =========
 
 r02 and r03 give the placed WNS in their records (-264.8 and -76.1 ps);
@@ -31,3 +32,11 @@ record gives both. r09 repeats that comparison on the routed layout, with
 a third variant that keeps only the weight copies. Its row gives the
 committed RTL (the r08 layout) from the flow's final report, and the record
 gives all three.
+
+r10 is the closure run at the frozen outline: the RTL without register
+copies, the read-data keep-outs and the placer's routability target. Its
+records give the global route attempts, the flow against sign-off and the
+hold margin (``r10_closure.rst``), the clean-checkout sign-off
+(``r10_signoff.rst``) and the scan capture test (``r10_scan.rst``). Its
+overflow is that of the first global route, 14 after the repairs of that
+step.

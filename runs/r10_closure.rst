@@ -133,9 +133,13 @@ Setup at FF        n/a             +177.3              +178.0
 Hold at FF         +1.7            +5.1                +5.9
 =================  ==============  ==================  ===========
 
-Every figure now lies within 1 ps of sign-off's. The same SPEF feeds the
+Every figure then lay within 1 ps of sign-off's. The same SPEF feeds the
 clock report, the stage slack table, the fanout report and the hand-off
-views.
+views. On the r10 layout the router's timer still read setup at SS 7.5 ps
+below sign-off, through one OA332 arc, so the final report and the clock
+report now run in OpenROAD on the routed DEF. They then equal sign-off run
+r10 within 0.1 ps at both corners (Run r10: sign-off from a clean checkout,
+section 4).
 
 4 Hold margin
 =============
@@ -177,8 +181,8 @@ layout.
 =========
 
 The figures of r08 and r10 are listed below. Setup and hold are from the
-flow's final report, per corner on the kit-rules extraction for r10 and
-as reported at the time for r08.
+flow's final report, per corner on the kit-rules extraction in OpenROAD
+for r10, and as reported at the time for r08.
 
 ==============================  ============  ============
 Figure                          r08           r10
@@ -188,7 +192,7 @@ Placed WNS / TNS (ps)           -30.3 / -232  -30.6 / -195
 Placed hold (ps)                -3.3          +3.6
 Overflow, first / last route    61 / 38       21 / 14
 Hold buffers                    2,086         1,335
-Setup at SS (ps)                0 (met)       +18.5
+Setup at SS (ps)                0 (met)       +26.0
 Hold at FF (ps)                 +1.7          +4.7
 Router violations               0             0
 SLVT share of logic cells       15.8%         13.8%

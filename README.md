@@ -11,64 +11,123 @@ hard macro, `stayla_dsl`, with a core clock of 1.475 GHz (677.9 ps) at SS and
 
 ![Routed layout, lower metal layers](doc/layout.png)
 
-The picture shows the routed layout of sign-off run r08 (flow and RTL of
-commit 15c55ca, RTL frozen at commit 23704ee): banks in two rows at the west
-and east ends, their channels between the macro pairs, the ray tables at the
-north of the centre, and the crossbar and readout buses in the band between
-the rows.
+The picture shows the routed layout of run r10 (RTL of commit 05b7e1d, flow
+of commit a99b087): banks in two rows at the west and east ends, their
+channels between the macro pairs, the ray tables at the north of the centre,
+and the crossbar and readout buses in the band between the rows.
 
 ## Status
 
-The design is **signed off**: sign-off run r08 on the layout of commit
-15c55ca gave SIGNOFF PASS with 28 checks passed and six with nothing to
-judge. It ran from a clean checkout of that commit on the database that the
-flow built from it; `make signoff` was not run as one command. The project's
-own scripts (scan shift through every chain, four-state reset, SLVT share,
-utilization and aspect, weight-stage slack balance) passed in CI on a clean
-build of the same commit, whose flow gave the same figures. The RTL was
-frozen at commit 23704ee, and the die and core are fixed in the layout
-settings. The hand-off views are built and checked by `make handoff`. The
-LEF, Liberty and SDC views are committed under `views/`, and sign-off's
-rebuilt check compares them with a new build.
+Release 1.0 is **signed off**. Sign-off run r10 gave SIGNOFF PASS, with 29
+checks passed and five with nothing to judge, from `make signoff` run as one
+command in a clean checkout of commit 7c13ebc into an empty build folder
+(94 min 46 s on 15 cores, `runs/r10_signoff.rst`). It covers both modes, the
+locked outline goal and the committed hand-off views. That run renewed
+`runs/signoff.csv`; the release run, `make signoff SIGNOFF_ARGS=--release`
+in a clean checkout of the release commit, compares against it, and its
+result is given under Release 1.0. The layout is run r10: the RTL of commit
+05b7e1d, without register copies, and the flow of commit a99b087, at the
+outline fixed at RTL freeze. The project's own scripts (scan shift, scan
+capture with its swapped-pair fault, four-state reset, SLVT share,
+utilization and aspect, weight-stage slack balance, routed equivalence)
+passed in the same run.
 
-Commit 05b7e1d changed the RTL after sign-off. It removes the register
-copies of the bank phase, the bank weight and the scheduler state, none of
-which gained routed slack on a path that needs it (run r09). On that RTL the
-function sign-off, the unit tests, synthesis with its equivalence check and
-the four-state simulation pass (STAYLA-DSL Design Review, section 3). Its
-layout, scan shift, routed equivalence and sign-off have not been run, so
-the figures below are still those of r08 unless the row says otherwise.
-
-The table gives the specification's targets against the latest measured
-results. Runs are recorded under `runs/`, and sign-off's figures of the last
-complete run under `runs/signoff.csv`.
+The table gives the specification's targets against the measured results.
+Runs are recorded under `runs/`, and sign-off's figures of the last complete
+run under `runs/signoff.csv`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput on conflict-free 16-bin windows | at most 4.0 cycles a pixel | 4.000 | r08 bench `test=workload`, 15c55ca |
-| Latency, handshake to bank write of slot 15 | at most 28 cycles | 24, readout start checked cycle-exact | r08 bench `test=tlast`, 15c55ca |
-| Bit-exact BEV output against the model | every beat | 9 of 9 runs pass | r08 bench, 15c55ca |
-| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 in control, with the pitch sweep bench; 29 of 30 by the testbench alone | function sign-off, 80e9d0a (RTL of 05b7e1d) |
-| Core clock at SS with 5% OCV | 677.9 ps | +15.4 ps setup slack, both modes | r08, 15c55ca |
-| Placed setup slack before repair | within about 34 ps | -30.3 ps | r06, 23704ee |
-| Hold at SS and FF | no negative slack | +5.9 ps (FF, pixel input) | r08, 15c55ca |
-| Slew, capacitance at every pin | Liberty limits | none over, worst slew 0.231 ns of 0.32 | r08, 15c55ca |
-| Synthesized cells | ceiling 170,000 (about 110,000 fits one sign-off run) | 127,854 | r08, 15c55ca |
-| SLVT share of cells | at most 35% | 15.8% of 139,872 logic cells | own check, 15c55ca |
-| Starting utilization and outline | 63%, 4:1 | 63.0%, 3.998:1; core 545.184 x 136.350 um, die 549.504 x 140.670 um | own check, 15c55ca |
-| Global route overflow | none | 61 tracks on 61 edges, none short of tracks | flow, 15c55ca |
-| Router DRC violations | none | 0 | r08, 15c55ca |
-| Signal layers and supply layers | M1 to M7, M8 and M9 | no net above M7, no supply above M9 | r08, 15c55ca |
-| Static IR drop per rail | within 3% | 2.50% on VDD, 1.94% on VSS | r08, 15c55ca |
-| Weight-stage slack balance | within 15% of the period (101.7 ps) | 63.5 ps spread | own check, 15c55ca |
-| Clock trees, SS | measured | `clk_core` 439.4 to 465.5 ps, 26.1 ps skew; SRAM clocks 24.8 to 77.0 ps early | `make layout-clocks`, 15c55ca |
-| Clock trees, FF | measured | `clk_core` 267.9 to 286.0 ps, 18.1 ps skew; SRAM clocks 12.3 to 45.0 ps early | `make layout-clocks`, 15c55ca |
-| DRC, LVS, full sign-off | SIGNOFF PASS | SIGNOFF PASS; DRC and LVS passed, 0 router violations | r08, 15c55ca |
+| Throughput on conflict-free 16-bin windows | at most 4.0 cycles a pixel | 4.000 | sign-off r10 bench `test=workload`, 7c13ebc |
+| Latency, handshake to bank write of slot 15 | at most 28 cycles | 24, readout start checked cycle-exact | sign-off r10 bench `test=tlast`, 7c13ebc |
+| Bit-exact BEV output against the model | every beat | every bench run passes | sign-off r10 bench, 7c13ebc |
+| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 in control, with the pitch sweep bench | sign-off r10, 7c13ebc |
+| Core clock at SS with 5% OCV | 677.9 ps | +26.0 ps setup slack (func), +264.3 ps (shift) | sign-off r10, 7c13ebc |
+| Hold at SS and FF | no negative slack | +4.7 ps (FF, scan input into bank 3) | sign-off r10, 7c13ebc |
+| Flow's last report against sign-off | within 2 ps, each corner | within 0.1 ps at SS and FF, setup and hold | `make layout-timing-final`, c95768f |
+| Placed setup slack before repair | within about 34 ps | -30.6 ps | flow, r10 |
+| Slew, capacitance at every pin | Liberty limits | none over, worst slew 0.242 ns of 0.32 | sign-off r10, 7c13ebc |
+| Synthesized cells | ceiling 170,000 (about 110,000 fits one sign-off run) | 129,656 | sign-off r10, 7c13ebc |
+| SLVT share of cells | at most 35% | 13.8% of 141,855 logic cells | own check, r10 |
+| Die area (locked goal) | at most 77,299 um^2 | 77,298.7 um^2 (549.504 x 140.670 um) | sign-off r10 goals, 7c13ebc |
+| Starting utilization and outline | 63%, 4:1 | 63.1%, 3.998:1; core 545.184 x 136.350 um | own check, r10 |
+| Global route overflow | none | 21 gcell edges one track over at the first route, 14 at the last (61 at r08); not met | flow, r10 (`runs/r10_closure.rst`) |
+| Register copies | each justified by routed slack | none kept; every former copy keeps at least 51.7 ps without it | `runs/r09_clones.rst` section 6, r10 |
+| Hold buffers | as few as the margin needs | 1,335 (2,086 at r08), margin 12 ps from the measured drift | flow, r10 |
+| Router DRC violations | none | 0 | sign-off r10, 7c13ebc |
+| DRC and LVS | clean | 0 violations, LVS 7 of 7 | sign-off r10, 7c13ebc |
+| Signal layers and supply layers | M1 to M7, M8 and M9 | no net above M7, no supply above M9 | sign-off r10, 7c13ebc |
+| Static IR drop per rail | within 3% | 2.77% on VDD, 1.97% on VSS | sign-off r10, 7c13ebc |
+| Power on the workload, TT | measured | 194.8 mW, 153.0 mW of it in the SRAMs | sign-off r10, 7c13ebc |
+| Weight-stage slack balance | within 15% of the period (101.7 ps) | 50.2 ps spread | `runs/stage_slack.rst`, r10 |
+| Clock trees, SS | measured | `clk_core` 477.4 to 505.8 ps, 28.3 ps skew; SRAM clocks 30.9 to 78.4 ps early | `make layout-clocks`, r10 |
+| Clock trees, FF | measured | `clk_core` 290.0 to 315.0 ps, 25.0 ps skew; SRAM clocks 20.6 to 48.8 ps early | `make layout-clocks`, r10 |
+| Scan | full scan, chains traceable | 16 chains, 27,611 flops; capture test 110,444 bits, swapped pair caught | `runs/r10_scan.rst`, r10 |
+| Hand-off views | committed and rebuilt-checked | LEF, SS and FF Liberty and SDC, scan view; 6 of 6 rebuilt; models within 1.6 ps of flat timing | sign-off r10, 7c13ebc |
+| Full sign-off | SIGNOFF PASS | SIGNOFF PASS | sign-off r10, 7c13ebc |
 
 The block is flat, one level, so no timing across a hierarchy is needed:
 sign-off times the whole block at once. The SDC sets no slew limit on clock
 paths, so the own check of clock-path slew does not apply; the clock report
-measures the register clock pins anyway (at most 46.5 ps at SS).
+measures the register clock pins anyway (at most 45.0 ps at SS, run r10).
+
+## Release 1.0
+
+Release 1.0 is the layout of run r10. The release commit is the one that
+adds this section. It changes only documents, records, `runs/signoff.csv`
+and the timing and clock report scripts against commit 7c13ebc, so the
+sign-off figures above, from run r10 on 7c13ebc, hold for it.
+
+The release sign-off, `make signoff SIGNOFF_ARGS=--release` in a clean
+checkout of the release commit, with the record check comparing against
+`runs/signoff.csv`, is recorded in `runs/r11_release.rst`.
+
+The hand-off views are listed below. The committed ones are compared at
+every sign-off; the others are built by `make handoff` and identified by
+size and SHA-256 (`make handoff-sums`).
+
+| View | Kept in | Bytes | SHA-256 |
+|---|---|---|---|
+| `stayla_dsl.lef` | `views/` | 70,460 | compared by sign-off |
+| `stayla_dsl_ss.lib`, `stayla_dsl_ff.lib` | `views/` | 1,156,978, 1,136,394 | compared by sign-off |
+| `stayla_dsl_ss.sdc`, `stayla_dsl_ff.sdc` | `views/` | 161,214, 160,516 | compared by sign-off |
+| `stayla_dsl.scan` | `views/` | 2,679,365 | compared by sign-off |
+| `stayla_dsl.gds` | `build/handoff` | 209,832,040 | b0ba11294191da67eb6a5f2379bd12016952d2fac1ab9583ca33c2fe17006895 |
+| `stayla_dsl.v` | `build/handoff` | 37,195,096 | c955cd2f13f5d524275f1dde446a914328a99de5adb33e1ab3cc5b347b581bb7 |
+| `stayla_dsl.spef` | `build/handoff` | 236,995,059 | e9cffb4abca96e0ce3c9e9f481156e32b047468fa7ff5623c1d121235dad6015 |
+
+Known limitations of the release:
+
+- Global route overflow is not zero: 21 gcell edges are one track over the
+  router's adjusted capacity at the first route and 14 after its repairs,
+  below the north-row channel mouths and at two macro pin edges. The
+  router finished with no violation. The limit is the read data of the
+  north-row banks meeting at a 20 um channel mouth (`runs/r10_closure.rst`,
+  section 2).
+- Hold is thin: +4.7 ps at FF at sign-off, and the SRAM data inputs keep
+  6.0 ps in the flow's report. The margin of 12 ps covers the worst drift
+  measured on two layouts, 11.6 ps.
+- The bank carry-save registers are restructured by synthesis and listed
+  under `[[retimed]]`; the routed netlist is proved equal to the RTL by the
+  equivalence check.
+- The ingress mutant that survives the main testbench is caught only by the
+  pitch sweep bench, which sign-off counts for mutants but not at a release;
+  the main testbench alone catches 29 of 30.
+- The RTL changed after freeze to remove the register copies, which the
+  freeze rule of the specification (section 6.5) allows only for a fault or a
+  sign-off miss (STAYLA-DSL Design Review, section 3).
+- The synthesized count, 129,656 cells, is above the roughly 110,000 at which
+  one sign-off run is known to fit this machine; it fitted with three jobs.
+- The capture test runs without delays and forces the SRAM outputs; a swap of
+  two flops that capture equal values in every pattern would pass it.
+- The ASAP7 kit has no antenna rules, so the LEF carries no antenna data,
+  and the SPEF is one extraction used at both corners. The parent derates the
+  models' delay arcs as `doc/integration.rst` gives.
+- The SRAMs have typical views only; their power (153.0 mW) and timing are
+  estimates from those views with a 10% derate.
+- The clock report's mean `clk_core` arrival at SS (490.7 ps, late, with
+  derate) and sign-off's mean clock arrival figure (459.9 ps) are computed
+  differently; the integration notes give the clock report's.
 
 ## Running it
 
@@ -80,19 +139,24 @@ It runs the model tests, the unit testbenches, a check that the committed
 testbench cases are what the generator writes, the function sign-off (design,
 bench, coverage and mutants), synthesis with its equivalence check, the early
 sign-off on the netlist and on the placed layout, the layout flow at full size
-through detailed routing, the floorplan, scan and slack checks, the router's
-violation report, the equivalence of the routed netlist with the RTL, the scan
-shift and four-state simulations and the project's own checks (SLVT share,
-utilization and aspect, weight-stage slack balance).
+through detailed routing with the routed timing at each corner, the
+floorplan, scan and slack checks, the router's violation report, the
+equivalence of the routed netlist with the RTL, the scan shift, scan
+capture and four-state simulations, the two scan fault checks, and the
+project's own checks (SLVT share, utilization and aspect, weight-stage slack
+balance).
 
 `make signoff` rebuilds everything from the checkout, runs those scripts,
 measures the clock trees (`make layout-clocks`), builds and checks the
-hand-off views (`make handoff`) and runs the whole sign-off. `make handoff`
-alone writes the GDS, LEF, SS and FF Liberty, SDC, netlist and SPEF into
-`build/handoff` from a routed build, `make handoff-views` also copies the
-LEF, Liberty and SDC into `views/`, and `make handoff-sums` writes the size
-and SHA-256 of the GDS, netlist and SPEF. `doc/integration.rst` describes
-the views.
+hand-off views (`make handoff`) and runs the whole sign-off with three jobs.
+`SIGNOFF_ARGS=--release` applies the release bars and `SIGNOFF_ARGS=--record`
+renews `runs/signoff.csv`. `make handoff-views` renews the committed views
+in `views/`, and `make handoff-sums` writes the size and SHA-256 of the
+GDS, netlist and SPEF. `make stage-slack-table` writes `runs/stage_slack.rst`,
+`make layout-hold-drift` measures the hold lost between the repair after
+global route and sign-off's view, and `make congestion-picture` draws the
+global route overflow (it needs Python's pillow). `doc/integration.rst`
+describes the views and how the parent uses the block.
 
 The project needs the installed `signoff` command, which is the project's
 sign-off: only SIGNOFF PASS signs the design off. It also needs
@@ -108,41 +172,22 @@ equivalence tools, their versions and the step each one runs are listed in
 | `rtl/` | SystemVerilog RTL, one module per file; `rtl/dsl_tables_pkg.sv` is generated by `model/dsl_tables.py` |
 | `model/` | reference model in integer Python |
 | `tb/` | top-level testbench, the pitch sweep bench, and the SRAM and clock-gate simulation models |
-| `tests/` | model tests, unit testbenches, testbench cases written by `tests/gen_cases.py` |
+| `tests/` | model tests, unit testbenches, scan testbenches, testbench cases written by `tests/gen_cases.py` |
 | `constraints/` | SDC by clock and interface, one entry file per mode |
 | `flow/` | layout settings, hook scripts and the project's own layout checks |
 | `signoff/` | sign-off configuration, locked limits and open items |
+| `views/` | committed hand-off views (LEF, Liberty, SDC, scan chain view), written by `make handoff-views` |
 | `doc/` | specification, interface, integration notes, design review |
-| `runs/` | run table, records and the figures of the last sign-off |
+| `runs/` | run table, records, the stage slack table and the figures of the last sign-off |
 | `tools/` | everything that names the implementation tools |
 
 ## Open items
 
-Nothing that sign-off judges is open on the layout of r08. The items below
-are known and left as they are.
-
-- The RTL of commit 05b7e1d, without the register copies, has no layout or
-  sign-off of its own. The build of it in run r09 met setup with only
-  +4.6 ps of worst slack and needed 969 more hold buffers than the build
-  with copies.
-- The synthesized count, 129,676 cells on the RTL of 05b7e1d (127,854 at
-  r08), is above the roughly 110,000 at which a one-level sign-off is known
-  to fit this machine. It fitted with
-  three cores in 89 minutes (run r08).
-- Placed setup slack is -30.3 ps before the repair that follows the clock
-  tree, inside the -34 ps that `signoff/pending` allows. The ingress
-  direction registers on those paths were not copied (run r06, section 3).
-- Hold is thin: +5.9 ps at FF on a pixel input at sign-off, and +1.7 ps in
-  the flow's own report.
-- The ingress mutant that survives the testbench alone is caught only by the
-  pitch sweep bench, which sign-off does not count at a release
-  (STAYLA-DSL Specification, section 8). The scan shift test cannot tell two
-  flops that trade places within a chain.
-- The register comparison with the RTL leaves the banks' carry-save
-  registers, which synthesis restructures, and a few hundred other points to
-  random simulation.
-- The timing models carry no on-chip variation and none of the block's
-  timing exceptions, the LEF has no antenna figures, and the SPEF is one
-  extraction for both corners (`doc/integration.rst`).
-- The outline is fixed in the specification and the layout settings; the
-  locked limits have no entry for it.
+- Global route overflow, hold margin and the other limitations listed under
+  Release 1.0.
+- The SRAM power that sign-off reports (153.0 mW) does not match the power
+  per macro of the specification (70 mW in all); this was not resolved.
+- Sign-off counts 10 timing exceptions, while the constraint files hold 8
+  path exceptions; the difference was not traced.
+- Placed setup slack is -30.6 ps before the repair that follows the clock
+  tree, inside the -34 ps that the slack check allows with its reason.
