@@ -180,21 +180,24 @@ The only paths between the clocks are those of the register port handshake
 ----------------------------
 
 The arrival at the register clock pins was measured by ``make layout-clocks``
-on the r10 layout, one corner a session, with the kit-rules extraction. The
-table gives the late rising arrival from the clock pin.
+on the r10 layout, one corner a session in OpenROAD on the routed DEF with
+the kit-rules extraction. The table gives the late rising arrival from the
+clock pin, with the block's constraints, derates included, loaded.
 
 ======  ============  ======  ================  =========
 Corner  Clock         Leaves  Arrival (ps)      Skew (ps)
 ======  ============  ======  ================  =========
-SS      ``clk_core``  27,530  477.5 to 505.8    28.3
-SS      ``clk_reg``   85      197.9 to 199.8    1.9
-FF      ``clk_core``  27,530  290.0 to 315.1    25.1
+SS      ``clk_core``  27,530  477.4 to 505.8    28.3
+SS      ``clk_reg``   85      197.8 to 199.7    1.9
+FF      ``clk_core``  27,530  290.0 to 315.0    25.0
 FF      ``clk_reg``   85      122.8 to 126.0    3.2
 ======  ============  ======  ================  =========
 
-The mean ``clk_core`` arrival is 490.6 ps at SS and 302.5 ps at FF. The
-largest slew at a register clock pin is 45.0 ps at SS and 29.7 ps at FF. The
-port budgets of section 4.1 count from the mean arrival, so the parent
+The mean ``clk_core`` arrival is 490.7 ps at SS and 302.5 ps at FF. The
+largest slew at a register clock pin is 45.0 ps at SS and 29.8 ps at FF.
+Sign-off run r10 reports its own mean ``clk_core`` arrival at the port
+registers as 459.9 ps at SS and 284.1 ps at FF, the figure its port
+budgets use. The port budgets of section 4.1 count from the mean arrival, so the parent
 balances its tree to the block's clock pin with the mean insertion delay as
 the pin's latency. The timing models also carry the insertion delay as
 minimum and maximum clock tree path arcs. Whether the parent's tree builder
@@ -204,8 +207,8 @@ reads those arcs was not tried.
 -------------------
 
 The 20 SRAM clock pins are tapped from the ``clk_core`` tree ahead of the
-register leaves. On the r10 layout they lead the mean leaf arrival by 30.8
-to 78.4 ps (mean 58.3 ps) at SS and by 20.6 to 48.8 ps (mean 32.1 ps) at FF.
+register leaves. On the r10 layout they lead the mean leaf arrival by 30.9
+to 78.4 ps (mean 58.4 ps) at SS and by 20.6 to 48.8 ps (mean 32.1 ps) at FF.
 The lead gives the SRAM read paths more time, and together with the data
 path delay it covers the macros' 50 ps input hold. The SRAM data inputs kept
 at least 6.0 ps of hold at FF in the flow's final report of run r10. The
