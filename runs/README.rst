@@ -22,6 +22,7 @@ r07    91d9a2c   sign-off      +14.7      0.0         +2.2      59           0  
 r08    15c55ca   sign-off      +15.4      0.0         +5.9      61           0      48,200
 r09    3294754   final report  0.0        0.0         +1.7      61           0      48,200
 r10    7c13ebc   sign-off      +26.0      0.0         +4.7      21           0      48,289
+r11    c59a994   release       +26.0      0.0         +4.7      21           0      48,289
 =====  ========  ============  =========  ==========  ========  ===========  =====  =========
 
 r02 and r03 give the placed WNS in their records (-264.8 and -76.1 ps);
@@ -40,3 +41,7 @@ hold margin (``r10_closure.rst``), the clean-checkout sign-off
 (``r10_signoff.rst``) and the scan capture test (``r10_scan.rst``). Its
 overflow is that of the first global route, 14 after the repairs of that
 step.
+
+r11 is the release sign-off of the same layout from a clean checkout of the
+release commit, with the record check against r10's figures
+(``r11_release.rst``).

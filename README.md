@@ -23,9 +23,10 @@ checks passed and five with nothing to judge, from `make signoff` run as one
 command in a clean checkout of commit 7c13ebc into an empty build folder
 (94 min 46 s on 15 cores, `runs/r10_signoff.rst`). It covers both modes, the
 locked outline goal and the committed hand-off views. That run renewed
-`runs/signoff.csv`; the release run, `make signoff SIGNOFF_ARGS=--release`
-in a clean checkout of the release commit, compares against it, and its
-result is given under Release 1.0. The layout is run r10: the RTL of commit
+`runs/signoff.csv`. The release run, `make signoff SIGNOFF_ARGS=--release`
+in a clean checkout of the release commit c59a994, gave SIGNOFF PASS with 30
+checks passed, the record check among them with every figure equal to run
+r10's (95 min 24 s, `runs/r11_release.rst`). The layout is run r10: the RTL of commit
 05b7e1d, without register copies, and the flow of commit a99b087, at the
 outline fixed at RTL freeze. The project's own scripts (scan shift, scan
 capture with its swapped-pair fault, four-state reset, SLVT share,
@@ -65,6 +66,7 @@ run under `runs/signoff.csv`.
 | Scan | full scan, chains traceable | 16 chains, 27,611 flops; capture test 110,444 bits, swapped pair caught | `runs/r10_scan.rst`, r10 |
 | Hand-off views | committed and rebuilt-checked | LEF, SS and FF Liberty and SDC, scan view; 6 of 6 rebuilt; models within 1.6 ps of flat timing | sign-off r10, 7c13ebc |
 | Full sign-off | SIGNOFF PASS | SIGNOFF PASS | sign-off r10, 7c13ebc |
+| Release sign-off | SIGNOFF PASS with `--release` | SIGNOFF PASS, record check passed | sign-off r11, c59a994 |
 
 The block is flat, one level, so no timing across a hierarchy is needed:
 sign-off times the whole block at once. The SDC sets no slew limit on clock
@@ -79,8 +81,9 @@ and the timing and clock report scripts against commit 7c13ebc, so the
 sign-off figures above, from run r10 on 7c13ebc, hold for it.
 
 The release sign-off, `make signoff SIGNOFF_ARGS=--release` in a clean
-checkout of the release commit, with the record check comparing against
-`runs/signoff.csv`, is recorded in `runs/r11_release.rst`.
+checkout of the release commit c59a994, gave SIGNOFF PASS with 30 checks
+passed and nothing open; its record check found every figure equal to run
+r10's (`runs/r11_release.rst`). CI passed on the same commit.
 
 The hand-off views are listed below. The committed ones are compared at
 every sign-off; the others are built by `make handoff` and identified by
