@@ -71,7 +71,8 @@ of each file that is not committed. The GDS and the SPEF carry the time of
 the last commit that changed the layout's sources in their date fields
 (``flow/stamp_views.py``), so every build of a commit gives the same sums
 (Run r13: repeatable release views). The figures of release 1.1 are given
-below. The GDS and SPEF sums of release 1.0 carried the write time and do
+below. The release sign-off's clean build of the release commit 31f4560
+gave them exactly (Run r15: release sign-off of release 1.1). The GDS and SPEF sums of release 1.0 carried the write time and do
 not repeat.
 
 ===================  ============  ================================================================

@@ -26,6 +26,7 @@ r11    c59a994   release       +26.0      0.0         +4.7      21           0  
 r12    6c0a11f   global route  +17.2      0.0         +12.0     21           n/a    n/a
 r13    7baa7ad   final report  n/a        n/a         n/a       n/a          n/a    n/a
 r14    9be6d8c   sign-off      +26.0      0.0         +4.7      21           0      48,289
+r15    31f4560   release       +26.0      0.0         +4.7      21           0      48,289
 =====  ========  ============  =========  ==========  ========  ===========  =====  =========
 
 r02 and r03 give the placed WNS in their records (-264.8 and -76.1 ps);
@@ -61,3 +62,7 @@ time (``r13_repeatable_views.rst``).
 
 r14 is the record sign-off of release 1.1 from a clean checkout
 (``r14_signoff.rst``). Its layout and every sign-off figure equal run r10's.
+
+r15 is the release sign-off of release 1.1 from a clean checkout of the
+release commit, with the record check against r14's figures
+(``r15_release.rst``).

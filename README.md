@@ -21,10 +21,17 @@ column.
 
 ## Status
 
-Release 1.1 is signed off by run r14, pending its release run. Sign-off run
-r14 gave SIGNOFF PASS, with 29 checks passed and five with nothing to judge, from `make signoff SIGNOFF_ARGS=--record`
-run as one command in a clean checkout of commit 9be6d8c into an empty build
-folder (148 min on 15 cores shared with other runs, `runs/r14_signoff.rst`). It wrote `runs/signoff.csv`, whose figures came out equal to release 1.0's.
+Release 1.1 is signed off by runs r14 and r15. Sign-off run r14 gave
+SIGNOFF PASS, with 29 checks passed and five with nothing to judge, from
+`make signoff SIGNOFF_ARGS=--record` run as one command in a clean checkout
+of commit 9be6d8c into an empty build folder (148 min on 15 cores shared
+with other runs, `runs/r14_signoff.rst`). It wrote `runs/signoff.csv`, whose
+figures came out equal to release 1.0's. The release run r15,
+`make signoff SIGNOFF_ARGS=--release` in a clean checkout of the release
+commit 31f4560, gave SIGNOFF PASS with 30 checks passed and nothing open,
+and its record check found all 17 figures equal to run r14's (2 h 35 min
+alone on the machine, `runs/r15_release.rst`). Its build gave the release
+sums of the GDS, SPEF and netlist exactly.
 Its layout is that of release 1.0 (run r10): the RTL of commit 05b7e1d at
 the outline fixed at RTL freeze, with the clock tree kept after the four
 attempts of run r12. The project's own scripts (clock slew at every clock
@@ -71,7 +78,7 @@ run under `runs/signoff.csv`.
 | Scan | full scan, chains traceable | 16 chains, 27,611 flops; capture test 110,444 bits, swapped pair caught | `runs/r10_scan.rst`, r10 |
 | Hand-off views | committed and rebuilt-checked | LEF, SS and FF Liberty and SDC, scan view; 6 of 6 rebuilt; models within 1.6 ps of flat timing | sign-off r14, 9be6d8c |
 | Full sign-off | SIGNOFF PASS | SIGNOFF PASS | sign-off r14, 9be6d8c |
-| Release sign-off | SIGNOFF PASS with `--release` | SIGNOFF PASS, record check passed | sign-off r11, c59a994 |
+| Release sign-off | SIGNOFF PASS with `--release` | SIGNOFF PASS, record check passed, 29 of 30 mutants by the main testbench alone | sign-off r15, 31f4560 |
 
 The block is flat, one level, so no timing across a hierarchy is needed:
 sign-off times the whole block at once. The SDC limits the slew on clock
@@ -81,7 +88,8 @@ networks to it on the routed layout, at SS and FF in both modes.
 ## Release 1.1
 
 Release 1.1 designs the clock distribution and keeps the layout of release
-1.0. The RTL is that of release 1.0.
+1.0. The RTL is that of release 1.0. The release commit is 31f4560, signed
+off by the release run r15 (`runs/r15_release.rst`).
 
 What changed against release 1.0:
 
