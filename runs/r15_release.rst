@@ -1,6 +1,6 @@
-=======================================
+========================================
 Run r15: release sign-off of release 1.1
-=======================================
+========================================
 
 1 What was run
 ==============
@@ -134,9 +134,31 @@ Stage slack spread       50.2 ps against 101.7 ps
 Hand-off models          every data port within 3.0 ps of flat timing
 =======================  ======================================================
 
-5 Not covered
+5 Release 1.0 rebuilt
+=====================
+
+Release 1.0 was built again from its release commit c59a994 in a clean
+checkout, with ``make layout-final`` and then ``make handoff handoff-sums``
+at eight layout threads (9 min 38 s). Its six committed views under
+``views/`` were equal byte for byte to the build's, and the model check
+passed (every data port within 3.0 ps of flat timing). The sums are given
+below.
+
+.. code-block:: text
+
+   stayla_dsl.gds        209832040  fe2554bdb2dcd6140c40886612ba8f96bacd1bc2ca4493588c05eaeba2bd5478
+   stayla_dsl.spef       236995057  cb88048789472eade28db2ae709e6c4413ab828acedcada6f98da7942ff07122
+   stayla_dsl.v           37195096  c955cd2f13f5d524275f1dde446a914328a99de5adb33e1ab3cc5b347b581bb7
+
+The netlist sum and the GDS size equal those that release 1.0 states. The
+GDS and SPEF of release 1.0 carry the write time, so their sums differ from
+the release notes, and the SPEF is 2 bytes shorter in its ``*DATE`` line.
+Sign-off was not run on this build.
+
+6 Not covered
 =============
 
-CI was not run on commit 31f4560 inside this run. The aims of release 1.1
-that were not met (insertion and clock power) are not sign-off limits and
-stay open in the README.
+CI was not run inside this run. It was run on the commit that follows the
+record (see the README). The aims of release 1.1 that were not met
+(insertion and clock power) are not sign-off limits and stay open in the
+README.

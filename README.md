@@ -166,6 +166,8 @@ The release sign-off, `make signoff SIGNOFF_ARGS=--release` in a clean
 checkout of the release commit c59a994, gave SIGNOFF PASS with 30 checks
 passed and nothing open; its record check found every figure equal to run
 r10's (`runs/r11_release.rst`). CI passed on the same commit.
+A clean build of c59a994 during release 1.1 gave the same netlist sum, GDS
+size and committed views (`runs/r15_release.rst`, section 5).
 
 The hand-off views are listed below. The committed ones are compared at
 every sign-off; the others are built by `make handoff` and identified by
