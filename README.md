@@ -31,13 +31,16 @@ figures came out equal to release 1.0's. The release run r15,
 commit 31f4560, gave SIGNOFF PASS with 30 checks passed and nothing open,
 and its record check found all 17 figures equal to run r14's (2 h 35 min
 alone on the machine, `runs/r15_release.rst`). Its build gave the release
-sums of the GDS, SPEF and netlist exactly.
-Its layout is that of release 1.0 (run r10): the RTL of commit 05b7e1d at
+sums of the GDS, SPEF and netlist exactly. CI (`.ci/run` with an empty
+home folder, in a clean checkout) passed on commit 3165f7a, which follows
+the release commit with records and the CI script alone, in 35 min.
+The layout of release 1.1 is that of release 1.0 (run r10): the RTL of commit 05b7e1d at
 the outline fixed at RTL freeze, with the clock tree kept after the four
 attempts of run r12. The project's own scripts (clock slew at every clock
-pin, scan shift, scan capture with its swapped-pair fault, four-state
-reset, SLVT share, utilization and aspect, weight-stage slack balance,
-routed equivalence) passed in the same run.
+pin, scan shift, scan capture, four-state reset, SLVT share, utilization
+and aspect, weight-stage slack balance, routed equivalence) passed in both
+runs. The scan capture fault check, which must find two swapped flops, is
+run by CI and not by `make signoff`.
 
 Release 1.0 was signed off by runs r10 and r11 (`runs/r10_signoff.rst`,
 `runs/r11_release.rst`).
