@@ -33,7 +33,9 @@ and its record check found all 17 figures equal to run r14's (2 h 35 min
 alone on the machine, `runs/r15_release.rst`). Its build gave the release
 sums of the GDS, SPEF and netlist exactly. CI (`.ci/run` with an empty
 home folder, in a clean checkout) passed on commit 3165f7a, which follows
-the release commit with records and the CI script alone, in 35 min.
+the release commit with records and the CI script alone, in 35 min, and
+again on 1dd7ce4 with a bare PATH (`env -i`), where the system interpreter
+refuses pip and the script takes the distribution's pytest, in 38 min.
 The layout of release 1.1 is that of release 1.0 (run r10): the RTL of commit 05b7e1d at
 the outline fixed at RTL freeze, with the clock tree kept after the four
 attempts of run r12. The project's own scripts (clock slew at every clock
