@@ -8,6 +8,8 @@
     "rtl/dsl_sram_256x32.sv",
     "rtl/dsl_sram_64x256.sv",
     "rtl/dsl_reg_port.sv",
+    "rtl/dsl_revision_bit.sv",
+    "rtl/dsl_revision.sv",
     "rtl/dsl_csr.sv",
     "rtl/dsl_ray_table.sv",
     "rtl/dsl_ingress.sv",

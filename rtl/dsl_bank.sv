@@ -294,6 +294,8 @@ module dsl_bank #(
 
   logic [WORD_BITS-1:0] sum_word;
 
+  // Synthesis keeps every overflow as a net of its own, the tap for a later
+  // change in the metal layers.
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : channel_add
     logic [SUM_BITS-1:0] base_sum;
     logic [15:0]         product;
@@ -311,9 +313,11 @@ module dsl_bank #(
   end
 
   logic [WEIGHT_BITS:0] wide_weight;
+  logic                 weight_overflow;
 
   assign wide_weight = {1'b0, read_word[WORD_BITS-1 -: WEIGHT_BITS]} + {{(WEIGHT_BITS - 8){1'b0}}, slot_weight};
-  assign sum_word[WORD_BITS-1 -: WEIGHT_BITS] = wide_weight[WEIGHT_BITS] ? '1 : wide_weight[WEIGHT_BITS-1:0];
+  assign weight_overflow = wide_weight[WEIGHT_BITS];
+  assign sum_word[WORD_BITS-1 -: WEIGHT_BITS] = weight_overflow ? '1 : wide_weight[WEIGHT_BITS-1:0];
 
   // --------------------------------------------------------------------------
   // Write register

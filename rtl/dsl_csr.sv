@@ -34,7 +34,7 @@ module dsl_csr (
   output logic [63:0] cam_y
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h44534C01;
+  localparam logic [23:0] ID_PREFIX = 24'h44534C;
 
   logic        request;
   logic        active;
@@ -47,6 +47,7 @@ module dsl_csr (
   logic [31:0] read_value;
   logic [31:0] tile_origin;
   logic [31:0] cam_origin [4];
+  logic [7:0]  revision;
 
   // Request from the clk_reg side
   dsl_sync u_request_sync (
@@ -119,10 +120,15 @@ module dsl_csr (
     end
   end
 
+  // Revision field of ID
+  dsl_revision u_revision (
+    .revision (revision)
+  );
+
   // Read multiplexer
   always_comb begin
     case (access_addr)
-      12'h000 : read_value = ID_VALUE;
+      12'h000 : read_value = {ID_PREFIX, revision};
       12'h001 : read_value = {30'd0, readout_busy, banks_ready};
       12'h002 : read_value = {28'd0, cell_pitch};
       12'h003 : read_value = tile_origin;

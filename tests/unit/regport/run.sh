@@ -13,14 +13,14 @@ mkdir -p "$out"
 cd "$root"
 
 # Lint
-verilator --lint-only -Wall --top-module dsl_csr rtl/dsl_sync.sv rtl/dsl_csr.sv
+verilator --lint-only -Wall --top-module dsl_csr rtl/dsl_sync.sv rtl/dsl_revision_bit.sv rtl/dsl_revision.sv rtl/dsl_csr.sv
 verilator --lint-only -Wall --top-module dsl_reg_port rtl/dsl_sync.sv rtl/dsl_reg_port.sv
 verilator --lint-only -Wall --top-module dsl_reset_sync rtl/dsl_reset_sync.sv
 
 # Build
 verilator --binary --timing --timescale 1ps/1fs -Wno-ZERODLY -j 4 \
   --top-module tb_regport -Mdir "$out/obj" \
-  rtl/dsl_sync.sv rtl/dsl_reset_sync.sv rtl/dsl_reg_port.sv rtl/dsl_csr.sv \
+  rtl/dsl_sync.sv rtl/dsl_reset_sync.sv rtl/dsl_reg_port.sv rtl/dsl_revision_bit.sv rtl/dsl_revision.sv rtl/dsl_csr.sv \
   tests/unit/regport/tb_regport.sv > "$out/build.log"
 
 # Seeds
