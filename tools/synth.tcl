@@ -36,6 +36,10 @@ set_design_rules -same_polarity
 # Units stay as modules for the cell count, with logic optimised across them
 set_keep_hierarchy -all -across
 
+# Each revision bit keeps its own port and tie cell, so that the ID value is
+# not folded into the read multiplexer and a metal change can set another.
+set_keep_hierarchy -ports dsl_revision_bit
+
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
 # Port budgets count from the mean clock arrival at the registers, and
@@ -45,6 +49,10 @@ set_clock_latency 0 [get_clocks {clk_core clk_reg}]
 
 # Clock gates placed in the RTL stay, even one whose enable is constant
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*_ASAP7_*"]
+
+# The bank overflow nets stay, each with a driver of its own, as the taps of
+# a metal change that reports saturation.
+set_dont_touch [get_nets -hierarchical {*channel_add*overflow *weight_overflow}]
 
 # ----------------------------------------------------------------------------
 # Synthesis
