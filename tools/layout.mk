@@ -29,11 +29,28 @@ LAYOUT_DEF = $(LAYOUT_ROUTER) -no_init -exit $(abspath flow/scripts/write_def.tc
         layout-timing layout-timing-final layout-fanout layout-fanout-routed layout-clocks layout-check layout-picture \
         layout-early layout-clean
 
+# The flow's stages hang on the netlist copy alone, so a change of content in
+# the flow settings, its scripts or the constraints renews the copy's date and
+# every stage is redone. Their digest is rewritten only when it differs.
+# The digest has a recipe of its own, run every time, so that make reads its
+# date again afterwards.
+LAYOUT_INPUTS = flow/config.mk $(sort $(wildcard flow/scripts/*.tcl) $(wildcard constraints/*.sdc))
+LAYOUT_DIGEST = $(LAYOUT_RESULTS)/layout_inputs.sha256
+
+.PHONY: layout-digest-always
+
+layout-digest-always:
+
+$(LAYOUT_DIGEST): layout-digest-always
+	mkdir -p $(LAYOUT_RESULTS)
+	sha256sum $(LAYOUT_INPUTS) > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
 # A copy keeps its date when the content is unchanged, so the flow redoes a
 # stage only when its input really changed.
-$(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST)
+$(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST) $(LAYOUT_DIGEST)
 	mkdir -p $(LAYOUT_RESULTS) $(LAYOUT_LOGS)
-	cmp -s $< $@ || cp $< $@
+	if cmp -s $(LAYOUT_NETLIST) $@ && test $@ -nt $(LAYOUT_DIGEST); then :; else cp $(LAYOUT_NETLIST) $@; fi
 
 $(LAYOUT_RESULTS)/1_2_yosys.sdc: $(LAYOUT_SDC) $(wildcard constraints/*.sdc)
 	mkdir -p $(LAYOUT_RESULTS)
