@@ -55,7 +55,6 @@ export MAX_ROUTING_LAYER     = M7
 # ---------------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------------
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LAYOUT_SCRIPTS)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(LAYOUT_SCRIPTS)/pins.tcl
 export PLACE_DENSITY                 = 0.55
 export GPL_TIMING_DRIVEN             = 1
@@ -65,6 +64,14 @@ export GPL_ROUTABILITY_DRIVEN        = 1
 # over in the band and at the bank pin edges, at 0.9 about 25, at 0.8 about
 # 20 (run r10).
 export GLOBAL_PLACEMENT_ARGS         = -routability_target_rc_metric 0.8
+
+# Spare cells by unit region, then the scan chains by place, both after
+# global placement. About 1% of the placed cells: one group for every 2,500
+# of a unit's cells, and four a bank at its overflow taps.
+export POST_GLOBAL_PLACE_TCL         = $(LAYOUT_SCRIPTS)/global_place_post.tcl
+export SPARE_CELLS_PER_GROUP         = 2500
+export SPARE_TIE_FANOUT              = 24
+export SPARE_CLOCK_NET               = clk_core
 
 # ---------------------------------------------------------------------------
 # Clock tree
@@ -90,12 +97,19 @@ export CTS_ARGS               = -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L 
 # times it (make layout-hold-drift): at most 11.6 ps on the layout of run
 # r08 and 10.1 ps on that of run r10, 5 to 6 ps at the 1st percentile.
 export HOLD_SLACK_MARGIN      = 12
+# Added for the pixel inputs alone, whose routed fast hold ended 14 ps below
+# the repair's view in the first layout with spare cells (run r16).
+export PIXEL_HOLD_MARGIN      = 10
 # Hold repair pads only the ends that miss the margin, after the tree and at
 # global route (grt_pre.tcl).
 export HOLD_REPAIR_ARGS       = -hold_missed_only
 
 # SRAM clocks lead the register leaves at the slow corner (ps).
 export SRAM_CLOCK_LEAD        = 60
+# Slew at a clock input, estimated after the tree, above which its driver is
+# made stronger (ps): the 80 ps clock-path limit less the 11.6 ps that routing
+# added at the worst trunk input in run r16, rounded down.
+export CLOCK_SLEW_AIM         = 65
 export SRAM_CLOCK_TAP_BUFFER  = BUFx12_ASAP7_75t_L
 export SRAM_CLOCK_BUFFER      = BUFx8_ASAP7_75t_L
 

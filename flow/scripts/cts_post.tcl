@@ -8,6 +8,15 @@ set dbu   [$block getDbUnitsPerMicron]
 # Scan chains in tree order
 source [file join [file dirname [info script]] scan_order.tcl]
 
+# Spare flops
+# Once the tree holds them and their chains are ordered, the spare flops keep
+# their low-Vt cell: the repairs below would otherwise swap them.
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # Register tree
 # Nets below the root through clock buffers and inverters, not through clock
 # gates: the SRAMs take the free-running clock.
@@ -207,7 +216,59 @@ set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# Pixel input hold margin
+# The pixel inputs run from the north pins to the ingress registers, and
+# their fast hold fell by up to 14 ps between the repair and the routed
+# block, more than HOLD_SLACK_MARGIN. Their minimum input delay is taken
+# PIXEL_HOLD_MARGIN earlier for the repairs here and after global route,
+# which read this stage's constraints.
+set_input_delay {*}[at_mean_arrival clk_core] -min [expr {-$::env(PIXEL_HOLD_MARGIN)}] \
+  [get_ports pix_* -filter "direction == input"]
+
 estimate_parasitics -placement
+
+# Clock-path slew
+# The flow leaves out the clock-path transition limit of 80 ps, and routing
+# raised the slew at a trunk buffer's input from 70.0 ps at this estimate to
+# 81.6 ps in run r16. The driver of every tree buffer or clock gate whose
+# clock input reads over CLOCK_SLEW_AIM here is therefore made one size
+# stronger. The SRAM branches are dont_touch and stay.
+set stronger {
+  BUFx4_ASAP7_75t_L  BUFx8_ASAP7_75t_L
+  BUFx8_ASAP7_75t_L  BUFx12_ASAP7_75t_L
+  BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+}
+set upsized {}
+foreach inst [get_cells *] {
+  set master [get_property $inst ref_name]
+  if {[string match clkbuf_* [get_name $inst]]} {
+    set input [get_pins -of_objects $inst -filter "direction == input"]
+  } elseif {[string match ICG* $master]} {
+    set input [get_pins [get_name $inst]/CLK]
+  } else {
+    continue
+  }
+  if {[get_property $input slew_max_rise] <= $::env(CLOCK_SLEW_AIM)
+      && [get_property $input slew_max_fall] <= $::env(CLOCK_SLEW_AIM)} {
+    continue
+  }
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    continue
+  }
+  set driver_cell [get_cells -of_objects $driver]
+  set driver_master [get_property $driver_cell ref_name]
+  if {![dict exists $stronger $driver_master] || [lsearch $upsized [get_name $driver_cell]] >= 0} {
+    continue
+  }
+  utl::report [format "Clock slew: %s at %.1f ps, %s from %s to %s" [get_full_name $input] \
+    [get_property $input slew_max_rise] [get_name $driver_cell] $driver_master [dict get $stronger $driver_master]]
+  replace_cell $driver_cell [dict get $stronger $driver_master]
+  lappend upsized [get_name $driver_cell]
+}
+if {[llength $upsized] > 0} {
+  estimate_parasitics -placement
+}
 
 # Repair
 # The restitched scan links and the SRAM clock branches are new wires, so

@@ -75,3 +75,43 @@ set core_real [expr {($x1 - $x0) * ($y1 - $y0)}]
 utl::report "Floorplan: die {$::env(DIE_AREA)} core {$::env(CORE_AREA)}"
 utl::report [format "Floorplan: utilization %.1f%%, aspect %.2f" \
   [expr {100.0 * ($cell_area + $macro_area) / $core_real}] [expr {($x1 - $x0) / ($y1 - $y0)}]]
+
+# Revision field
+# Each ID revision bit is one tie cell behind a buffer, so that a change of
+# the metal alone can set another revision. The flow's buffer removal would
+# drop the buffer, after which the tie repair gives every load pin of the bit
+# a tie cell of its own, so the cells and their nets are kept. The tie repair
+# still puts a new tie cell of the same name stem in place of each one.
+set revision_cells 0
+foreach inst [$block getInsts] {
+  if {![string match {u_csr.u_revision.*} [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      $net setDoNotTouch 1
+    }
+  }
+  $inst setDoNotTouch 1
+  incr revision_cells
+}
+if {$revision_cells != 16} {
+  utl::error FLW 45 "Floorplan: $revision_cells revision cells, not 8 ties and 8 buffers."
+}
+
+# Overflow taps
+# A repair that rebuilds a cone can give a bank overflow net another name,
+# which took one of the 136 in run r16. The nets stay, as the taps that a
+# metal change of the saturation report finds by name.
+set taps 0
+foreach net [$block getNets] {
+  set name [string map {\\ ""} [$net getName]]
+  if {[regexp {^u_xbar\.bank_slice\[\d+\]\.accumulator\.(channel_add\[\d+\]\.overflow|weight_overflow)$} $name]} {
+    $net setDoNotTouch 1
+    incr taps
+  }
+}
+if {$taps != 136} {
+  utl::error FLW 46 "Floorplan: $taps overflow taps, not 136."
+}
