@@ -11,9 +11,10 @@ OWN_CHECKS_LEFS     = $(addprefix $(OWN_CHECKS_LEF_DIR)/,asap7sc7p5t_28_L_1x_220
                         asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x256.lef fakeram7_256x32.lef)
 
 .PHONY: own-checks vt-check outline-check stage-slack stage-slack-check congestion-picture floorplan-picture \
-        stage-slack-table clock-slew-check clock-slew-check-fault
+        stage-slack-table clock-slew-check clock-slew-check-fault spare-reach-check spare-reach-check-fault \
+        revision-check revision-check-fault spare-power
 
-own-checks: vt-check outline-check stage-slack-check
+own-checks: vt-check outline-check stage-slack-check spare-reach-check revision-check
 
 # ----------------------------------------------------------------------------
 # Threshold mix and outline
@@ -25,6 +26,61 @@ vt-check:
 outline-check:
 	python3 flow/check_utilization.py --lef-dir $(OWN_CHECKS_LEF_DIR) \
 	  $(LAYOUT_RESULTS)/2_floorplan.def
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Every group holds all kinds of the group kit in LVT, every register lies
+# within the reach of the specification's section on changes after release,
+# and every bank overflow tap within the tap reach of the cells of a first
+# stage. Distances are along x plus y.
+SPARE_REACH_UM     = 70
+SPARE_TAP_REACH_UM = 45
+SPARE_KINDS        = 14
+SPARE_REACH        = python3 flow/spare_reach.py --kinds $(SPARE_KINDS) $(LAYOUT_RESULTS)/6_final.def
+
+spare-reach-check:
+	$(SPARE_REACH) --max-reach $(SPARE_REACH_UM) --max-tap-reach $(SPARE_TAP_REACH_UM)
+
+# A 5 um reach, a 5 um tap reach and a fifteenth kind must each fail on the
+# same layout.
+spare-reach-check-fault:
+	if $(SPARE_REACH) --max-reach 5 --max-tap-reach $(SPARE_TAP_REACH_UM) > /dev/null; then \
+	  echo "spare-reach-check-fault: a 5 um reach passed"; exit 1; fi
+	if $(SPARE_REACH) --max-reach $(SPARE_REACH_UM) --max-tap-reach 5 > /dev/null; then \
+	  echo "spare-reach-check-fault: a 5 um tap reach passed"; exit 1; fi
+	if python3 flow/spare_reach.py --kinds 15 --max-reach $(SPARE_REACH_UM) --max-tap-reach $(SPARE_TAP_REACH_UM) \
+	  $(LAYOUT_RESULTS)/6_final.def > /dev/null; then \
+	  echo "spare-reach-check-fault: a fifteenth kind passed"; exit 1; fi
+	@echo "spare-reach-check-fault: the check failed on every bad bound, as it must"
+
+# Leakage and power of the spare cells at SS, for the release record. The
+# spare flops draw clock power, the gates and ties only leakage.
+SPARE_POWER_LOG = $(OWN_CHECKS_DIR)/6_final_spare_power.log
+
+spare-power:
+	mkdir -p $(OWN_CHECKS_DIR)
+	libraries=$$($(LAYOUT_FLOW) print-SLOW_LIB_FILES | sed 's/^[A-Z_]*: //'); \
+	lefs=$$($(LAYOUT_FLOW) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //' | paste -sd' '); \
+	test -n "$$libraries" || { echo "spare-power: no libraries"; exit 1; }; \
+	SPARE_POWER_CORNER=ss SPARE_POWER_LIBS="$$libraries" SPARE_POWER_LEFS="$$lefs" \
+	SPARE_POWER_DEF=$(LAYOUT_RESULTS)/6_final.def SPARE_POWER_SDC=$(abspath constraints/func.sdc) \
+	SPARE_POWER_INSTANCES=$(abspath $(OWN_CHECKS_DIR))/6_final_spare_power_cells.txt \
+	  openroad -threads $(OWN_CHECKS_THREADS) -no_init -exit $(abspath flow/scripts/spare_power.tcl) > $(SPARE_POWER_LOG) 2>&1 \
+	  || { tail -5 $(SPARE_POWER_LOG); exit 1; }
+	sed -n '/== All cells/,/^ *[0-9.]*%/p' $(SPARE_POWER_LOG)
+	grep '^spare cells at' $(SPARE_POWER_LOG)
+
+# Each ID revision bit is one tie cell whose net reaches its own buffer alone,
+# and the tie cells give the RTL's revision. Another revision must fail.
+revision-check:
+	python3 flow/check_revision.py $(LAYOUT_RESULTS)/6_final.def
+
+revision-check-fault:
+	if python3 flow/check_revision.py --expect 0x02 $(LAYOUT_RESULTS)/6_final.def > /dev/null; then \
+	  echo "revision-check-fault: revision 0x02 passed"; exit 1; fi
+	@echo "revision-check-fault: the check failed on another revision, as it must"
 
 # ----------------------------------------------------------------------------
 # Weight pipeline stage balance

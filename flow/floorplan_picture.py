@@ -40,6 +40,8 @@ MACRO_EDGE = (70, 70, 70)
 BUFFER_MARK = (0, 0, 0)
 GATE_MARK = (200, 0, 160)
 SRAM_CLOCK_MARK = (0, 90, 200)
+SPARE_MARK = (0, 200, 0)
+REVISION_MARK = (255, 140, 0)
 TRUNK_WIRE = (210, 0, 0)
 BRANCH_WIRE = (150, 0, 130)
 LEAF_WIRE = (60, 0, 0, 110)
@@ -370,10 +372,16 @@ def draw_layout(layout, image_path, title, use_wires):
     dots = {}
     macros = []
     clock_cells = []
+    spares = []
+    revision = []
     for name, cell in layout.cells.items():
         master = cell[0]
         if master.startswith("fakeram"):
             macros.append(cell)
+        elif name.startswith("spare_"):
+            spares.append(point(*centre(cell)))
+        elif name.startswith("u_csr.u_revision."):
+            revision.append(point(*centre(cell)))
         elif is_clock_cell(name, master):
             clock_cells.append((name, cell))
         else:
@@ -429,6 +437,12 @@ def draw_layout(layout, image_path, title, use_wires):
             draw.rectangle((x - 2, y - 2, x + 2, y + 2), fill=BUFFER_MARK)
         else:
             draw.rectangle((x - 1, y - 1, x + 1, y + 1), fill=BUFFER_MARK)
+
+    # Spare cells and the revision tie cells
+    for x, y in spares:
+        draw.rectangle((x - 1, y - 1, x + 1, y + 1), fill=SPARE_MARK)
+    for x, y in revision:
+        draw.ellipse((x - 3, y - 3, x + 3, y + 3), fill=REVISION_MARK, outline=(0, 0, 0))
     left, top = point(die_x1, die_y2)
     right, bottom = point(die_x2, die_y1)
     draw.rectangle((left, top, right, bottom), outline=(0, 0, 0))
@@ -445,6 +459,8 @@ def draw_layout(layout, image_path, title, use_wires):
                 ("buffer", BUFFER_MARK, "clock buffer"),
                 ("gate", GATE_MARK, "clock gate"),
                 ("sram", SRAM_CLOCK_MARK, "SRAM clock buffer"),
+                ("spare", SPARE_MARK, "spare cell"),
+                ("revision", REVISION_MARK, "revision tie cell"),
                 ("trunk", TRUNK_WIRE, "clock trunk"),
                 ("branch", BRANCH_WIRE, "gated clock branch"),
                 ("leaf", LEAF_WIRE[:3], "leaf clock net")]
@@ -460,8 +476,10 @@ def draw_layout(layout, image_path, title, use_wires):
         elif kind == "gate":
             draw.polygon([(x + 7, y + 2), (x + 11, y + 6), (x + 7, y + 10), (x + 3, y + 6)], fill=colour,
                          outline=(0, 0, 0))
-        elif kind in ("buffer", "sram"):
+        elif kind in ("buffer", "sram", "spare"):
             draw.rectangle((x + 5, y + 4, x + 9, y + 8), fill=colour)
+        elif kind == "revision":
+            draw.ellipse((x + 4, y + 3, x + 10, y + 9), fill=colour, outline=(0, 0, 0))
         else:
             draw.rectangle((x, y + 1, x + 14, y + 11), fill=colour, outline=MACRO_EDGE if kind == "macro" else None)
         draw.text((x + 19, y - 1), label, fill=(0, 0, 0), font=font)
