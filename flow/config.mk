@@ -55,6 +55,7 @@ export MAX_ROUTING_LAYER     = M7
 # ---------------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------------
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LAYOUT_SCRIPTS)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(LAYOUT_SCRIPTS)/pins.tcl
 export PLACE_DENSITY                 = 0.55
 export GPL_TIMING_DRIVEN             = 1
@@ -65,10 +66,11 @@ export GPL_ROUTABILITY_DRIVEN        = 1
 # 20 (run r10).
 export GLOBAL_PLACEMENT_ARGS         = -routability_target_rc_metric 0.8
 
-# Spare cells by unit region, then the scan chains by place, both after
-# global placement. About 1% of the placed cells: one group for every 2,500
-# of a unit's cells, and four a bank at its overflow taps.
+# Spare cells by unit region after global placement, their flops linked
+# into the clk_core chains. About 1% of the placed cells: one group for
+# every 2,500 of a unit's cells, and four a bank at its overflow taps.
 export POST_GLOBAL_PLACE_TCL         = $(LAYOUT_SCRIPTS)/global_place_post.tcl
+export SPARE_CHAIN_COUNT             = 15
 export SPARE_CELLS_PER_GROUP         = 2500
 export SPARE_TIE_FANOUT              = 24
 export SPARE_CLOCK_NET               = clk_core
@@ -107,8 +109,8 @@ export HOLD_REPAIR_ARGS       = -hold_missed_only
 # SRAM clocks lead the register leaves at the slow corner (ps).
 export SRAM_CLOCK_LEAD        = 60
 # Slew at a clock input, estimated after the tree, above which its driver is
-# made stronger (ps): the 80 ps clock-path limit less the 11.6 ps that routing
-# added at the worst trunk input in run r16, rounded down.
+# made stronger (ps): the 80 ps clock-path limit less the 11.6 ps that
+# routing added at the worst trunk input in run r16, rounded down.
 export CLOCK_SLEW_AIM         = 65
 export SRAM_CLOCK_TAP_BUFFER  = BUFx12_ASAP7_75t_L
 export SRAM_CLOCK_BUFFER      = BUFx8_ASAP7_75t_L

@@ -229,44 +229,51 @@ estimate_parasitics -placement
 
 # Clock-path slew
 # The flow leaves out the clock-path transition limit of 80 ps, and routing
-# raised the slew at a trunk buffer's input from 70.0 ps at this estimate to
-# 81.6 ps in run r16. The driver of every tree buffer or clock gate whose
-# clock input reads over CLOCK_SLEW_AIM here is therefore made one size
-# stronger. The SRAM branches are dont_touch and stay.
+# raised the slew at clock inputs by 12 to 25 ps over this estimate in run
+# r16. The buffer that drives a tree buffer or clock gate whose clock input
+# reads over CLOCK_SLEW_AIM here is therefore made one size stronger, in up
+# to three rounds. The clock gates themselves keep their size, because
+# stronger gates moved the gated registers and more than doubled the hold
+# buffers in run r16. The SRAM branches are dont_touch and stay.
 set stronger {
   BUFx4_ASAP7_75t_L  BUFx8_ASAP7_75t_L
   BUFx8_ASAP7_75t_L  BUFx12_ASAP7_75t_L
   BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 }
-set upsized {}
+set clock_inputs {}
 foreach inst [get_cells *] {
-  set master [get_property $inst ref_name]
   if {[string match clkbuf_* [get_name $inst]]} {
-    set input [get_pins -of_objects $inst -filter "direction == input"]
-  } elseif {[string match ICG* $master]} {
-    set input [get_pins [get_name $inst]/CLK]
-  } else {
-    continue
+    lappend clock_inputs [get_pins -of_objects $inst -filter "direction == input"]
+  } elseif {[string match ICG* [get_property $inst ref_name]]} {
+    lappend clock_inputs [get_pins [get_name $inst]/CLK]
   }
-  if {[get_property $input slew_max_rise] <= $::env(CLOCK_SLEW_AIM)
-      && [get_property $input slew_max_fall] <= $::env(CLOCK_SLEW_AIM)} {
-    continue
-  }
-  set driver [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]
-  if {[llength $driver] != 1} {
-    continue
-  }
-  set driver_cell [get_cells -of_objects $driver]
-  set driver_master [get_property $driver_cell ref_name]
-  if {![dict exists $stronger $driver_master] || [lsearch $upsized [get_name $driver_cell]] >= 0} {
-    continue
-  }
-  utl::report [format "Clock slew: %s at %.1f ps, %s from %s to %s" [get_full_name $input] \
-    [get_property $input slew_max_rise] [get_name $driver_cell] $driver_master [dict get $stronger $driver_master]]
-  replace_cell $driver_cell [dict get $stronger $driver_master]
-  lappend upsized [get_name $driver_cell]
 }
-if {[llength $upsized] > 0} {
+for {set round 1} {$round <= 3} {incr round} {
+  set upsized {}
+  foreach input $clock_inputs {
+    set slew [expr {max([get_property $input slew_max_rise], [get_property $input slew_max_fall])}]
+    if {$slew <= $::env(CLOCK_SLEW_AIM)} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set driver_cell [get_cells -of_objects $driver]
+    set driver_master [get_property $driver_cell ref_name]
+    if {![dict exists $stronger $driver_master] || [lsearch $upsized [get_name $driver_cell]] >= 0
+        || [[$block findInst [get_full_name $driver_cell]] isDoNotTouch]} {
+      continue
+    }
+    utl::report [format "Clock slew: round %d, %s at %.1f ps, %s from %s to %s" $round [get_full_name $input] \
+      $slew [get_name $driver_cell] $driver_master [dict get $stronger $driver_master]]
+    replace_cell $driver_cell [dict get $stronger $driver_master]
+    lappend upsized [get_name $driver_cell]
+  }
+  if {[llength $upsized] == 0} {
+    break
+  }
   estimate_parasitics -placement
 }
 

@@ -1,7 +1,6 @@
 # ============================================================================
-# global_place_post.tcl : spare cells, then the scan chains
+# global_place_post.tcl : spare cells and their scan links
 # ============================================================================
 
-# The spare flops are scan flops, so the chains are stitched once they exist.
 source [file join [file dirname [info script]] spares.tcl]
-source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] spare_chains.tcl]

@@ -8,7 +8,7 @@
 # groups sit instead at the median drivers of each quarter of its channel
 # overflow nets, the taps of a change that reports saturation. Inputs are
 # tied low and outputs left open. Gates and ties are dont_touch. The flops
-# are scan flops, stitched into the chains after this script, and stay free
+# are scan flops, linked into the chains after this script, and stay free
 # until the tree is built, because the tree builder stops on a dont_touch
 # sink.
 

@@ -1,0 +1,137 @@
+# ============================================================================
+# spare_chains.tcl : spare scan flops linked into the clk_core chains
+# ============================================================================
+
+# The chains are stitched after the first global placement, before the
+# spares exist. Each spare flop is put into the chain link after the nearest
+# chain flop, and every clk_core chain takes the same number of spares, so
+# the chains stay balanced.
+
+set block [ord::get_db_block]
+
+proc chain_is_flop {inst} {
+  regexp {^SDF[HL]x} [[$inst getMaster] getName]
+}
+
+# The next chain stage from a net: its kind (flop or port), the terminal on
+# this net that leads to it, and the flop. Buffers that placement put into a
+# link are passed through.
+proc chain_next {net {depth 0}} {
+  foreach iterm [$net getITerms] {
+    if {[chain_is_flop [$iterm getInst]] && [[$iterm getMTerm] getName] eq "SI"} {
+      return [list flop $iterm [$iterm getInst]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      return [list port $bterm ""]
+    }
+  }
+  if {$depth >= 32} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set inputs  0
+    set outputs {}
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal]} {
+        incr inputs
+      } elseif {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+        lappend outputs [$pin getNet]
+      }
+    }
+    if {$inputs != 1 || [llength $outputs] != 1 || ![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set found [chain_next [lindex $outputs 0] [expr {$depth + 1}]]
+    if {$found ne ""} {
+      return [list [lindex $found 0] $iterm [lindex $found 2]]
+    }
+  }
+  return ""
+}
+
+proc chain_output {block flop} {
+  set qn  [$flop findITerm QN]
+  set net [$qn getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[$flop getName]_scan"]
+    $qn connect $net
+  }
+  return $net
+}
+
+# Chain flops by chain, traced from each clk_core scan input
+set chain_count $::env(SPARE_CHAIN_COUNT)
+set candidates {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  while {1} {
+    lassign [chain_next $net] kind terminal flop
+    if {$kind ne "flop"} {
+      break
+    }
+    lassign [$flop getLocation] x y
+    lappend candidates [list $x $y $flop $chain]
+    set net [chain_output $block $flop]
+    incr length
+  }
+  if {$kind ne "port"} {
+    set loads [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+    utl::error FLW 50 "Spare chains: chain $chain breaks after $length flops at net [$net getName], loads $loads."
+  }
+}
+
+# Spare flops in name order, each after its nearest chain flop whose chain
+# still has room
+set spares {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [chain_is_flop $inst]} {
+    lappend spares [$inst getName]
+  }
+}
+set spares [lsort $spares]
+set quota [expr {[llength $spares] / $chain_count}]
+if {$quota * $chain_count != [llength $spares]} {
+  utl::error FLW 51 "Spare chains: [llength $spares] spare flops do not share evenly over $chain_count chains."
+}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set taken($chain) 0
+}
+
+foreach name $spares {
+  set spare [$block findInst $name]
+  lassign [$spare getLocation] sx sy
+  set best ""
+  set best_distance ""
+  foreach candidate $candidates {
+    lassign $candidate x y flop chain
+    if {$taken($chain) >= $quota} {
+      continue
+    }
+    set distance [expr {abs($x - $sx) + abs($y - $sy)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $candidate
+      set best_distance $distance
+    }
+  }
+  lassign $best x y flop chain
+
+  # flop -> spare -> the stage that followed flop
+  set link [chain_output $block $flop]
+  lassign [chain_next $link] kind next
+  if {$kind eq ""} {
+    utl::error FLW 52 "Spare chains: no stage after [$flop getName]."
+  }
+  $next disconnect
+  [$spare findITerm SI] connect $link
+  $next connect [chain_output $block $spare]
+  incr taken($chain)
+}
+
+utl::report "Spare chains: [llength $spares] spare flops, $quota in each of $chain_count chains"
