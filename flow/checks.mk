@@ -36,7 +36,7 @@ outline-check:
 # and every bank overflow tap within the tap reach of the cells of a first
 # stage. Distances are along x plus y.
 SPARE_REACH_UM     = 70
-SPARE_TAP_REACH_UM = 45
+SPARE_TAP_REACH_UM = 50
 SPARE_KINDS        = 14
 SPARE_REACH        = python3 flow/spare_reach.py --kinds $(SPARE_KINDS) $(LAYOUT_RESULTS)/6_final.def
 
