@@ -13,18 +13,20 @@ proc chain_is_flop {inst} {
   regexp {^SDF[HL]x} [[$inst getMaster] getName]
 }
 
-# The next chain stage from a net: its kind (flop or port), the terminal on
-# this net that leads to it, and the flop. Buffers that placement put into a
-# link are passed through.
+# The next chain stage from a net: its kind (flop or port), its terminal
+# (the flop's scan input or the port) and the net that reaches that
+# terminal, which may lie behind buffers and inverters that placement put
+# into the link. Cells on the way can also serve the function, so a spare is
+# only ever put in at the last net.
 proc chain_next {net {depth 0}} {
   foreach iterm [$net getITerms] {
     if {[chain_is_flop [$iterm getInst]] && [[$iterm getMTerm] getName] eq "SI"} {
-      return [list flop $iterm [$iterm getInst]]
+      return [list flop $iterm $net]
     }
   }
   foreach bterm [$net getBTerms] {
     if {[string match scan_out* [$bterm getName]]} {
-      return [list port $bterm ""]
+      return [list port $bterm $net]
     }
   }
   if {$depth >= 32} {
@@ -49,7 +51,7 @@ proc chain_next {net {depth 0}} {
     }
     set found [chain_next [lindex $outputs 0] [expr {$depth + 1}]]
     if {$found ne ""} {
-      return [list [lindex $found 0] $iterm [lindex $found 2]]
+      return $found
     }
   }
   return ""
@@ -72,15 +74,18 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set length 0
   while {1} {
-    lassign [chain_next $net] kind terminal flop
+    lassign [chain_next $net] kind terminal
     if {$kind ne "flop"} {
       break
     }
+    set flop [$terminal getInst]
     lassign [$flop getLocation] x y
     lappend candidates [list $x $y $flop $chain]
     set net [chain_output $block $flop]
     incr length
   }
+  # A spare never follows the last flop, whose link leads to the port.
+  set candidates [lrange $candidates 0 end-1]
   if {$kind ne "port"} {
     set loads [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
     utl::error FLW 50 "Spare chains: chain $chain breaks after $length flops at net [$net getName], loads $loads."
@@ -122,16 +127,29 @@ foreach name $spares {
   }
   lassign $best x y flop chain
 
-  # flop -> spare -> the stage that followed flop
-  set link [chain_output $block $flop]
-  lassign [chain_next $link] kind next
-  if {$kind eq ""} {
-    utl::error FLW 52 "Spare chains: no stage after [$flop getName]."
+  # flop ... -> spare -> the scan input that followed flop
+  lassign [chain_next [chain_output $block $flop]] kind next link
+  if {$kind ne "flop"} {
+    utl::error FLW 52 "Spare chains: no scan input after [$flop getName]."
   }
   $next disconnect
   [$spare findITerm SI] connect $link
   $next connect [chain_output $block $spare]
   incr taken($chain)
 }
+
+# The stitch report gives each chain's length to the scan tests.
+set report_path $::env(REPORTS_DIR)/scan_chains.rpt
+set handle [open $report_path]
+set lines [split [string trimright [read $handle] "\n"] "\n"]
+close $handle
+set handle [open $report_path w]
+foreach line $lines {
+  if {[regexp {^chain\s+(\d+)\s+(\d+) flops(.*)$} $line -> chain length rest] && $chain < $chain_count} {
+    set line [format "chain %2d  %5d flops%s" $chain [expr {$length + $taken($chain)}] $rest]
+  }
+  puts $handle $line
+}
+close $handle
 
 utl::report "Spare chains: [llength $spares] spare flops, $quota in each of $chain_count chains"
