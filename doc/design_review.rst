@@ -13,7 +13,8 @@ two further cases in the register handshake. Rows A1 and A2 are later changes,
 recorded in the same form. A1 changed the architecture after the first
 placement and A2 removed register copies after the RTL freeze. Their own
 reviews are given in sections 2 and 3. Section 4 reviews the clock
-distribution of release 1.1. Testbench runs are named by their
+distribution of release 1.1, and section 5 reviews the spare cells and the
+metal-only change of release 1.2. Testbench runs are named by their
 ``+test`` argument.
 
 .. list-table::
@@ -520,3 +521,191 @@ paths at SS, the trunk nets with their rule in the band (no router
 violation), ``clk_reg`` (FF hold at least 18.3 ps) and ``scan_en`` in shift.
 Not checked were the shift-mode constraints, wire resistance at 100 C
 (one extraction serves both corners), crosstalk and real SRAM timing.
+
+
+5 Review of the spare cells and the metal-only change
+=====================================================
+
+Section 9 of the STAYLA-DSL Specification (changes after release) was read
+with the requirements by a reviewer who had no part in it. It was worked
+through for the first change that the spares must serve, the sticky
+``STATUS[2]`` SATURATED flag with ID[7:0] set to 0x02, on a trial layout of
+the flow with spare cells (54 groups, 1,809 spare cells, no run record yet)
+and on the routed layout of release 1.1 (run r14). Per bank the change needs
+four ``OR4x1`` and five ``AND2x2`` for the first stage, an ``AND4x1`` and an
+``AND2x2`` that form ``clamp_none`` from the five ``QN`` outputs (the spare
+flop has no true output), six ``DFFHQNx1`` and a buffer for the wire to the
+CSR. The CSR needs one flop, two ``OR4x1`` and an ``OR2x2`` for the eight
+bank inputs, the clear and set logic and the read patch. The faults found
+are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Layout repair splits every revision bit. In the trial layout the port
+       buffer of each ``dsl_revision_bit`` is gone, the bit's own tie cell
+       drives only pin B2 of its read-multiplexer ``AO332x1``, and a second
+       tie cell outside ``u_csr.u_revision`` (for example
+       ``u_csr._0906__1324``) drives pin B3 of the same gate. Setting ID[1]
+       to 1 by moving the bit's own net to a ``TIEHIx1`` gives B1 x 1 x 0, so
+       ID reads 0x44534C00 and not 0x44534C02. Section 9.4 describes a
+       buffer that the layout does not contain.
+     - serious
+     - Fixed. The revision cells and their nets are dont_touch from the
+       floorplan on, so each bit keeps one tie cell behind its buffer.
+       Section 9.4 describes the built structure.
+     - ``make revision-check`` (in CI with ``revision-check-fault``), which
+       failed on the trial layout; run r16. The dry run of the 0x02 change
+       belongs to release 1.2.1
+   * - S2
+     - The spare flops are not LVT in the built layout. All 270
+       ``DFFHQNx1`` spares are ``_L`` in the placed DEF and ``_R`` in the
+       final DEF, because they are left free for the tree builder and a
+       later repair swapped them. At SS the RVT flop needs 17.1 ps of setup
+       and 84.1 ps clock to output against 10.2 and 62.9 ps, and its ``QN``
+       reaches the 320 ps pin slew limit at about 22 fF, about 110 um of
+       wire. Section 9.1 rests the tap timing on LVT spares. The reach check
+       counts kinds by master, so it still finds 14 kinds.
+     - serious
+     - Fixed. The spare flops become dont_touch once the tree is built and
+       the scan chains are ordered.
+     - ``make spare-reach-check`` fails on a spare that is not LVT; it failed
+       on the trial layout and passes on run r16
+   * - S3
+     - The overflow taps lie beyond the reach that section 9.2 assumes, on
+       weak and already split drivers. With the plan's grouping
+       (``overflow[4g..4g+3]``) the four drivers of a group lie up to
+       62.4 um (Manhattan) from the nearest bank group (bank 3, channels 0
+       to 3) and 54.1 um in bank 1 (channels 4 to 7), and one ``OR4x1``
+       collects up to 194 um of stubs. Of the 136 overflow nets, 68 now
+       drive a repair buffer with 2 to 4 loads and 20 have an x1 driver,
+       because the nets are dont_touch in synthesis only. On release 1.1 a
+       20 um stub cost about 20 ps on an x1 driver, against 36 to 54 ps of
+       routed slack on the ``write_word`` paths through the tapped nets, so
+       a 55 to 62 um stub can make the add stage of requirement 5 fail.
+     - serious
+     - Partly fixed. A bank's four groups sit at the median drivers of its
+       four channel quarters, and the reach check bounds every overflow
+       driver to 50 um of an ``OR4x1``, an ``AND2x2`` and a scan flop (worst
+       48.5 um in run r16, build i). The overflow drivers are not held to x2 or
+       dont_touch in the layout, so that repair keeps its freedom on the add
+       stage; the slack of the tapped paths is judged on the routed change.
+     - ``make spare-reach-check``; run r16; the routed ``write_word`` slack
+       of every bank before and after the change of release 1.2.1 (to be
+       run)
+   * - S4
+     - The kit is one ``AND2x2`` short for a bank. A bank group holds four
+       ``AND2x2``, and a bank's change needs six, so it spans two groups
+       and doubles its wiring. The one csr group holds exactly the
+       ``OR4x1``, ``OR2x2``, ``AND4x1`` and ``OA21x2`` that the CSR part
+       needs, with no spare of those kinds for a later fix. The csr region
+       has about 700 cells, so the rule of one group every 2,500 cells gives
+       it a single group.
+     - minor
+     - Fixed. Every bank has four full groups (eight ``AND2x2``), and the
+       csr region has two.
+     - ``make spare-reach-check``; run r16 (section 2)
+   * - S5
+     - The plan patches bit 2 of the STATUS read multiplexer with
+       (address == 1) & saturated, but gives no patch point. The only
+       point that keeps an RTL name is the ``D`` pin of ``core_rdata[2]``,
+       whose driver also
+       holds the register (an ``AO32x1`` of read value and load, or of
+       ``Q`` and not load). Patched there, a clamp after a STATUS read sets
+       ``core_rdata[2]`` while done is high, when ``clk_reg`` may be
+       sampling it.
+     - minor
+     - Open for release 1.2.1: the read patch goes ahead of the load term,
+       so ``core_rdata[2]`` only loads the flag with the read.
+     - Equivalence check of the changed netlist; a testbench case with a
+       clamp while a STATUS read is held (release 1.2.1)
+   * - S6
+     - The interface is not updated for a write-one-to-clear bit. The
+       STAYLA-DSL Interface lists STATUS as read-only and (section 6.3)
+       allows an access whose ``reg_req`` is held through a register reset
+       to be performed twice, because no access has a side effect. With
+       the change, a clearing write is performed, a clamp sets SATURATED,
+       and the repeated write clears it, so the clamp is never seen.
+     - minor
+     - Open for release 1.2.1: the register map gives STATUS[2] as
+       write-one-to-clear, and section 6.3 of the interface the repeated
+       clearing write.
+     - ``+test=reset_reg`` with a clearing write held through the reset
+       (release 1.2.1)
+   * - S7
+     - The trial layout with spares fails hold at FF. The worst endpoints
+       are ``u_ingress.pixel_features[124]`` at -2.1 ps and ``[96]`` at
+       -0.7 ps (total -2.8 ps), against +4.7 ps in release 1.1. The repairs
+       inserted 1,856 and 635 hold buffers against 990 and 345, setup at SS
+       fell from +26.0 to +16.7 ps and the tree latency rose from 477.9 to
+       492.7 ps to 494.2 to 511.9 ps. The added pixel hold margin of the
+       flow has not been run, and its comment cites a run r16 that has no
+       record.
+     - serious
+     - Fixed for hold. The pixel inputs get a 10 ps hold margin in the
+       repairs after the tree and after global route. Run r16 gives +6.4 ps
+       at FF, +29.1 ps at SS and +21.2 ps setup at SS, with 1,534 hold
+       buffers against 1,335; the record explains the losses.
+     - Run r16; ``make layout-timing-final``; sign-off's slack check
+   * - S8
+     - The reach check measures the wrong distance. It takes registers to
+       the nearest group centre in a straight line, while a change joins
+       tap nets (overflow drivers, CSR decode and read nets) to the nearest
+       free spare of each kind it needs. It passes on the trial layout (worst
+       45.5 um) where the taps of S3 lie 54 to 62 um away. A group whose
+       cells a change has used still counts in full.
+     - minor
+     - Fixed. The check measures, along x plus y, from every register to the
+       nearest spare of each kind, and from every overflow driver to the
+       cells of a first stage. The base has no spare in use, so none is
+       left out.
+     - ``make spare-reach-check`` and ``spare-reach-check-fault``
+   * - S9
+     - A used spare flop breaks full scan. The change puts 49 non-scan
+       flops into the function (six in each bank and one in the CSR), 48 of
+       them without reset, so the requirement's full scan target is missed
+       and the scan capture test sees their power-up state through
+       ``saturated`` and ``core_rdata[2]``. Section 9.3 treats this as a
+       loss of coverage to record, not as a target miss.
+     - serious
+     - Fixed. The spare flops are ``SDFHx1`` scan flops on ``scan_en``,
+       each put into the chain link after its nearest chain flop, 12 to a
+       ``clk_core`` chain, so every spare flop is a stage of a balanced
+       chain and a used one stays scanned.
+     - ``make place-check`` (chains, balance, non-scan flops), ``make
+       scan-shift`` and ``make scan-capture`` on run r16
+   * - S10
+     - The tie nets are not named as section 9.1 states. The final DEF
+       names all 189 of them ``spare_<region>_<group>_tie_<n>``, not
+       ``..._low_<n>``, and none carries the ``_low_`` name. The ``spare_``
+       prefix of the frozen table still matches them.
+     - minor
+     - Fixed. The tie nets are named ``spare_<region>_<group>_low_<n>``;
+       the name of a net equal to its tie cell's also broke the reading of
+       the routed parasitics.
+     - Run r16; the frozen check of release 1.2.1 (to be run)
+
+The reviewer found sound: the flush of the no-reset flops (a clamp path
+needs three edges in reset, ``slot_valid`` then ``clamp_hit`` then
+``clamp_none``, and the reset gives at least five while the clock runs), the
+set-wins order of the flag, the spare inputs tied low against equivalence
+(an unconnected spare drives nothing), two revision bits on one tie cell
+after a change (a few pins on one tie, far under the 24 allowed), the buffers along the bank-to-CSR
+wires (each bank and the readout and lane groups on the way hold
+``BUFx4f`` at least every 60 um), and the ``overflow`` nets keeping their
+names through layout (136 of 136). Not checked were the rebuild of the
+base to the same GDS sum with spare cells (runs r13 and r15 showed it for
+the flow without them), hold at FF on the new short paths, which no layout
+yet contains, the function of each kept ``overflow`` net against the RTL
+(a driver of ``AND3x2`` form was seen, and only the equivalence check of a
+changed netlist will prove it), and crosstalk.
+
+The fixes above are in the layout of run r16, which is the base of release
+1.2.

@@ -16,6 +16,16 @@ Sign-off run r14 signed the layout off with SIGNOFF PASS from a clean
 checkout (Run r14: sign-off of release 1.1). Figures that name run r10 were
 measured on the layout of release 1.0, which run r14 rebuilt unchanged.
 
+Release 1.2, with spare cells and a revision field set in metal, is in
+progress and not signed off. Its base layout is that of run r16 (Run r16:
+base layout of release 1.2 with spares), and the committed views are
+written from it. Section 10 gives the spares and what a change in metal
+leaves unchanged. Against release 1.1 the pin order along each edge has
+changed, because the pins follow the placement of a new netlist, while the
+outline, the pin sides and layers and the supply straps are the same. The
+other sections give the figures of release 1.1 where they name runs r10 and
+r14; they are measured again by the sign-off runs of release 1.2.
+
 
 1 Release
 =========
@@ -678,3 +688,63 @@ Both SDC files of the views of the r08 layout were read by OpenSTA with the
 hand-off netlist and the library of their corner, without an error or a
 warning of their own. The views were not read into the parent, and no flat
 timing of the parent was run.
+
+
+10 Spare cells and metal changes
+================================
+
+From release 1.2 the layout carries 1,560 spare cells in 60 groups and an
+ID revision field that a change in the metal and via layers alone can set
+(STAYLA-DSL Specification, section 9). Each group holds the same kit of 23
+LVT cells of 14 kinds, three of them ``SDFHx1`` scan flops on ``clk_core``,
+with three ``TIELOx1`` cells that tie the inputs low. The spares take
+189.0 um^2, 0.4% of the cell area, and add 180 flops to the clock tree and
+the scan chains. The groups of each region are listed below, with the
+centre of each group on the routed layout of run r16
+(``make spare-reach-check``).
+
+==========  ======  =====  =========================================================
+Region      Groups  Cells  Group centres, x and y (um)
+==========  ======  =====  =========================================================
+bank0            4    104  (56, 82), (74, 84), (38, 83), (44, 115)
+bank1            4    104  (152, 78), (158, 84), (132, 86), (132, 114)
+bank2            4    104  (53, 41), (73, 58), (41, 22), (41, 58)
+bank3            4    104  (140, 45), (158, 56), (131, 36), (130, 57)
+bank4            4    104  (433, 84), (417, 116), (400, 82), (410, 105)
+bank5            4    104  (510, 96), (508, 118), (499, 83), (479, 87)
+bank6            4    104  (434, 54), (419, 57), (409, 48), (400, 59)
+bank7            4    104  (506, 19), (516, 52), (498, 19), (488, 62)
+crossbar         1     26  (296, 77)
+lanes            8    208  (198, 50), (189, 118), (209, 33), (209, 96), (221, 52),
+                           (223, 98), (235, 80), (240, 125)
+scheduler        1     26  (244, 85)
+ingress          4    104  (259, 57), (242, 106), (276, 64), (279, 104)
+readout         12    312  (253, 10), (259, 25), (284, 44), (307, 21), (306, 54),
+                           (309, 91), (325, 23), (325, 61), (325, 102), (346, 19),
+                           (344, 53), (342, 94)
+csr              2     52  (267, 111), (276, 127)
+==========  ======  =====  =========================================================
+
+Every register lies within 70 um, along x plus y, of a spare of each kind,
+and every bank overflow tap within 50 um of an ``OR4x1``, an ``AND2x2`` and
+a spare flop. On the layout of run r16 the worst figures are 60.9 um and
+48.5 um.
+
+A metal-only change keeps the items below, which the frozen check of the
+change's sign-off holds against the base.
+
+- The outline, the pins and their order, the supply straps and the routing
+  keep-outs, so the abstract (LEF) is unchanged and the parent's floorplan
+  and routing stand.
+- Every cell and its place, so the base layers of the GDS, the placement
+  and the scan chains, with their lengths and order, are unchanged. A spare
+  flop put to use stays a stage of its chain, so the scan chain view is
+  unchanged.
+- The clock tree cells and the clock pin, so the insertion delay changes
+  only by the load of the rerouted nets.
+
+The netlist, the GDS and the SPEF change, and new sums are given with the
+change. The timing models are written again from the changed layout; a
+change that touches no path to or from a port leaves their arcs within the
+rounding of the extraction, and the release notes of the change give the
+difference.

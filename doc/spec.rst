@@ -540,7 +540,8 @@ scan flops and stitches the chains.
 ----------------------
 
 ``clk_core`` enters on the west edge in the band, 77 um above the core's
-lower edge, and reaches 27,530 register clock pins, 133 clock gates and the
+lower edge, and reaches 27,530 register clock pins, 180 spare flops
+(section 9.3), 133 clock gates and the
 20 SRAM clock pins over a core of 545 x 136 um. The distribution has the four
 parts listed below. The layout scripts find the clock pin, the gates, the
 macros and the sinks by query, so none of them names an instance.
@@ -830,7 +831,9 @@ The first synthesis gave 119,935 cells, the multipliers in the banks raised
 the count to 127,804 (Run r03, section 1), and the frozen RTL gave 127,854.
 Without the register copies (commit 05b7e1d) synthesis gives 129,676 cells,
 27,615 of them registers, the count of the build without copies in Run r09
-(section 3). The count is under the ceiling but above the machine limit, and
+(section 3). The revision field and the kept overflow nets of release 1.2
+(section 9.4) change synthesis to 128,834 cells with the same 27,615
+registers. The count is under the ceiling but above the machine limit, and
 this miss is open. SLVT cells are limited to 35% of all cells, and LVT is free.
 
 7.3 Known risks
@@ -900,3 +903,210 @@ the RTL it passes with 24 tiles at each pitch.
 The scan shift test flushes a pattern through each chain on the routed
 netlist. It checks each chain's length and connection, but two flops that
 trade places within one chain shift the same pattern and pass.
+
+
+9 Changes after release
+=======================
+
+From release 1.2 the layout carries spare cells, a revision field that can be
+set in metal and tap points on the bank overflow. A fault found after release
+can then be fixed in the metal and via layers alone, with every cell of the
+released layout left in its place.
+
+9.1 Spare cells
+---------------
+
+Spare cells are placed in groups, and every group holds the kit listed below.
+Every spare is an LVT cell (``_ASAP7_75t_L``), because the bank taps need
+that speed. With RVT cells an OR of more than two overflow nets into a flop
+misses the cycle on the routed timing of release 1.1.
+
+================  =====  ========================================
+Cell              Count  Use in a change
+================  =====  ========================================
+``INVx2``         2      control logic
+``BUFx4f``        2      buffer for a long net
+``NAND2x1``       2      control logic
+``NOR2x1``        2      control logic
+``AND2x2``        2      control logic, AND trees
+``OR2x2``         2      control logic, OR trees
+``AO22x1``        1      select between two values
+``OA21x2``        1      control logic
+``XOR2x1``        1      compare, parity
+``AND4x1``        1      AND trees
+``OR4x1``         2      OR trees
+``OR5x1``         1      OR trees
+``SDFHx1``        3      registers on ``clk_core``, in the scan chains
+``TIEHIx1``       1      constant 1 for a changed constant
+14 kinds          23
+================  =====  ========================================
+
+Every data input of a spare is tied low through a ``TIELOx1`` cell of its
+group, with at most 24 pins on one tie cell, and every output that the scan
+chains do not use is left open. A group therefore holds 26 cells with its
+three tie cells. The gates and tie cells are dont_touch, so repair after
+placement leaves them as they are. The flops become dont_touch once the
+clock tree is built (section 9.3).
+
+Each bank gets four groups (section 9.2), the csr region two, and every
+other region one group for every 2,500 of its placed cells, rounded to the
+nearest whole number and at least one. The spares add about 1.2% to the
+placed cells. The count of the built layout, and the leakage that the
+spares add, are given in the run record of release 1.2.
+
+Spare objects are named as listed below. ``<region>`` is a region of section
+9.2, ``<group>`` counts the groups of a region from 0, ``<kind>`` is the cell
+name in lower case without its library suffix, and ``<n>`` counts the spares,
+and separately the tie cells, of a group from 0.
+
+==============  ========================================
+Object          Name
+==============  ========================================
+Spare cell      ``spare_<region>_<group>_<kind>_<n>``
+Tie cell        ``spare_<region>_<group>_tie_<n>``
+Tie net         ``spare_<region>_<group>_low_<n>``
+==============  ========================================
+
+For example, ``spare_csr_0_tiehix1_22`` is the spare ``TIEHIx1`` of the first
+csr group. The one prefix ``spare_`` lets the frozen check of a change except
+every spare object (section 9.5).
+
+9.2 Placement and reach
+-----------------------
+
+The groups are placed after global placement. Each placed cell is matched by
+its instance name to the first region of the table below whose prefix it
+starts with, so the cells of a bank count for the bank and not for the
+crossbar.
+
+=========================  ====================================================
+Region                     Instance prefixes
+=========================  ====================================================
+``bank0`` to ``bank7``     ``u_xbar.bank_slice[k].`` for bank k
+``crossbar``               ``u_xbar.``
+``lanes``                  ``u_lanes.`` (lanes and weight pipelines)
+``scheduler``              ``u_bin_sched.``
+``ingress``                ``u_ingress.``, ``u_ray_table.``
+``readout``                ``u_readout.``
+``csr``                    ``u_csr.``, ``u_reg_port.``, ``u_core_reset.``,
+                           ``u_reg_reset.``
+=========================  ====================================================
+
+The positions of a region's cells are read from the placed database, and its
+groups sit at the median points of an equal-count grid over them. The cells
+are split into columns of equal count across the x axis, as many as the
+aspect of the region and the group count call for, and each column into rows
+of equal count. Because the rows are rounded up, a region can receive a few
+groups more than the count of section 9.1. A bank's four groups sit instead
+at the median driver of each quarter of its channel ``overflow`` nets
+(channels 0 to 3, 4 to 7, 8 to 11 and 12 to 15), the taps of section 9.4.
+Every spare of a group is put at the group's point, and detailed placement
+legalizes them around it.
+
+Every register must lie within 70 um, measured along x plus y (about 50 um
+in a straight line), of a spare of each of the 14 kinds, and every bank
+``overflow`` or ``weight_overflow`` driver within 50 um of an ``OR4x1``, an
+``AND2x2`` and an ``SDFHx1``. Every group must hold all 14 kinds, and every
+spare must still be an LVT cell in the final layout. The reach check
+(``make spare-reach-check``) measures this on the routed layout and fails on
+a register or a tap beyond its bound, a group short of a kind or a spare of
+another threshold. A spare is connected only into paths with at least 30 ps
+of setup slack at SS, and the change is timed on its routed layout. A bank
+group sits at the median of its quarter's drivers, which lie up to about
+50 um apart once the repairs have moved them, so a tap may need a spare
+buffer of its group to keep its load off the add stage.
+
+9.3 Spare flops
+---------------
+
+The spare flops are ``SDFHx1`` scan flops. Their clock pins are joined to
+the ``clk_core`` root net before the tree is built, so they are leaves of
+the ungated branch, balanced with every other sink within the skew bound of
+section 4.5. Their scan enable is the swapped flops' ``scan_en`` net. The
+chains of section 4.4 are stitched before the spares exist, and each spare
+flop is then put into the chain link after the nearest flop of a
+``clk_core`` chain, with the same number of spares in every such chain, so
+every spare flop is a stage of a chain and the chains stay balanced. The flops
+are left free while the tree is built, because the tree builder stops on a
+sink that is dont_touch, and become dont_touch after it, so that the later
+repairs keep their LVT cell. A spare flop put to use keeps its place in its
+chain and is scanned like any other register. The spare flops have no reset
+pin, and a change builds a synchronous reset from gates as the RTL does.
+
+9.4 Revision field and overflow taps
+------------------------------------
+
+The low byte of ID (STAYLA-DSL Interface, section 4.3) is the revision, 0x01
+at release. It comes from eight ``dsl_revision_bit`` modules in
+``dsl_revision`` (instance ``u_csr.u_revision``). Synthesis keeps each bit
+as a module of its own, holding one tie cell whose net feeds the read
+multiplexer through a buffer that synthesis puts at the kept port. The placer
+puts the bits beside their load at the read multiplexer. The cells of the
+field, and the tie cell that each bit takes for another revision, are listed
+below.
+
+========  =====  ============  ===================================================
+Bit       Value  Tie cell      Tie cell for the other value
+========  =====  ============  ===================================================
+ID[0]     1      ``TIEHIx1``   the ``TIELOx1`` of any other bit
+ID[7:1]   0      ``TIELOx1``   the ``TIEHIx1`` of bit 0 or the spare ``TIEHIx1``
+                               of a csr group
+========  =====  ============  ===================================================
+
+The cells and nets of the field are kept (dont_touch) from the floorplan
+on. Without that, buffer removal drops each buffer and tie repair then gives
+every read pin of the bit a tie cell of its own. The revision
+check (``make revision-check``) holds the final layout to one tie cell a
+bit whose net reaches the bit's buffer alone, with the RTL's value.
+
+A change in metal sets another revision by connecting the input of a bit's
+buffer to such a tie cell. Bits 31:8 of ID stay constants folded into the
+read multiplexer and cannot be changed in metal.
+
+Synthesis keeps the ``overflow`` net of each channel's saturating add and
+the ``weight_overflow`` net of each bank (section 2.7) as dont_touch nets,
+each with a driver of its own. They are the tap points of a change that
+reports saturation, and the bank groups hold the OR cells for them
+(section 9.1).
+
+9.5 Metal-only change
+---------------------
+
+A metal-only change is an ECO as the STAYLA-DSL Requirements describe it
+(Verification and sign-off). The RTL and scripts of the base stay as they
+are, so make rebuilds the base database. The base of release 1.2 is rebuilt
+by make from the committed files at the release commit, synthesis through
+the final layout, and its GDS checksum must equal that of release 1.2. The
+views carry the commit's time in their date fields, so two builds of one
+commit give the same bytes.
+
+The change itself lives in ``eco/``. Its RTL and test changes are patches
+that make applies to a copy, and its script runs on the base database in
+these steps:
+
+1. The changed netlist is made from the base netlist. For each new gate or
+   register of the patched RTL, the script queries the spare groups and takes
+   the free spare of the needed kind nearest to the centre of the nets that it
+   joins. No cell is added, removed or moved.
+2. Global routing is opened in incremental mode, the new connections are
+   made, the wires of every touched net are removed, and incremental global
+   routing is closed.
+3. Detailed routing completes the touched nets.
+4. The routed layout is extracted and timed at SS and FF as the base is.
+
+The change has its own sign-off configuration with the same limits, its own
+targets and a frozen table, which compares its final layout with the base
+database and holds the items listed below. Only the metal and via layers may
+differ, and the spare objects are excepted by their prefix.
+
+============  ======================================================
+Item          Held against the base
+============  ======================================================
+base_layers   the same cells in the same places, fill included
+pins          pin shapes
+pin_order     edge and order of the pins
+outline       die and core
+============  ======================================================
+
+The changed netlist must be proved equal to the patched RTL by sign-off and
+by the equivalence check.

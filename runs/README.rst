@@ -27,6 +27,7 @@ r12    6c0a11f   global route  +17.2      0.0         +12.0     21           n/a
 r13    7baa7ad   final report  n/a        n/a         n/a       n/a          n/a    n/a
 r14    9be6d8c   sign-off      +26.0      0.0         +4.7      21           0      48,289
 r15    31f4560   release       +26.0      0.0         +4.7      21           0      48,289
+r16    2acc9ad   final report  +19.5      0.0         +7.2      10           n/a    48,186
 =====  ========  ============  =========  ==========  ========  ===========  =====  =========
 
 r02 and r03 give the placed WNS in their records (-264.8 and -76.1 ps);
@@ -66,3 +67,8 @@ r14 is the record sign-off of release 1.1 from a clean checkout
 r15 is the release sign-off of release 1.1 from a clean checkout of the
 release commit, with the record check against r14's figures
 (``r15_release.rst``).
+
+r16 is the base layout of release 1.2 with 1,560 spare cells in 60 groups,
+the ID revision field of one tie cell a bit and the kept bank overflow nets,
+after nine builds (``r16_spares.rst``). Its figures come from the flow's
+routed timing and the project's scripts; no sign-off was run on it.

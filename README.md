@@ -9,17 +9,32 @@ a tile streams out every cell divided by its weight sum. It is one flat ASAP7
 hard macro, `stayla_dsl`, with a core clock of 1.475 GHz (677.9 ps) at SS and
 20 SRAM macros. The NPU carries four instances.
 
-![Routed layout: SRAM macros, cells by unit and the clock tree](doc/layout.png)
+![Routed layout: SRAM macros, cells by unit, clock tree and spare cells](doc/layout.png)
 
-The picture shows the routed layout of release 1.1 (run r14, commit 9be6d8c;
-`make floorplan-picture`): the SRAM macros in grey, the placed cells coloured
-by unit, the clock trunk in red, the gated branches in purple and the clock
-gates as diamonds. The banks sit in two rows at the west and east ends with
-their logic in the channels between the macro pairs, the ray tables at the
-north of the centre, and the crossbar and readout in the band and the centre
-column.
+The picture shows the routed base layout of release 1.2 (run r16, build i,
+flow of commit 2acc9ad; `make floorplan-picture`): the SRAM macros in grey,
+the placed cells coloured by unit, the clock trunk in red, the gated
+branches in purple, the clock gates as diamonds, the 60 spare cell groups
+as green squares and the eight revision tie cells of ID as orange dots
+beside the register read logic. The banks sit in two rows at the west and
+east ends with their logic in the channels between the macro pairs, the
+ray tables at the north of the centre, and the crossbar and readout in the
+band and the centre column.
 
 ## Status
+
+Release 1.2 is in progress and not signed off. Its base layout (run r16,
+`runs/r16_spares.rst`) carries 1,560 spare cells in 60 groups, an ID
+revision field of one tie cell a bit, and the bank overflow nets kept as the
+taps of a metal change (STAYLA-DSL Specification, section 9, reviewed in
+the STAYLA-DSL Design Review, section 5). It routes with +19.5 ps setup at
+SS, +25.2 ps hold at SS and +7.2 ps at FF in the flow's routed timing, and
+the project's own scripts pass on it: clock slew, spare reach, revision
+cells, routed equivalence, scan shift and capture, four-state reset and the
+floorplan and scan targets. No whole sign-off of it has been run yet: the
+record run and the release run of release 1.2, and release 1.2.1 with the
+saturation flag made in the metal layers alone, are still to come. The
+table below gives the signed-off figures of release 1.1.
 
 Release 1.1 is signed off by runs r14 and r15. Sign-off run r14 gave
 SIGNOFF PASS, with 29 checks passed and five with nothing to judge, from
@@ -90,10 +105,54 @@ sign-off times the whole block at once. The SDC limits the slew on clock
 paths to 80 ps, and `make clock-slew-check` holds every pin of both clock
 networks to it on the routed layout, at SS and FF in both modes.
 
+## Release 1.2 (in progress)
+
+Release 1.2 puts spare cells and a metal-programmable revision into the
+base layout, so that a later fix can be made in the metal and via layers
+alone. It keeps the function of release 1.1; ID still reads 0x44534C01.
+
+What changed against release 1.1:
+
+- The RTL builds ID[7:0] from eight one-bit modules (`rtl/dsl_revision.sv`,
+  `rtl/dsl_revision_bit.sv`) that synthesis keeps, each one tie cell behind
+  a buffer, and names the weight overflow of each bank. Synthesis keeps the
+  136 bank overflow nets with drivers of their own. The netlist has 128,834
+  cells against 129,676.
+- After global placement, `flow/scripts/spares.tcl` places 60 groups of 23
+  LVT spare cells of 14 kinds with their tie cells, four a bank at the
+  overflow taps and the rest by unit size; `flow/scripts/spare_chains.tcl`
+  links the 180 spare scan flops into the chains, 12 a chain.
+- After the tree, the drivers of clock inputs whose estimated slew passes
+  65 ps are made stronger, and the pixel inputs get a 10 ps hold margin.
+- Layout stages are redone when the content of the flow settings, scripts
+  or constraints changes.
+- New checks: `make spare-reach-check` (every register within 70 um of a
+  spare of each kind, every overflow tap within 50 um of a first stage's
+  cells, every spare LVT), `make revision-check` (one tie cell a bit with
+  the RTL's value), each with a fault target in CI, and `make spare-power`.
+
+The aims against release 1.1 are given below, measured by the flow's
+routed timing and the project's scripts on build i of run r16. Sign-off has
+not yet measured them.
+
+| Aim | Release 1.1 (r14) | Release 1.2 base (r16) | Met |
+|---|---|---|---|
+| Setup at SS no worse | +26.0 ps | +19.5 ps, ingress base registers after resynthesis | no |
+| Hold at SS and FF no worse | +23.8, +4.7 ps | +25.2, +7.2 ps | yes |
+| Hold buffers at most 1,335 | 1,335 | 1,236 | yes |
+| Global route overflow at most 21 and 14 edges | 21, 14 | 10, 6 | yes |
+| Clock slew check | 77.1 ps at SS | 65.8 ps at SS, 57.8 ps at FF, a `clk_reg` trunk buffer input | yes |
+| Spare cells | none | 1,560 in 60 groups, 189.0 um^2 | |
+| Spare reach (x plus y) | | 60.9 um from any register to each kind (bound 70), 48.5 um from any overflow tap (bound 50) | yes |
+| Spare leakage at SS | | 20.2 uW, 0.5% of the block's leakage (`make spare-power`) | |
+
 ## Release 1.1
 
-Release 1.1 designs the clock distribution and keeps the layout of release
-1.0. The RTL is that of release 1.0. The release commit is 31f4560, signed
+Release 1.1 keeps the layout and the clock tree of release 1.0. It
+documented the clock distribution, judged four other structures against the
+tree of release 1.0 and kept that tree, and added the clock-path slew limit
+with its check and release views whose sums repeat. The RTL is that of
+release 1.0. The release commit is 31f4560, signed
 off by the release run r15 (`runs/r15_release.rst`).
 
 What changed against release 1.0:
