@@ -164,9 +164,34 @@ names. The chains hold 1,847 or 1,848 flops (chains 0 to 14) and 83
 (chain 15), 27,791 in all, and the routed netlist is proved equal to the
 synthesized one (``make layout-eqcheck``).
 
-5 Not checked
+5 Repeat, sign-off groups and CI
+================================
+
+A clean clone of commit 2acc9ad, built by ``.ci/run`` with an empty home
+folder and a bare PATH, gave a DEF byte-identical to build i, with the same
+hold buffers and routed slack, and CI passed (``ci: every step passed``,
+about 35 minutes).
+
+Sign-off was run on build i for some of its groups alone, with
+``--only structure,slack,electrical,clocks,placement,constrained,sdc -j 2``
+(not a whole run, so its verdict is PARTIAL). The lines below are from its
+report.
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 62 s
+   PASS  structure    7 of 7 items passed, 77 s
+   PASS  electrical   13 of 13 items passed, 1477 s
+   PASS  slack        42 of 42 items passed, 1480 s
+
+The groups clocks, constrained and sdc were still running after 67 minutes
+when this record was written. The run was stopped, and they have not
+judged this layout.
+
+6 Not checked
 =============
 
-A whole sign-off of this layout was not run in this build. The record run
-and the release run of release 1.2 are still to be made. The layout of
-build i was not compared with a second build of the same commit.
+A whole sign-off of this layout was not run. The record run and the
+release run of release 1.2 are still to be made, and the groups of
+sign-off not listed above (function, equivalence, crossings, power, IR,
+DRC, LVS, the rebuilt views and the record) have not judged this layout.

@@ -31,7 +31,10 @@ the STAYLA-DSL Design Review, section 5). It routes with +19.5 ps setup at
 SS, +25.2 ps hold at SS and +7.2 ps at FF in the flow's routed timing, and
 the project's own scripts pass on it: clock slew, spare reach, revision
 cells, routed equivalence, scan shift and capture, four-state reset and the
-floorplan and scan targets. No whole sign-off of it has been run yet: the
+floorplan and scan targets. Sign-off's placement, structure, slack (42 of
+42 items) and electrical (13 of 13) groups passed on it when run alone, and
+a clean clone of commit 2acc9ad built the same DEF byte for byte and passed
+CI in about 35 minutes. No whole sign-off of it has been run yet: the
 record run and the release run of release 1.2, and release 1.2.1 with the
 saturation flag made in the metal layers alone, are still to come. The
 table below gives the signed-off figures of release 1.1.
