@@ -26,6 +26,11 @@ points of the west edge. The outline, the pin sides and layers and the
 supply straps are the same. Section 10 gives the spares and what a change
 in metal leaves unchanged.
 
+Release 1.2.1 adds the saturation flag STATUS[2] (SATURATED) and sets the ID
+revision to 0x02 (STAYLA-DSL Interface, sections 4.3 and 5.6). It is a
+metal-only change on the base layout of release 1.2, in progress and not
+signed off.
+
 
 1 Release
 =========
@@ -675,7 +680,8 @@ Supply pins on M9                      180 straps
 
 Every instance has its own clock pins, resets, register port, scan ports and
 supply pins, and nothing is shared inside the block. The ID register reads
-0x44534C01 in all four. The parent's address decode tells them apart, and
+0x44534C01 in all four in release 1.2, and 0x44534C02 from release 1.2.1.
+The parent's address decode tells them apart, and
 the configuration and ray table are written to each. The parent completes a
 pixel handshake with each instance on its own ``pix_tready`` and a BEV beat
 with each on its own ``bev_tvalid``. Whether four instances with the same

@@ -152,17 +152,17 @@ and load only when a new request starts.
 4.3 Register map
 ----------------
 
-``reg_addr`` is a word address. The register map is given below. The
-configuration registers (0x002 to 0x007) are in ``clk_core`` and are reset by
-the core reset, not by the register reset. The ray table keeps its contents
-through every reset, and its contents after power-up are undefined until
-written.
+``reg_addr`` is a word address. The register map of release 1.2.1 is given
+below. STATUS and the configuration registers (0x002 to 0x007) are in
+``clk_core`` and are reset by the core reset, not by the register reset. The
+ray table keeps its contents through every reset, and its contents after
+power-up are undefined until written.
 
 =============  ===============  ======  ============  ==================================
 Address        Name             Access  Reset value   Content
 =============  ===============  ======  ============  ==================================
-0x000          ID               RO      0x44534C01    block identifier
-0x001          STATUS           RO      see below     bank and readout state
+0x000          ID               RO      0x44534C02    block identifier and revision
+0x001          STATUS           RO/W1C  0x00000000    bank, readout and saturation state
 0x002          CELL_PITCH       RW      0x00000008    cell pitch shift
 0x003          TILE_ORIGIN      RW      0x00000000    tile origin (x, y)
 0x004-0x007    CAM_ORIGIN0-3    RW      0x00000000    camera origins (x, y)
@@ -171,14 +171,24 @@ other          reserved         RO      0x00000000    writes ignored
 =============  ===============  ======  ============  ==================================
 
 Every access is acknowledged, including writes to read-only and reserved
-addresses, which change nothing. The fields are listed below.
+addresses, which change nothing. A write to STATUS acts only through bit 2,
+and every other bit of the write data is ignored. Release 1.2 differs in two
+fields. Its ID reads 0x44534C01, and its STATUS has no SATURATED bit, so
+bit 2 reads 0 and a write of STATUS changes nothing. The fields of release
+1.2.1 are listed below.
 
 =============  ========  ========================================================
 Register       Bits      Field
 =============  ========  ========================================================
+ID             [31:8]    block code, 0x44534C
+ID             [7:0]     revision, set in the metal layers: 0x02 from
+                         release 1.2.1, 0x01 in release 1.2
 STATUS         [0]       READY: 1 when the bank clear after a core reset is done
 STATUS         [1]       READOUT: 1 while a tile is being read out
-STATUS         [31:2]    read 0
+STATUS         [2]       SATURATED (release 1.2.1): 1 once an update has
+                         clamped a sum since the flag was last cleared,
+                         write 1 to clear
+STATUS         [31:3]    read 0
 CELL_PITCH     [3:0]     s, cell pitch 2^s / 256 m (8 gives 1 m)
 CELL_PITCH     [31:4]    read 0, ignored on write
 TILE_ORIGIN    [15:0]    x of cell (0, 0) corner, signed Q8.8 m
@@ -190,6 +200,22 @@ RAYc           [31:16]   dy of column c, signed Q2.14
 =============  ========  ========================================================
 
 Column c of the ray table is stored in macro c[9:8] at address c[7:0].
+
+4.4 Access edge
+---------------
+
+An access to an address below 0x400 is performed at one ``clk_core`` edge,
+its access edge A. A read returns the register as it stands in the cycle
+before A, and a write takes effect at A. When ``reg_req`` rises while the
+port is idle (the previous access acknowledged and ``reg_req`` low for at
+least 4 ``clk_reg`` cycles), the request crosses at the third rising
+``clk_reg`` edge after the rise, and A is the fourth ``clk_core`` edge after
+that crossing edge. This count takes each synchronizer as two ideal flops. In
+silicon a synchronizer can add one cycle of its clock, so A can come one
+``clk_core`` edge later.
+
+A request that is pending while the core is in reset is performed at edge
+R4, the first access edge after release (section 6.2).
 
 
 5 Shared resources and ordering
@@ -252,6 +278,28 @@ core reset. STATUS.READOUT and STATUS.READY show these states. A
 configuration write during readout takes effect for the pixels of the next
 tile.
 
+5.6 Saturation flag
+-------------------
+
+Release 1.2.1 adds the saturation flag. An update clamps when its true
+channel sum lies outside -2^21 to 2^21 - 1 or its true weight sum exceeds
+2^24 - 1 (STAYLA-DSL Specification, section 2.7). A sum that reaches a limit
+exactly does not clamp. The first clamp sets STATUS.SATURATED, and the flag
+then stays 1 until it is cleared. It is cleared by a write with bit 2 set to
+1 and by a core reset. A write with bit 2 at 0 leaves it unchanged.
+
+The flag loads one edge after the SRAM write of the clamped update. Without
+contention this is edge E23 after the pixel handshake when one of slots 0
+to 7 clamps and E25 when only slots 8 to 15 clamp (section 3.1 of the
+specification gives the edges). A read with access edge A therefore returns
+1 when A is E24 or later, and the value before the clamp when A is E23 or
+earlier. Under contention the set edge moves with the bank write.
+
+A clear takes effect at its access edge. When a clamp sets the flag at the
+same edge, the clamp wins and the flag stays 1, so no clamp is ever lost.
+A clear at an earlier edge leaves the flag to be set by the clamp, and a
+clear at a later edge leaves it 0 until the next clamp.
+
 
 6 Resets
 ========
@@ -265,12 +313,16 @@ after the raw reset rises. Each must be held low for at least 4 cycles of its
 own clock (2.7 ns for ``rst_core_n``, 20 ns for ``rst_reg_n``). The
 synchronized reset follows the raw reset at once, and every control flop of
 the domain takes it synchronously at one edge. No state has to be flushed
-through a pipeline, because valid bits, counters and handshake flags are reset
-directly and datapath registers need no reset. The synchronizer holds the
-reset for two more edges after the raw reset rises, so a 4-cycle reset gives
-every control flop at least five edges in reset while its clock runs. Neither
-reset has to be seen by the other domain, because the handshake of section 4
-recovers from either side on its own.
+through a pipeline, because valid bits, counters and handshake flags are
+reset directly and datapath registers need no reset. From release 1.2.1 the
+exceptions are the two clamp registers of each bank that feed
+STATUS.SATURATED, which have no reset and are flushed instead. A clamp caught
+at the first edge in reset leaves them after the third, so the core reset
+must give at least three edges in reset. The synchronizer holds the reset for
+two more edges after the raw reset rises, so a 4-cycle reset gives every
+control flop at least five edges in reset while its clock runs, which covers
+the flush. Neither reset has to be seen by the other domain, because the
+handshake of section 4 recovers from either side on its own.
 
 6.2 Core reset alone
 --------------------
@@ -279,7 +331,8 @@ A core reset stops the pixel stream, the pipeline and the readout at once.
 ``pix_tready`` and ``bev_tvalid`` fall as it asserts, so a pixel offered in
 that cycle is not taken, and a BEV beat that has not been accepted is
 withdrawn and not sent again. Pixels in the pipeline and a tile in readout are
-discarded. The configuration registers return to their reset values, and the
+discarded. The configuration registers and STATUS.SATURATED return to their
+reset values, a clamp of an update in flight is discarded with it, and the
 ray table keeps its contents.
 
 After release (edge R2, where R1 is the first ``clk_core`` edge after
@@ -317,8 +370,12 @@ done, it drops it when it sees the request fall. After release the block
 starts a new request only when the synchronized done is low, so it gives no
 acknowledge that belongs to the earlier access. A request that is 1 when the
 reset releases is taken as a new request and performed once, so an access
-whose ``reg_req`` is held through the reset can be performed twice. No
-register access has a side effect, so the second leaves the same state.
+whose ``reg_req`` is held through the reset can be performed twice. No access
+of release 1.2 has a side effect, so the second leaves the same state. From
+release 1.2.1 the only access with a side effect is a write of STATUS with bit
+2 set. Performed twice, it clears the flag twice, and a clamp that sets the
+flag between the two is cleared by the second. Software that must not miss a
+clamp reads STATUS again after the register reset.
 
 6.4 Both resets together
 ------------------------

@@ -243,7 +243,9 @@ Every valid slot adds its products and its weight to its cell::
 
 Saturating sums depend on order, so the updates of one cell are applied in
 stream order: pixel order, then increasing slot. The reference model applies
-them in the same order.
+them in the same order. From release 1.2.1 an update that clamps a channel
+sum or the weight sum sets STATUS.SATURATED (STAYLA-DSL Interface, section
+5.6), and the model gives for each pixel the slots whose update clamps.
 
 2.8 Readout division
 --------------------
@@ -297,9 +299,12 @@ E15, E16     E18, E19    transport stages, lane output bus at E16 and E19
 E17          E20         bank input register
 E19          E21         SRAM read (odd edge), carry-save products
 E20          E22         read register with forward select, 16-bit products
-E21          E23         saturating adds into the write register
-E22          E24         SRAM write (even edge)
+E21          E23         saturating adds into the write register, clamp registers
+E22          E24         SRAM write (even edge), inverted clamp register
+E23          E25         STATUS.SATURATED after a clamp
 ===========  ==========  ================================================================
+
+The clamp registers and STATUS.SATURATED are part of release 1.2.1 only.
 
 The pixel register loads at every edge except the three after a handshake
 (E1 to E3), at which ``pix_tready`` is never 1. It therefore holds the pixel
@@ -408,6 +413,18 @@ slots back has already been written, so this one-level forward covers every
 back-to-back case. A readout clear withdraws the forward, so the first update
 of the next tile always starts from zero.
 
+From release 1.2.1 each bank detects clamps in two register stages on the
+ungated clock, neither with a reset. Five clamp registers load in the cycle
+in which the write register loads (``slot_valid & phase``). Register g (g = 0
+to 3) takes the OR of the overflow nets of channels 4g to 4g+3, and the fifth
+takes the weight carry, so each flop has at most four overflow nets to
+collect. At the next edge one register takes the inverse of their OR, and its
+inverse leaves the bank as ``clamped``. The control registers OR the eight
+``clamped`` signals into STATUS.SATURATED at the edge after that. The
+structure is fixed because release 1.2.1 builds the flag from the spare cells
+of release 1.2 in a metal-only change (section 9.5), and the routed timing of
+the add stage leaves room for four overflow nets a flop.
+
 The forward select and the 22-bit saturating add therefore close in one
 cycle each, as the STAYLA-DSL Requirements ask in item 5, and the add stage
 has positive routed slack (section 7.1).
@@ -499,10 +516,12 @@ describes the handshake.
 Each clock domain has one active-low reset (``rst_core_n``, ``rst_reg_n``)
 and one two-flop synchronizer with asynchronous clear. The synchronized reset
 asserts at once and releases at the second clock edge after the raw reset
-rises. Every other control register is reset synchronously by it, and datapath
-registers have no reset. ``pix_tready``, ``bev_tvalid`` and ``reg_ack`` are
-ANDed with their domain's synchronized reset, so no port accepts or offers a
-transfer from the moment its reset asserts.
+rises. Every other control register is reset synchronously by it, and
+datapath registers have no reset. The clamp registers of the banks in release
+1.2.1 also have no reset, and the minimum reset length flushes them
+(STAYLA-DSL Interface, section 6.1). ``pix_tready``, ``bev_tvalid`` and
+``reg_ack`` are ANDed with their domain's synchronized reset, so no port
+accepts or offers a transfer from the moment its reset asserts.
 
 Edge R1 is the first ``clk_core`` edge after ``rst_core_n`` rises, and the
 synchronized core reset releases at R2. Because the banks hold stale sums
@@ -879,7 +898,22 @@ Run               Content
 ``reset_reg``     register reset alone, likewise
 ``reset_both``    both resets together
 ``reg_late``      register inputs settling 2.5 ns after the edge
+``saturation``    STATUS.SATURATED set, cleared and reset, cycle by cycle (release 1.2.1)
 ================  ============================================================================
+
+The ``saturation`` run and the STATUS checks below belong to release 1.2.1.
+The model writes, for every pixel of every case, the slots whose update
+clamps a sum. From these and the pixel handshakes the testbench follows
+STATUS.SATURATED edge by edge, and it checks every STATUS read of every
+run against it, at the access edge where the read was planned and over the
+whole access otherwise. The ``saturation`` run clamps channel sums high and
+low and the weight sum alone, and plans accesses by the access-edge rule of
+the STAYLA-DSL Interface (section 4.4): reads at the set edge S of a tile
+with one clamped write and at S+1, clears at S-1, S and S+1, and a read
+waiting across a core reset that asserts at the clamped write. With the
+reference shifted by one edge, or with the RTL letting a clear win over a
+clamp in its cycle, the run fails. The weight sum needs 4,200 pixels that
+all fall in one bank, so this run is the longest of the testbench.
 
 The register monitor checks that ``reg_rdata`` changes only at the edge at
 which a read is acknowledged. This check was added for a mutant of the
@@ -1037,13 +1071,13 @@ pin, and a change builds a synchronous reset from gates as the RTL does.
 ------------------------------------
 
 The low byte of ID (STAYLA-DSL Interface, section 4.3) is the revision, 0x01
-at release. It comes from eight ``dsl_revision_bit`` modules in
-``dsl_revision`` (instance ``u_csr.u_revision``). Synthesis keeps each bit
-as a module of its own, holding one tie cell whose net feeds the read
-multiplexer through a buffer that synthesis puts at the kept port. The placer
-puts the bits beside their load at the read multiplexer. The cells of the
-field, and the tie cell that each bit takes for another revision, are listed
-below.
+in release 1.2 and 0x02 in release 1.2.1. It comes from eight
+``dsl_revision_bit`` modules in ``dsl_revision`` (instance
+``u_csr.u_revision``). Synthesis keeps each bit as a module of its own,
+holding one tie cell whose net feeds the read multiplexer through a buffer
+that synthesis puts at the kept port. The placer puts the bits beside their
+load at the read multiplexer. The cells of the field in release 1.2, and the
+tie cell that each bit takes for another revision, are listed below.
 
 ========  =====  ============  ===================================================
 Bit       Value  Tie cell      Tie cell for the other value
@@ -1110,3 +1144,8 @@ outline       die and core
 
 The changed netlist must be proved equal to the patched RTL by sign-off and
 by the equivalence check.
+
+Release 1.2.1 is the first such change. It adds STATUS.SATURATED with the
+clamp registers of section 3.4 and sets the revision to 0x02. Its patches,
+make targets and sign-off configuration are kept in ``eco/saturation`` and
+described in the STAYLA-DSL Release 1.2.1 Change notes.
