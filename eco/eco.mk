@@ -10,8 +10,16 @@ ECO_CONFIG   := signoff/stayla_dsl_eco.toml
 ECO_JOBS     ?= 4
 ECO_THREADS  ?= 8
 ECO_MAKE      = $(MAKE) --no-print-directory -C $(ECO_SRC)
+ECO_RECORD   := eco/saturation/signoff.csv
 
-.PHONY: eco-src eco-test eco-function eco-synth
+# Revision byte that the change sets in metal
+ECO_REVISION := 0x02
+
+# Steps that CI and make signoff add for the change
+ECO_CI      = eco-test eco-function eco-layout eco-equiv
+ECO_SIGNOFF = eco-signoff
+
+.PHONY: eco-src eco-test eco-function eco-synth eco-signoff
 
 # ----------------------------------------------------------------------------
 # Patched copy
@@ -28,6 +36,7 @@ eco-src:
 	git ls-files -z | rsync -a --from0 --files-from=- --ignore-missing-args ./ $(ECO_STAGE)/
 	cd $(ECO_STAGE) && GIT_CEILING_DIRECTORIES=$$(cd .. && pwd -P) git apply --verbose $(abspath $(ECO_PATCHES)) \
 	  > ../apply.log 2>&1 || { cat ../apply.log; echo "eco-src: a patch does not apply"; exit 1; }
+	if test -f $(ECO_RECORD); then cp $(ECO_RECORD) $(ECO_STAGE)/runs/signoff.csv; fi
 	rsync -rlpc --delete --exclude=/build/ --exclude=__pycache__/ $(ECO_STAGE)/ $(ECO_SRC)/
 	rm -rf $(ECO_STAGE)
 	@echo "eco-src: $(words $(ECO_PATCHES)) patches applied in $(ECO_SRC)"
@@ -60,3 +69,15 @@ eco-function: eco-src
 
 eco-synth: eco-src
 	$(ECO_MAKE) synth synth-cells SYNTH_THREADS=$(ECO_THREADS)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# The change's figures are recorded in eco/, which eco-src puts in place of
+# the copy's run table, and a run with --record brings them back.
+eco-signoff: eco-synth eco-layout eco-equiv eco-scripts
+	signoff run $(ECO_CONFIG) --only lock --out $(ECO_DIR)/lock
+	cd $(ECO_SRC) && signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
+	  --out $(abspath $(ECO_DIR))/signoff
+	$(if $(findstring --record,$(SIGNOFF_ARGS)),cp $(ECO_SRC)/runs/signoff.csv $(ECO_RECORD))

@@ -6,6 +6,7 @@
 # testbench's case files are read from the working folder. The layouts lie
 # in the build folder of the tree that made the copy, two levels up.
 include = "signoff/stayla_dsl.limits.toml"
+name    = "stayla_dsl"
 design  = "design.json"
 
 [vars]
