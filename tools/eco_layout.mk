@@ -36,10 +36,14 @@ $(ECO_LAYOUT_RESULTS)/6_0_base.odb: $(ECO_BASE_RESULTS)/6_final.odb
 # through tee, so a run that fails is told by the missing database.
 $(ECO_LAYOUT_RESULTS)/6_1_fill.odb: $(ECO_LAYOUT_RESULTS)/6_0_base.odb $(ECO_SCRIPT)
 	rm -f $@
-	ECO_REPORT=$(ECO_LAYOUT_RESULTS)/eco_report.txt ECO_REPEATER_SPAN=$(ECO_REPEATER_SPAN) \
+	ECO_REPORT=$(ECO_LAYOUT_RESULTS)/eco_report.txt ECO_REGISTERS=$(ECO_LAYOUT_RESULTS)/eco_registers.txt \
+	ECO_REPEATER_SPAN=$(ECO_REPEATER_SPAN) \
 	  $(ECO_FLOW) run RUN_SCRIPT=$(abspath $(ECO_SCRIPT)) RUN_LOG_NAME_STEM=6_0_eco
 	test -s $@
+	test -s $(ECO_LAYOUT_RESULTS)/eco_registers.txt
 	cp $(ECO_LAYOUT_RESULTS)/6_0_base.sdc $(ECO_LAYOUT_RESULTS)/6_1_fill.sdc
+
+$(ECO_LAYOUT_RESULTS)/eco_registers.txt: $(ECO_LAYOUT_RESULTS)/6_1_fill.odb
 
 # The flow's final report and GDS merge, as for the base
 $(ECO_LAYOUT_RESULTS)/6_final.def: $(ECO_LAYOUT_RESULTS)/6_1_fill.odb
