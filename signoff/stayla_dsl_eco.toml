@@ -28,8 +28,9 @@ gds   = "$layout/eco/6_final.gds"
 [frozen]
 start  = "$layout/base/6_final.def"
 keep   = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["V0", "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5",
-          "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+# Signal wires reach M7 at most, so the layers above it, V0 and the pad
+# layer must stay as in the base.
+layers = ["V0", "V7", "M8", "V8", "M9", "V9", "Pad"]
 except = ["spare*"]
 reason = "the change connects spare cells and tie cells placed in the base layout, and every spare object carries the prefix spare_"
 

@@ -64,7 +64,75 @@ Target                 Work
                        with the patched RTL
 =====================  ===============================================================
 
-4 Sign-off
+4 Layout change
+===============
+
+``eco.tcl`` changes the routed base layout of release 1.2
+(``6_final.odb``) in the metal and via layers alone. It runs in the router
+through the flow's loader and takes these steps.
+
+1. Global routing is opened in incremental mode.
+2. Each gate of the change is given to the free spare of its kind nearest to
+   the centroid of the cells it joins: the overflow drivers of its quarter
+   for a bank's first stage, the gates placed before it for the stages
+   behind, and the status and address registers for the CSR. A spare is
+   free while its data inputs sit on the tie nets of its group.
+3. Each bank's clamp net runs about 135 to 265 um to the flag. A buffer of
+   the clamp register's own group drives it, and further spare buffers are
+   taken near equal steps of at most 70 um along the line.
+4. Revision bits 0 and 1 trade their tie cells, which sets ID[7:0] to 0x02.
+5. The wires of every net whose pins changed are removed, incremental
+   global routing is closed, and detailed routing completes them.
+
+The script lists every gate with its spare and place
+(``eco_report.txt``), and the RTL register that each spare flop now holds
+(``eco_registers.txt``). The spares keep their names in the layout, so the
+equivalence check reads a copy of the routed netlist in which those flops
+carry the RTL names.
+
+The taps and the CSR nets were found by their function in the base netlist.
+The overflow nets and the write gate enables keep names from synthesis, and
+the CSR nets (the address decode, the finish terms and the status load) are
+named in the script by their base names. A rebuilt base gives the same
+names, because the base rebuilds to the same bytes. A base built in another
+way must be searched again, and the equivalence check fails when a tap is
+wrong.
+
+The change uses the spares listed below.
+
+=========  ==========  =========================================================
+Kind       Count       Use
+=========  ==========  =========================================================
+OR4x1      33          four overflow nets a bank stage, four clamp nets and the
+                       kept flag in the CSR
+AND2x2     51          write enable with the OR of a quarter or the weight carry,
+                       the inverted register's last input, the STATUS read
+AND4x1     10          the inverted register's first four inputs, the STATUS
+                       address and the clear
+SDFHx1     49          five clamp registers and one inverted register a bank,
+                       the flag
+BUFx4f     29          repeaters on the clamp nets
+OR5x1      1           five clamp nets in the CSR
+NOR2x1     1           flag held unless cleared
+OA21x2     1           flag input with the core reset
+INVx2      1           flag for the STATUS read
+OR2x2      1           STATUS bit 2 into the read data register
+=========  ==========  =========================================================
+
+5 Targets
+=========
+
+``make eco-layout`` builds the change on the base layout of this tree, with
+the flow's final report and GDS merge as for the base, in
+``build/flow/results/asap7/stayla_dsl/eco``. ``make eco-timing`` times it at
+SS and FF as the base is timed, and reports the slack of every changed
+endpoint and of the paths through the overflow taps. ``make eco-scripts``
+runs the scan and four-state simulations on the changed netlist in the
+patched copy, and the threshold, spare reach, clock slew and revision checks
+on the changed layout. ``make eco-signoff`` runs all of these and the
+sign-off of the change.
+
+6 Sign-off
 ==========
 
 The change is signed off with ``signoff/stayla_dsl_eco.toml``, which includes
@@ -74,6 +142,6 @@ the working folder. The synthesized netlist is the copy's, and the layout is
 ``build/flow/results/asap7/stayla_dsl/eco`` of this tree. Its frozen table
 compares that layout with the base layout
 (``build/flow/results/asap7/stayla_dsl/base/6_final.def``). Cells, fill,
-pins, pin order and outline must be those of the base. Only the metal and
-via layers of the kit (V0 to V9, M1 to M9 and Pad) may differ, and the spare
-objects are excepted by their prefix ``spare``.
+pins, pin order and outline must be those of the base. Signal wires reach M7
+at most, so V0, the layers above M7 and the pad layer must not change at
+all. The spare objects are excepted by their prefix ``spare``.

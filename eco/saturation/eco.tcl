@@ -353,6 +353,22 @@ connect [base_inst "$revision\[1\].u_bit._3_"] A $tie_high
 puts $report "\nRevision bit 0 reads [$tie_low getName], bit 1 reads [$tie_high getName]"
 
 # ----------------------------------------------------------------------------
+# Register names
+# ----------------------------------------------------------------------------
+
+# Spares keep their names in the layout. The RTL register that each spare
+# flop now holds is listed, so that the equivalence check can pair them.
+set registers [open $::env(ECO_REGISTERS) w]
+for {set bank 0} {$bank < 8} {incr bank} {
+  for {set group 0} {$group <= 4} {incr group} {
+    puts $registers "[[dict get $gates bank${bank}_hit_$group] getName] u_xbar.bank_slice\[$bank\].accumulator.clamp_hit\[$group\]"
+  }
+  puts $registers "[[dict get $gates bank${bank}_clamped] getName] u_xbar.bank_slice\[$bank\].accumulator.clamp_none"
+}
+puts $registers "[[dict get $gates csr_saturated] getName] u_csr.saturated"
+close $registers
+
+# ----------------------------------------------------------------------------
 # Routing of the touched nets
 # ----------------------------------------------------------------------------
 
