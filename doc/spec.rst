@@ -1002,8 +1002,8 @@ Tie net         ``spare_<region>_<group>_low_<n>``
 ==============  ========================================
 
 For example, ``spare_csr_0_tiehix1_22`` is the spare ``TIEHIx1`` of the first
-csr group. The one prefix ``spare_`` lets the frozen check of a change except
-every spare object (section 9.5).
+csr group. The one prefix ``spare_`` lets a change find every spare by
+query (section 9.5).
 
 9.2 Placement and reach
 -----------------------
@@ -1120,8 +1120,10 @@ these steps:
 
 1. The changed netlist is made from the base netlist. For each new gate or
    register of the patched RTL, the script queries the spare groups and takes
-   the free spare of the needed kind nearest to the centre of the nets that it
-   joins. No cell is added, removed or moved.
+   the free spare of the needed kind nearest to the centroid of the cells
+   that it joins. No cell is added, removed or moved. A net that runs further
+   than 70 um gets spare buffers at steps of at most 70 um, the first in the
+   driver's own group.
 2. Global routing is opened in incremental mode, the new connections are
    made, the wires of every touched net are removed, and incremental global
    routing is closed.
@@ -1131,7 +1133,9 @@ these steps:
 The change has its own sign-off configuration with the same limits, its own
 targets and a frozen table, which compares its final layout with the base
 database and holds the items listed below. Only the metal and via layers may
-differ, and the spare objects are excepted by their prefix.
+differ, and V0, the layers above the signal routing (M7) and the pad layer
+not even those. The spares are base cells that keep their places, so no
+object is excepted.
 
 ============  ======================================================
 Item          Held against the base

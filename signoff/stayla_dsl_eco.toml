@@ -31,8 +31,6 @@ keep   = ["base_layers", "pins", "pin_order", "outline"]
 # Signal wires reach M7 at most, so the layers above it, V0 and the pad
 # layer must stay as in the base.
 layers = ["V0", "V7", "M8", "V8", "M9", "V9", "Pad"]
-except = ["spare*"]
-reason = "the change connects spare cells and tie cells placed in the base layout, and every spare object carries the prefix spare_"
 
 # ----------------------------------------------------------------------------
 # SRAM macros

@@ -144,4 +144,5 @@ compares that layout with the base layout
 (``build/flow/results/asap7/stayla_dsl/base/6_final.def``). Cells, fill,
 pins, pin order and outline must be those of the base. Signal wires reach M7
 at most, so V0, the layers above M7 and the pad layer must not change at
-all. The spare objects are excepted by their prefix ``spare``.
+all. The spares are cells of the base that keep their places, so nothing
+is excepted.
