@@ -124,13 +124,31 @@ coverage, mutants)                         weight carry of bank 7, as on the bra
 ``eco-equiv``                              EQUIVALENT, both steps
 scan shift on the changed netlist          all 16 chains PASS
 scan capture on the changed netlist        PASS, 4 patterns, 0 mismatches
-four-state on the patched RTL              PASS; ID 0x44534C02 and STATUS read after
+four-state, patched RTL and synthesis      PASS; ID 0x44534C02 and STATUS read after
                                            reset, bit 2 known and low
-sign-off placement, structure              PASS 4 of 4, 7 of 7
+SLVT share, spare reach                    PASS (12.7%; every group holds 14 kinds)
+clock slew, SS and FF, both modes          PASS at 80 ps
+revision cells                             0x02, one tie cell behind each buffer
+sign-off size, placement, structure        PASS 2 of 2, 4 of 4, 7 of 7
+sign-off frozen                            PASS 11 of 11 (second table, below)
+sign-off equiv, rtl                        PASS 6 of 6, 7 of 7
+sign-off crossings, grid, macros           PASS 7 of 7, 7 of 7, 11 of 11
+sign-off parasitics, corners               PASS 3 of 3, 11 of 11
 sign-off slack, electrical                 PASS 42 of 42, 13 of 13
-sign-off equiv                             PASS 6 of 6
-sign-off frozen                            11 of 12 on the first table (see below)
 =========================================  ==========================================
+
+The clock trees are those of the base: ``clk_core`` 460.7 to 491.5 ps
+(skew 30.8 ps) at SS and 274.2 to 311.6 ps (skew 37.4 ps) at FF, with the
+SRAM clocks 30.0 to 74.9 ps and 12.1 to 44.0 ps early, as ``make
+layout-clocks`` reads them on the changed layout.
+
+The revision check first failed on the changed layout: it took each bit's
+value from the tie cell inside the bit's own module, so it read 0x01 and
+found the tie nets of bits 0 and 1 joined to the other bit's buffer. It now
+follows each buffer's input to the tie cell that drives it, reads 0x02 on
+the change and 0x01 on the base, and still fails on a wrong expectation. The
+spare reach check counts every spare, the used ones too, so it says nothing
+about what a second change could still find.
 
 The four-state test gained the STATUS read for this release. With the
 flag's reset taken out of the copy's RTL it failed with "STATUS reads
@@ -141,8 +159,9 @@ The first frozen table let every metal and via layer change and excepted
 so every routing layer failed. With ``layers`` set to V0, the layers above
 M7 and the pad layer, base_layers, pins, pin order and outline passed with
 0 changes (0 cells added, removed, resized or moved), and the ``listed``
-item failed, because the exception matched no change. The exception was
-removed.
+item failed, because the exception matched no change. With the exception
+removed, frozen passed 11 of 11: 0 cells added, removed, resized or moved,
+469 nets rerouted, and V0, V7 to V9, M8, M9 and the pad layer unchanged.
 
 7 Not done
 ==========
@@ -151,5 +170,6 @@ removed.
   and then ``--release`` from clean checkouts) has not been run.
 - Hand-off views of the change (Liberty, SDC, netlist, SPEF and GDS sums)
   have not been built. The LEF and pins are those of release 1.2.
-- The clocks, sdc, constrained, routing, drc, lvs, power, ir, gatesim and
-  mutants groups of sign-off have not judged the changed layout.
+- The gatesim and drc groups of sign-off have not judged the changed layout,
+  and the routing, power, ir, lvs, clocks, sdc, constrained and exceptions
+  groups were still running when this record was written.
