@@ -622,10 +622,12 @@ are listed below.
        ``core_rdata[2]`` while done is high, when ``clk_reg`` may be
        sampling it.
      - minor
-     - Open for release 1.2.1: the read patch goes ahead of the load term,
-       so ``core_rdata[2]`` only loads the flag with the read.
-     - Equivalence check of the changed netlist; a testbench case with a
-       clamp while a STATUS read is held (release 1.2.1)
+     - Fixed in release 1.2.1. The change ORs the flag into the ``D`` pin of
+       ``core_rdata[2]`` through an AND with the read finish term and the
+       STATUS address, so the register loads the flag only with a STATUS
+       read and holds it while done is high.
+     - Both equivalence steps of the routed change (run r19). A testbench
+       case with a clamp while a STATUS read is held has not been written
    * - S6
      - The interface is not updated for a write-one-to-clear bit. The
        STAYLA-DSL Interface lists STATUS as read-only and (section 6.3)
@@ -634,11 +636,11 @@ are listed below.
        the change, a clearing write is performed, a clamp sets SATURATED,
        and the repeated write clears it, so the clamp is never seen.
      - minor
-     - Open for release 1.2.1: the register map gives STATUS[2] as
-       write-one-to-clear, and section 6.3 of the interface the repeated
-       clearing write.
-     - ``+test=reset_reg`` with a clearing write held through the reset
-       (release 1.2.1)
+     - Fixed in release 1.2.1. The register map gives STATUS[2] as
+       write-one-to-clear (RO/W1C), and section 6.3 of the interface the
+       repeated clearing write and the clamp that it can clear.
+     - The interface text alone. No testbench case holds a clearing write
+       through a register reset; it has not been written
    * - S7
      - The trial layout with spares fails hold at FF. The worst endpoints
        are ``u_ingress.pixel_features[124]`` at -2.1 ps and ``[96]`` at
