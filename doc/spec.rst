@@ -912,8 +912,18 @@ the STAYLA-DSL Interface (section 4.4): reads at the set edge S of a tile
 with one clamped write and at S+1, clears at S-1, S and S+1, and a read
 waiting across a core reset that asserts at the clamped write. With the
 reference shifted by one edge, or with the RTL letting a clear win over a
-clamp in its cycle, the run fails. The weight sum needs 4,200 pixels that
-all fall in one bank, so this run is the longest of the testbench.
+clamp in its cycle, the run fails.
+
+The weight sum clamps alone in two tiles of 4,200 pixels whose 16 slots all
+fall in one cell, cell 0 (bank 0) in the first and cell 511 (bank 7) in the
+second. STATUS.SATURATED is the OR of the eight banks, so the flag is cleared
+between the two tiles. In each tile it must read clear 100 pixels before the
+first clamping pixel and set once the tile has been read out. The second tile
+was added for a mutant that holds bit 21 of the bank 7 weight sum at 0. It
+survived the earlier run, in which no weight sum outside bank 0 reached
+2^21, and it now fails the STATUS read after the bank 7 tile. The weight sums
+of banks 1 to 6 still never clamp. Each tile runs at 32 cycles a pixel, about
+134,000 cycles, so this run is the longest of the testbench.
 
 The register monitor checks that ``reg_rdata`` changes only at the edge at
 which a read is acknowledged. This check was added for a mutant of the
