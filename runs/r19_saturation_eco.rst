@@ -119,8 +119,8 @@ The results of the checks run on the change are listed below.
 Check                                      Result
 =========================================  ==========================================
 ``eco-test``                               model 57 passed, cases, unit benches pass
-``eco-function`` (design, bench,           PASS, mutants 29 of 30 (one survivor in the
-coverage, mutants)                         weight carry of bank 7, as on the branch)
+``eco-function`` (design, bench,           PASS; mutants 30 of 30 after the weight
+coverage, mutants)                         clamp in bank 7 was added (below)
 ``eco-equiv``                              EQUIVALENT, both steps
 scan shift on the changed netlist          all 16 chains PASS
 scan capture on the changed netlist        PASS, 4 patterns, 0 mismatches
@@ -149,6 +149,14 @@ follows each buffer's input to the tie cell that drives it, reads 0x02 on
 the change and 0x01 on the base, and still fails on a wrong expectation. The
 spare reach check counts every spare, the used ones too, so it says nothing
 about what a second change could still find.
+
+The first function run left one mutant alive, as release 1.2 does: bit 21
+of bank 7's weight sum held at 0. The ``saturation`` case clamped the weight
+sum in bank 0 alone. A second weight tile now clamps it in bank 7 through a
+camera moved to cell 511, after a STATUS clear, and the mutant check then
+caught 30 of 30 (the run of mutant 28 reads "STATUS.SATURATED reads 0, the
+model gives 1"). The saturation run grew from 144,133 to 279,317 cycles.
+The weight clamps of banks 1 to 6 are still not exercised.
 
 The four-state test gained the STATUS read for this release. With the
 flag's reset taken out of the copy's RTL it failed with "STATUS reads
