@@ -19,7 +19,7 @@ ECO_FLOW = $(LAYOUT_FLOW) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_CORES)
 ECO_LAYOUT_MAKE = $(MAKE) --no-print-directory LAYOUT_RESULTS=$(ECO_LAYOUT_RESULTS) \
   LAYOUT_LOGS=$(ECO_LAYOUT_LOGS) LAYOUT_CORES=$(ECO_CORES)
 
-.PHONY: eco-layout eco-timing eco-scripts
+.PHONY: eco-layout eco-timing eco-scripts eco-handoff eco-views
 
 eco-layout: layout-final $(ECO_LAYOUT_RESULTS)/6_final.gds
 
@@ -91,3 +91,20 @@ eco-scripts: eco-timing eco-src
 	  SCAN_VIEW=$(abspath build/handoff/stayla_dsl.scan)
 	$(ECO_LAYOUT_MAKE) vt-check spare-reach-check clock-slew-check layout-clocks
 	python3 flow/check_revision.py --expect $(ECO_REVISION) $(ECO_LAYOUT_RESULTS)/6_final.def
+
+# ----------------------------------------------------------------------------
+# Hand-off views of the change
+# ----------------------------------------------------------------------------
+
+# The views of handoff.mk, built from the changed layout in a folder of
+# their own. The LEF and pins are the base's, and the models, constraints
+# and scan view are written again.
+ECO_HANDOFF_DIR   = build/eco/handoff
+ECO_VIEWS_DIR     = eco/saturation/views
+
+eco-handoff: eco-layout
+	$(ECO_LAYOUT_MAKE) HANDOFF_DIR=$(ECO_HANDOFF_DIR) handoff
+
+eco-views: eco-handoff
+	mkdir -p $(ECO_VIEWS_DIR)
+	cp $(addprefix $(ECO_HANDOFF_DIR)/,$(HANDOFF_COMMITTED)) $(ECO_VIEWS_DIR)/
