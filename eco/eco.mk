@@ -76,7 +76,7 @@ eco-synth: eco-src
 
 # The change's figures are recorded in eco/, which eco-src puts in place of
 # the copy's run table, and a run with --record brings them back.
-eco-signoff: eco-synth eco-layout eco-equiv eco-scripts
+eco-signoff: eco-synth eco-layout eco-equiv eco-scripts eco-handoff
 	signoff run $(ECO_CONFIG) --only lock --out $(ECO_DIR)/lock
 	cd $(ECO_SRC) && signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
 	  --out $(abspath $(ECO_DIR))/signoff

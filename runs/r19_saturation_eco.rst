@@ -133,6 +133,7 @@ sign-off size, placement, structure        PASS 2 of 2, 4 of 4, 7 of 7
 sign-off frozen                            PASS 11 of 11 (second table, below)
 sign-off equiv, rtl                        PASS 6 of 6, 7 of 7
 sign-off crossings, grid, macros           PASS 7 of 7, 7 of 7, 11 of 11
+sign-off lvs, power                        PASS 7 of 7, 4 of 4
 sign-off parasitics, corners               PASS 3 of 3, 11 of 11
 sign-off slack, electrical                 PASS 42 of 42, 13 of 13
 =========================================  ==========================================
@@ -176,8 +177,18 @@ removed, frozen passed 11 of 11: 0 cells added, removed, resized or moved,
 
 - The whole sign-off of the change (``make eco-signoff`` with ``--record``
   and then ``--release`` from clean checkouts) has not been run.
-- Hand-off views of the change (Liberty, SDC, netlist, SPEF and GDS sums)
-  have not been built. The LEF and pins are those of release 1.2.
-- The gatesim and drc groups of sign-off have not judged the changed layout,
-  and the routing, power, ir, lvs, clocks, sdc, constrained and exceptions
-  groups were still running when this record was written.
+- The hand-off views were built once (``make eco-handoff``, the model check
+  within 3.0 ps of flat timing at every data port) and committed under
+  ``eco/saturation/views``. The LEF and the scan view equal release 1.2's
+  byte for byte. The build's GDS, netlist and SPEF gave the sums below, which
+  no release run has repeated yet.
+
+  .. code-block:: text
+
+     stayla_dsl.gds        213284444  464bea07896bc20e05249ec2f32857adfe38a4a3c443f941b8b1f1f3be3ff68a
+     stayla_dsl.v           38184504  951b7e5c1e9db65668438d58eb05f70153f45f1c9ec1c9c7acd7f10ab73f96d9
+     stayla_dsl.spef       241176502  1b7f625b60ae216840e460658324cf4896a4adcda3e720f3ea16121d426327ec
+- The gatesim, drc, routing, ir, clocks, sdc, constrained and exceptions
+  groups of sign-off have not judged the changed layout. The run of the last
+  six was stopped after lvs (7 of 7) and power (4 of 4) had passed, to leave
+  the machine to the release run of release 1.2.

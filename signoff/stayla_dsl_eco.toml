@@ -177,6 +177,20 @@ reason    = "synthesis restructures the carry-save tree of each bank multiply's 
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# No [[rebuilt]] entry. The committed views in views/ are those of the base
-# layout, and no target builds hand-off views of the change yet, so the
-# base's pairs would check the base again and say nothing of the change.
+# The views of the change are committed under eco/saturation/views and
+# built by make eco-handoff one folder above this copy.
+[[rebuilt]]
+committed = "eco/saturation/views/stayla_dsl.lef"
+built     = "../handoff/stayla_dsl.lef"
+
+[[rebuilt]]
+committed = "eco/saturation/views/stayla_dsl_*.lib"
+built     = "../handoff/stayla_dsl_*.lib"
+
+[[rebuilt]]
+committed = "eco/saturation/views/stayla_dsl_*.sdc"
+built     = "../handoff/stayla_dsl_*.sdc"
+
+[[rebuilt]]
+committed = "eco/saturation/views/stayla_dsl.scan"
+built     = "../handoff/stayla_dsl.scan"

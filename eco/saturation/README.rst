@@ -129,8 +129,12 @@ SS and FF as the base is timed, and reports the slack of every changed
 endpoint and of the paths through the overflow taps. ``make eco-scripts``
 runs the scan and four-state simulations on the changed netlist in the
 patched copy, and the threshold, spare reach, clock slew and revision checks
-on the changed layout. ``make eco-signoff`` runs all of these and the
-sign-off of the change.
+on the changed layout. ``make eco-handoff`` builds and checks the hand-off
+views of the changed layout in ``build/eco/handoff``, and ``make
+eco-views`` copies them to ``eco/saturation/views``, where sign-off's
+rebuilt check compares them. The LEF and the scan view equal those of
+release 1.2, and the Liberty models and constraints are written again.
+``make eco-signoff`` runs all of these and the sign-off of the change.
 
 6 Sign-off
 ==========
