@@ -30,6 +30,7 @@ r15    31f4560   release       +26.0      0.0         +4.7      21           0  
 r16    2acc9ad   final report  +19.5      0.0         +7.2      10           n/a    48,186
 r17    fd39d94   sign-off      +19.5      0.0         +7.2      10           0      48,298
 r18    b6e1348   release       +19.5      0.0         +7.2      10           0      48,298
+r19    4b8c456   metal change  +19.5      0.0         +7.2      n/a          0      48,298
 =====  ========  ============  =========  ==========  ========  ===========  =====  =========
 
 r02 and r03 give the placed WNS in their records (-264.8 and -76.1 ps);
@@ -85,3 +86,10 @@ lock exists.
 r18 is the release sign-off of release 1.2 from a clean checkout of the
 release commit beside the lock (``r18_release.rst``). Its record check found
 every figure equal to run r17's, and its lock check passed.
+
+r19 is the first try of release 1.2.1 in the metal layers alone, on the
+routed base of run r17, kept on the branch ``release-1.2.1``
+(``r19_saturation_eco.rst``). The commit is that of its change script. The
+global route was incremental, so there is no overflow figure, and the
+change was judged by sign-off's groups one set at a time, not by a whole
+run.
