@@ -15,7 +15,16 @@ followed, and sign-off's groups were run on it one set at a time with
 ``--only`` from the patched copy. No whole sign-off of the change has been
 run. This is the first of the three tries that the change is allowed.
 
-The script took 20 s, of which detailed routing 6 s. The same
+The script took 20 s, of which detailed routing 6 s.
+
+The base that the change reads was built in the change's own tree. Its
+layout sources are those of the release commit of release 1.2, because the
+change adds files under ``eco/`` and ``tools/eco*.mk`` alone, which the view
+date ignores, and its GDS gave the release sum of release 1.2
+(``8140fc5796b875876af934075d5233f6c4f135f866fa1f9331edb9a85224dbf3``). That
+tree's base was copied from run r17's build and redone by make where its
+inputs changed, so this is not yet the clean-checkout rebuild that the
+release run of the change will make. The same
 change run with six threads gave the same DEF byte for byte.
 
 2 Spares and nets
