@@ -84,11 +84,12 @@ eco-timing: eco-layout
 # ----------------------------------------------------------------------------
 
 # Scan and four-state simulations run in the patched copy on the changed
-# netlist. The chains are those of the base, so its scan view serves.
-eco-scripts: eco-timing eco-src
+# netlist. The chains are those of the base, so its scan view serves; it is
+# built here, because the copy's make has no rule for a view of this tree.
+eco-scripts: eco-timing eco-src $(HANDOFF_DIR)/stayla_dsl.scan
 	$(ECO_MAKE) scan-shift scan-capture four-state SCAN_NETLIST=$(ECO_NETLIST) \
 	  SCAN_REPORT=$(abspath $(LAYOUT_DIR))/reports/asap7/stayla_dsl/base/scan_chains.rpt \
-	  SCAN_VIEW=$(abspath build/handoff/stayla_dsl.scan)
+	  SCAN_VIEW=$(abspath $(HANDOFF_DIR)/stayla_dsl.scan)
 	$(ECO_LAYOUT_MAKE) vt-check spare-reach-check clock-slew-check layout-clocks
 	python3 flow/check_revision.py --expect $(ECO_REVISION) $(ECO_LAYOUT_RESULTS)/6_final.def
 
