@@ -19,7 +19,7 @@ ECO_REVISION := 0x02
 ECO_CI      = eco-test eco-function eco-layout eco-equiv
 ECO_SIGNOFF = eco-signoff
 
-.PHONY: eco-src eco-test eco-function eco-synth eco-signoff
+.PHONY: eco-src eco-test eco-function eco-synth eco-signoff eco-picture
 
 # ----------------------------------------------------------------------------
 # Patched copy
@@ -81,3 +81,15 @@ eco-signoff: eco-synth eco-layout eco-equiv eco-scripts eco-handoff
 	cd $(ECO_SRC) && signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
 	  --out $(abspath $(ECO_DIR))/signoff
 	$(if $(findstring --record,$(SIGNOFF_ARGS)),cp $(ECO_SRC)/runs/signoff.csv $(ECO_RECORD))
+
+# ----------------------------------------------------------------------------
+# Picture of the change
+# ----------------------------------------------------------------------------
+
+ECO_PICTURE       := eco/saturation/layout_change.png
+ECO_PICTURE_TITLE ?= Release 1.2.1: spares used by the metal change
+
+eco-picture:
+	python3 eco/saturation/picture.py --def $(ECO_LAYOUT_RESULTS)/6_final.def \
+	  --report $(ECO_LAYOUT_RESULTS)/eco_report.txt $(addprefix --lef ,$(HANDOFF_SCAN_LEFS)) \
+	  --title "$(ECO_PICTURE_TITLE)" $(ECO_PICTURE)
