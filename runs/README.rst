@@ -31,6 +31,7 @@ r16    2acc9ad   final report  +19.5      0.0         +7.2      10           n/a
 r17    fd39d94   sign-off      +19.5      0.0         +7.2      10           0      48,298
 r18    b6e1348   release       +19.5      0.0         +7.2      10           0      48,298
 r19    4b8c456   metal change  +19.5      0.0         +7.2      n/a          0      48,298
+r20    26b92d2   sign-off      +19.5      0.0         +7.2      n/a          0      48,298
 =====  ========  ============  =========  ==========  ========  ===========  =====  =========
 
 r02 and r03 give the placed WNS in their records (-264.8 and -76.1 ps);
@@ -93,3 +94,10 @@ routed base of run r17, kept on the branch ``release-1.2.1``
 global route was incremental, so there is no overflow figure, and the
 change was judged by sign-off's groups one set at a time, not by a whole
 run.
+
+r20 is the record sign-off of release 1.2.1 from a clean checkout of the
+branch ``release-1.2.1`` beside the lock (``r20_eco_signoff.rst``). It
+rebuilt the base of release 1.2 with its release GDS sum and the change of
+run r19 byte for byte, and wrote ``eco/saturation/signoff.csv``. Its own
+lock check is N/A, because it runs in the patched copy, and the lock check
+from the root of the clone passed.
