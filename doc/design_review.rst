@@ -562,8 +562,9 @@ are listed below.
        floorplan on, so each bit keeps one tie cell behind its buffer.
        Section 9.4 describes the built structure.
      - ``make revision-check`` (in CI with ``revision-check-fault``), which
-       failed on the trial layout; run r16. The dry run of the 0x02 change
-       belongs to release 1.2.1
+       failed on the trial layout; run r16. The 0x02 change of release
+       1.2.1 reads 0x02 from bits 0 and 1 with their tie cells traded (runs
+       r19 and r20)
    * - S2
      - The spare flops are not LVT in the built layout. All 270
        ``DFFHQNx1`` spares are ``_L`` in the placed DEF and ``_R`` in the
@@ -597,9 +598,9 @@ are listed below.
        48.5 um in run r16, build i). The overflow drivers are not held to x2 or
        dont_touch in the layout, so that repair keeps its freedom on the add
        stage; the slack of the tapped paths is judged on the routed change.
-     - ``make spare-reach-check``; run r16; the routed ``write_word`` slack
-       of every bank before and after the change of release 1.2.1 (to be
-       run)
+     - ``make spare-reach-check``; run r16; the routed slack through the
+       taps went from +52.9 ps to +51.0 ps with the change of release 1.2.1
+       (``make eco-timing``, runs r19 and r20)
    * - S4
      - The kit is one ``AND2x2`` short for a bank. A bank group holds four
        ``AND2x2``, and a bank's change needs six, so it spans two groups
@@ -692,7 +693,8 @@ are listed below.
      - Fixed. The tie nets are named ``spare_<region>_<group>_low_<n>``;
        the name of a net equal to its tie cell's also broke the reading of
        the routed parasitics.
-     - Run r16; the frozen check of release 1.2.1 (to be run)
+     - Run r16; the frozen check of release 1.2.1 passed 11 of 11 with no
+       exception (run r20)
 
 The reviewer found sound: the flush of the no-reset flops (a clamp path
 needs three edges in reset, ``slot_valid`` then ``clamp_hit`` then

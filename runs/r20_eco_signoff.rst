@@ -112,6 +112,13 @@ Timed endpoints                    118,022              118,120
 Exceptions / excepted endpoints    10 / 332             10 / 332
 =================================  ===================  ===================
 
+The worst pin slew moved onto the change. At SS it is 291.2 ps at input A
+of ``spare_bank1_3_and2x2_9`` (limit 320 ps), the write gate of bank 1's
+fourth quarter, which the change hung on the bank's write enable net
+(``_02459_``, about 60 pins in the netlist), against 225 ps in run r17, and at
+FF 180.9 ps at ``spare_bank0_3_and2x2_9``. No pin is over, and the
+capacitance figures are those of the base.
+
 The synthesized cells are those of the patched RTL, which sign-off proves
 equal to the changed layout's netlist. The placed cells and their area are
 the base's, because the change uses spares alone. The worst setup path at
@@ -147,7 +154,30 @@ equal to run r19's.
    stayla_dsl.v           38184504  951b7e5c1e9db65668438d58eb05f70153f45f1c9ec1c9c7acd7f10ab73f96d9
    stayla_dsl.spef       241176502  1b7f625b60ae216840e460658324cf4896a4adcda3e720f3ea16121d426327ec
 
-5 Not checked
+5 Testbench lines changed
+=========================
+
+The testbench of release 1.2.1 keeps every check of release 1.2 and adds
+the STATUS checks and the ``saturation`` run. The lines of release 1.2 that
+``eco/saturation/verification.patch`` changes, other than additions, are
+listed below. Only the expected ID values move, and the pixel store of the
+main testbench is enlarged for the ``saturation`` case (8,606 pixels).
+
+====================================  ===============================  ===================================
+File                                  Release 1.2                      Release 1.2.1
+====================================  ===============================  ===================================
+``tb/stayla_dsl_tb.sv``               ``ID_VALUE = 32'h44534C01``      ``ID_VALUE = 32'h44534C02``
+``tb/stayla_dsl_tb.sv``               ``MAX_PIXELS = 1024``            ``MAX_PIXELS = 16384``
+``tests/unit/regport/tb_regport.sv``  ``ID_VALUE = 32'h44534C01``      ``ID_VALUE = 32'h44534C02``
+``tests/fourstate/fourstate_tb.sv``   ``read_data !== 32'h4453_4C01``  ``read_data !== 32'h4453_4C02``
+``design.json``                       last test ``+test=reg_late``     ``+test=saturation`` added after it
+====================================  ===============================  ===================================
+
+No expected STATUS value of release 1.2 changed. Its checks that compare
+the whole STATUS word still expect bit 2 at 0 where they read it, and every
+bench run passes with them.
+
+6 Not checked
 =============
 
 The fault targets of the own checks, ``make spare-power`` and the sign-off

@@ -23,6 +23,21 @@ band and the centre column.
 
 ## Status
 
+Release 1.2.1 adds the saturation flag STATUS[2] (SATURATED) and sets the
+ID revision to 0x02 by a change in the metal and via layers alone on the
+base layout of release 1.2 (see Release 1.2.1 below). The whole sign-off of
+the change, `make eco-signoff SIGNOFF_ARGS=--record` run as one command in
+a clean checkout of commit 26b92d2 beside the lock file, gave SIGNOFF PASS
+with 29 checks passed and five with nothing to judge (run r20, 2 h 50 min,
+`runs/r20_eco_signoff.rst`). It rebuilt the base of release 1.2 with its
+release GDS sum and the change of run r19 byte for byte, and its frozen
+check found the cells, pins, outline and the layers outside M1 to M7 and
+V1 to V6 unchanged. The release run of the change,
+`make eco-signoff SIGNOFF_ARGS=--release` in a clean checkout of commit
+c41c24e, is in progress (run r21). The table below gives the figures of
+release 1.2.1 from run r20, and those of the base layout from run r17
+where the change leaves them as they were.
+
 Release 1.2 is signed off by runs r17 and r18. Its base layout (run r16,
 `runs/r16_spares.rst`) carries 1,560 spare cells in 60 groups, an ID
 revision field of one tie cell a bit, and the bank overflow nets kept as the
@@ -47,10 +62,8 @@ commit b6e1348 in about 35 minutes; the commits after it change documents
 and records only. In both runs the main testbench alone caught 28 of 30
 mutants (29 in release 1.1), and the clock skew (31.3 ps at SS, 37.4 ps at
 FF) and clock power (10.58 mW) came out above the aims of release 1.1.
-Release 1.2.1, with the saturation flag made in the metal layers alone, is
-not on main: it stays on the branch `release-1.2.1` until a whole sign-off
-of the change passes (see Open items). The table below gives the figures of
-release 1.2 from run r17 where that run measured them.
+Release 1.2.1 was kept on the branch `release-1.2.1` until the whole
+sign-off of the change passed in run r20, and was then merged.
 
 Release 1.1 is signed off by runs r14 and r15. Sign-off run r14 gave
 SIGNOFF PASS, with 29 checks passed and five with nothing to judge, from
@@ -84,42 +97,119 @@ run under `runs/signoff.csv`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput on conflict-free 16-bin windows | at most 4.0 cycles a pixel | 4.000 | sign-off r17 bench `test=workload`, fd39d94 |
+| Throughput on conflict-free 16-bin windows | at most 4.0 cycles a pixel | 4.000 | sign-off r20 bench `test=workload`, 26b92d2 |
 | Latency, handshake to bank write of slot 15 | at most 28 cycles | 24, readout start checked cycle-exact | sign-off r10 bench `test=tlast`, 7c13ebc |
-| Bit-exact BEV output against the model | every beat | every bench run passes | sign-off r17 bench, fd39d94 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 with the pitch sweep bench, 28 of 30 by the main testbench alone; 20 of 20 in control; mutant 28 (bank 7 weight sum bit 21) survives | sign-off r17, fd39d94 |
-| Core clock at SS with 5% OCV | 677.9 ps | +19.5 ps setup slack (func), +179.9 ps (shift, reset recovery) | sign-off r17, fd39d94 |
-| Hold at SS and FF | no negative slack | +25.2 ps (SS), +7.2 ps (FF, scan path between lane feature registers) | sign-off r17, fd39d94 |
+| Bit-exact BEV output against the model | every beat | every bench run passes, STATUS.SATURATED cycle-exact in `test=saturation` | sign-off r20 bench, 26b92d2 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30 with the pitch sweep bench, 29 of 30 by the main testbench alone; 20 of 20 in control | sign-off r20, 26b92d2 |
+| Core clock at SS with 5% OCV | 677.9 ps | +19.5 ps setup slack (func), +179.9 ps (shift, reset recovery); changed endpoints +83.4 ps | sign-off r20, 26b92d2; `make eco-timing` |
+| Hold at SS and FF | no negative slack | +25.2 ps (SS), +7.2 ps (FF, scan path between lane feature registers); changed endpoints +57.6 ps (SS), +28.7 ps (FF) | sign-off r20, 26b92d2; `make eco-timing` |
 | Flow's last report against sign-off | within 2 ps, each corner | within 0.1 ps at SS and FF, setup and hold | `make layout-timing-final`, c95768f |
 | Placed setup slack before repair | within about 34 ps | -81.3 ps, a bank add stage before its carry net is buffered; not met, the slack check allows -85 ps with its reason | flow, r17, fd39d94 |
-| Slew, capacitance at every pin | Liberty limits | none over, worst slew 0.225 ns of 0.32 | sign-off r17, fd39d94 |
-| Slew at every clock pin | 80 ps (SDC, clock paths) | 65.8 ps at SS and 57.8 ps at FF, a buffer input on the `clk_reg` trunk; register clock pins 43.1 ps at SS | `make clock-slew-check`, r17, fd39d94 |
-| Synthesized cells | ceiling 170,000 (about 110,000 fits one sign-off run) | 128,814 | sign-off r17, fd39d94 |
-| SLVT share of cells | at most 35% | 12.7% of 142,037 logic cells | own check, r17, fd39d94 |
-| Die area (locked goal) | at most 77,299 um^2 | 77,298.7 um^2 (549.504 x 140.670 um) | sign-off r17 goals, fd39d94 |
+| Slew, capacitance at every pin | Liberty limits | none over, worst slew 0.291 ns of 0.32 at a spare write gate that the change joined to a bank write enable | sign-off r20, 26b92d2 |
+| Slew at every clock pin | 80 ps (SDC, clock paths) | 65.8 ps at SS and 57.8 ps at FF, a buffer input on the `clk_reg` trunk; register clock pins 43.1 ps at SS | `make clock-slew-check`, r20, 26b92d2 |
+| Synthesized cells | ceiling 170,000 (about 110,000 fits one sign-off run) | 129,281 (patched RTL; the layout holds the base's 142,037 placed cells) | sign-off r20, 26b92d2 |
+| SLVT share of cells | at most 35% | 12.7% of 142,037 logic cells | own check, r20, 26b92d2 |
+| Die area (locked goal) | at most 77,299 um^2 | 77,298.7 um^2 (549.504 x 140.670 um) | sign-off r20 goals, 26b92d2 |
 | Starting utilization and outline | 63%, 4:1 | 62.8%, 3.998:1; core 545.184 x 136.350 um | own check, r17, fd39d94 |
-| Global route overflow | none | 10 gcell edges one track over at the first route, 6 at the last (21 and 14 in release 1.1); not met | flow, r17, fd39d94 |
+| Global route overflow | none | base: 10 gcell edges one track over at the first route, 6 at the last (21 and 14 in release 1.1); not met. The change's incremental route gives no figure | flow, r17, fd39d94 |
 | Register copies | each justified by routed slack | none kept; every former copy keeps at least 51.7 ps without it | `runs/r09_clones.rst` section 6, r10 |
 | Hold buffers | as few as the margin needs | 1,236 (1,335 in release 1.1), margin 12 ps from the measured drift, 10 ps more at the pixel inputs | flow, r17, fd39d94 |
-| Router DRC violations | none | 0 | sign-off r17, fd39d94 |
-| DRC and LVS | clean | 0 violations, LVS 7 of 7 | sign-off r17, fd39d94 |
-| Signal layers and supply layers | M1 to M7, M8 and M9 | no net above M7, no supply above M9 | sign-off r17, fd39d94 |
-| Static IR drop per rail | within 3% | 2.61% on VDD, 2.00% on VSS | sign-off r17, fd39d94 |
-| Power on the workload, TT | measured | 196.0 mW, 153.1 mW of it in the SRAMs | sign-off r17, fd39d94 |
+| Router DRC violations | none | 0 | sign-off r20, 26b92d2 |
+| DRC and LVS | clean | 0 violations, LVS 7 of 7 | sign-off r20, 26b92d2 |
+| Signal layers and supply layers | M1 to M7, M8 and M9 | no net above M7, no supply above M9 | sign-off r20, 26b92d2 |
+| Static IR drop per rail | within 3% | 2.61% on VDD, 2.00% on VSS | sign-off r20, 26b92d2 |
+| Power on the workload, TT | measured | 196.1 mW, 153.1 mW of it in the SRAMs | sign-off r20, 26b92d2 |
 | Weight-stage slack balance | within 15% of the period (101.7 ps) | 47.5 ps spread | own check, r17, fd39d94 |
-| Clock power on the workload, TT | below release 1.0's 9.33 mW | 10.58 mW; not met | sign-off r17, fd39d94 |
-| Mean `clk_core` insertion at SS | at most 400 ps | 471.9 ps; floor 369 ps; not met | `make layout-clocks`, r17, fd39d94; `runs/r12_clock_tree.rst` |
-| Clock trees, SS | measured | `clk_core` 460.2 to 491.5 ps, 31.3 ps skew; SRAM clocks 29.8 to 74.9 ps early | `make layout-clocks`, r17, fd39d94 |
-| Clock trees, FF | measured | `clk_core` 274.2 to 311.6 ps, 37.4 ps skew; SRAM clocks 12.0 to 44.0 ps early | `make layout-clocks`, r17, fd39d94 |
-| Scan | full scan, chains traceable | 16 chains, 27,791 flops with the 180 spare flops; capture test 111,164 bits; swapped pair caught at r10 | `make signoff`, r17, fd39d94; `runs/r10_scan.rst` |
-| Hand-off views | committed and rebuilt-checked | LEF, SS and FF Liberty and SDC, scan view; 6 of 6 rebuilt; models within 1.2 ps of flat timing | sign-off r17, fd39d94 |
-| Full sign-off | SIGNOFF PASS | SIGNOFF PASS; lock check N/A, nothing compared | sign-off r17, fd39d94 |
-| Release sign-off | SIGNOFF PASS with `--release` | SIGNOFF PASS, lock and record checks passed, 28 of 30 mutants by the main testbench alone | sign-off r18, b6e1348 |
+| Clock power on the workload, TT | below release 1.0's 9.33 mW | 10.59 mW; not met | sign-off r20, 26b92d2 |
+| Mean `clk_core` insertion at SS | at most 400 ps | 472.0 ps; floor 369 ps; not met | `make layout-clocks`, r20, 26b92d2; `runs/r12_clock_tree.rst` |
+| Clock trees, SS | measured | `clk_core` 460.7 to 491.5 ps, 30.8 ps skew; SRAM clocks 30.0 to 74.9 ps early | `make layout-clocks`, r20, 26b92d2 |
+| Clock trees, FF | measured | `clk_core` 274.2 to 311.6 ps, 37.4 ps skew; SRAM clocks 12.1 to 44.0 ps early | `make layout-clocks`, r20, 26b92d2 |
+| Scan | full scan, chains traceable | 16 chains, 27,791 flops with the 180 spare flops, 49 of them used by the change; capture test 111,164 bits; swapped pair caught at r10 | `make eco-signoff`, r20, 26b92d2; `runs/r10_scan.rst` |
+| Hand-off views | committed and rebuilt-checked | LEF, SS and FF Liberty and SDC, scan view under `eco/saturation/views`; 6 of 6 rebuilt; models within 1.2 ps of flat timing | sign-off r20, 26b92d2 |
+| Full sign-off | SIGNOFF PASS | SIGNOFF PASS; lock check 2 of 2 from the root, N/A in the patched copy | sign-off r20, 26b92d2 |
+| Frozen base | cells, pins, outline and layers above M7 unchanged | 11 of 11; 0 cells added, removed, resized or moved, 469 nets rerouted | sign-off r20, 26b92d2 |
+| Release sign-off | SIGNOFF PASS with `--release` | release 1.2: SIGNOFF PASS, lock and record checks passed (r18, b6e1348); release 1.2.1: run r21 in progress | sign-off r18, b6e1348 |
 
 The block is flat, one level, so no timing across a hierarchy is needed:
 sign-off times the whole block at once. The SDC limits the slew on clock
 paths to 80 ps, and `make clock-slew-check` holds every pin of both clock
 networks to it on the routed layout, at SS and FF in both modes.
+
+## Release 1.2.1
+
+Release 1.2.1 adds the saturation flag. STATUS[2] (SATURATED) reads 1 once
+any bank's update has clamped a channel sum or the weight sum since the
+flag was last cleared, a write of STATUS with bit 2 set clears it, and a
+core reset clears it (STAYLA-DSL Interface, sections 4.3 and 5.6). ID reads
+0x44534C02. The layout is the routed base of release 1.2 changed in the
+metal and via layers alone, with spare cells of the base and no cell added,
+removed, resized or moved. It is signed off for the record by run r20
+(commit 26b92d2); its release run is r21.
+
+The sources of release 1.2 stay as they are, so the base still rebuilds to
+release 1.2's sums. The change is kept under `eco/`:
+
+- `eco/saturation/rtl.patch` and `verification.patch` give the RTL, model,
+  testbench and cases of release 1.2.1 against release 1.2. `make eco-src`
+  applies them in a copy, `build/eco/src`, where the change's function,
+  synthesis and sign-off run.
+- `eco/saturation/eco.tcl` makes the changed netlist on the routed base from
+  spares alone, picked by query nearest to the cells each gate joins, and
+  routes the touched nets incrementally (`make eco-layout`). It used 177
+  spares (33 `OR4x1`, 51 `AND2x2`, 10 `AND4x1`, 49 `SDFHx1`, 29 `BUFx4f`
+  repeaters and five others) and changed the pins of 426 nets.
+- `signoff/stayla_dsl_eco.toml` signs the change off with the locked
+  limits and a `[frozen]` table against the base, and
+  `eco/saturation/views` holds its hand-off views.
+- The STAYLA-DSL Release 1.2.1 Change notes (`eco/saturation/README.rst`)
+  give the patches, the change script and the targets, and run r19 gives
+  the spares used by kind and place and the nets rerouted.
+
+![Spares used by the change and the nets that reach them](eco/saturation/layout_change.png)
+
+The picture (`make eco-picture`, from the changed layout of run r19, which
+run r20 rebuilt byte for byte) shows the SRAM macros in grey, the unused
+spares as grey dots, the used spares coloured by kind and the routed nets
+that reach them. Each bank's clamp logic sits in its own spare groups, and
+the repeaters carry the eight clamp nets to the flag in the csr groups at
+the north of the centre.
+
+The change's figures against release 1.2 are given below.
+
+| Figure | Release 1.2 (r17) | Release 1.2.1 (r20) |
+|---|---|---|
+| Setup at SS, worst endpoint | +19.5 ps | +19.5 ps, the same ingress path |
+| Hold at SS and FF, worst endpoint | +25.2, +7.2 ps | +25.2, +7.2 ps, the same paths |
+| Changed endpoints, setup at SS and FF | | +83.4, +347.3 ps (50 endpoints) |
+| Changed endpoints, hold at SS and FF | | +57.6, +28.7 ps |
+| Worst setup through the overflow taps, SS | +52.9 ps | +51.0 ps |
+| Worst pin slew at SS | 225 ps | 291.2 ps of 320, a spare write gate on a bank write enable |
+| Cells added, removed, resized, moved | | 0, 0, 0, 0 |
+| Frozen layers V0, V7 to V9, M8, M9, pad | | 0 changes |
+| Nets rerouted (sign-off's count) | | 469 |
+| Equivalence with the RTL | EQUIVALENT | EQUIVALENT, sign-off and both steps of `make eco-equiv` |
+| Mutants, all and main testbench alone | 29, 28 of 30 | 30, 29 of 30 |
+| Power on the workload, TT | 196.0 mW | 196.1 mW |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS |
+
+Only the expected STATUS and ID values that the flag moves changed in the
+testbench, and the `saturation` run checks the flag cycle-exactly against
+the model with channel clamps high and low, weight clamps in banks 0 and 7,
+a clear in the cycle of a clamp and a read in the first cycle after a core
+reset (`runs/r19_saturation_eco.rst`, section 6).
+
+Known limitations of release 1.2.1, beyond those of release 1.2:
+
+- The weight clamps of banks 1 to 6 are not exercised by any case.
+- No testbench case holds a STATUS read while a clamp arrives, or a
+  clearing write through a register reset (STAYLA-DSL Design Review, rows
+  S5 and S6).
+- The change names its CSR taps by their base netlist names. A base built
+  in another way must be searched again, and the equivalence check fails
+  when a tap is wrong.
+- The equivalence check reads a copy of the routed netlist in which the 49
+  used spare flops carry their RTL names, from the change script's list.
+- The change's GDS carries the date of the base's layout sources.
 
 ## Release 1.2
 
