@@ -28,8 +28,13 @@ in metal leaves unchanged.
 
 Release 1.2.1 adds the saturation flag STATUS[2] (SATURATED) and sets the ID
 revision to 0x02 (STAYLA-DSL Interface, sections 4.3 and 5.6). It is a
-metal-only change on the base layout of release 1.2, in progress and not
-signed off.
+metal-only change on the base layout of release 1.2, signed off for the
+record by run r20 (Run r20: sign-off of release 1.2.1 for record). Its
+views are kept in ``eco/saturation/views``, and its GDS, netlist and SPEF
+sums are given in section 1.2. The outline, pins, pin order, the M8 and
+M9 straps, the LEF and the scan chain view are those of release 1.2, so the
+parent keeps its floorplan and takes the new GDS, netlist, SPEF, timing
+models and constraints.
 
 
 1 Release
@@ -96,6 +101,17 @@ File                 Bytes         SHA-256
 ``stayla_dsl.gds``   212,928,944   ``8140fc5796b875876af934075d5233f6c4f135f866fa1f9331edb9a85224dbf3``
 ``stayla_dsl.v``     38,171,321    ``248712043f12602f0a2f88cf2eb6937a0c7e7f165c8849cdde110bde6af6c41b``
 ``stayla_dsl.spef``  240,617,406   ``32bcd5c4ad110be09a752edaff32288757133831fe95af97eccb29edab11545e``
+===================  ============  ================================================================
+
+Release 1.2.1 gave the figures below in run r20, from a clean checkout of
+commit 26b92d2. Its GDS carries the date of the base's layout sources.
+
+===================  ============  ================================================================
+File                 Bytes         SHA-256
+===================  ============  ================================================================
+``stayla_dsl.gds``   213,284,444   ``464bea07896bc20e05249ec2f32857adfe38a4a3c443f941b8b1f1f3be3ff68a``
+``stayla_dsl.v``     38,184,504    ``951b7e5c1e9db65668438d58eb05f70153f45f1c9ec1c9c7acd7f10ab73f96d9``
+``stayla_dsl.spef``  241,176,502   ``1b7f625b60ae216840e460658324cf4896a4adcda3e720f3ea16121d426327ec``
 ===================  ============  ================================================================
 
 Release 1.1 (release commit 31f4560, run r15) gave the GDS

@@ -432,6 +432,18 @@ tree synthesis has no clock wires, so its clock nets are drawn from driver to
 loads. `doc/integration.rst` describes the views and how the parent uses the
 block.
 
+The metal change of release 1.2.1 has targets of its own. `make ci` runs
+`eco-test`, `eco-function`, `eco-layout` and `eco-equiv`, and `make
+signoff` runs `eco-signoff` after the sign-off of the base. `make eco-src` applies its patches in a copy
+(`build/eco/src`), `make eco-test` and `make eco-function` run the model
+tests, unit benches and function sign-off there, `make eco-layout` changes
+the routed base, `make eco-equiv` proves the changed netlist equal to the
+patched RTL, `make eco-timing` times the changed endpoints, `make
+eco-scripts` runs the own checks on the change, `make eco-handoff` and
+`make eco-views` build its views, and `make eco-signoff` runs all of them
+and the whole sign-off of the change. `SIGNOFF_ARGS` applies to it as to
+`make signoff`, and `--record` renews `eco/saturation/signoff.csv`.
+
 The project needs the installed `signoff` command, which is the project's
 sign-off: only SIGNOFF PASS signs the design off. It also needs
 OpenROAD-flow-scripts with the ASAP7 platform, Verilator, Yosys, OpenROAD,
@@ -453,23 +465,27 @@ equivalence tools, their versions and the step each one runs are listed in
 | `views/` | committed hand-off views (LEF, Liberty, SDC, scan chain view), written by `make handoff-views` |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table, records, the stage slack table and the figures of the last sign-off |
+| `eco/` | metal-only changes after release: patches, change script, sign-off figures, views and picture of release 1.2.1 |
 | `tools/` | everything that names the implementation tools |
 
 ## Open items
 
-- Release 1.2.1 is not on main. Its function, change script and first
-  layout try (run r19) are kept on the branch `release-1.2.1` until a whole
-  sign-off of the change passes.
+- The release run of release 1.2.1 (run r21) is in progress; release 1.2.1
+  is signed off for the record by run r20 alone.
+- The worst pin slew of release 1.2.1 is 291.2 ps at SS against the 320 ps
+  limit, at a spare write gate that the change hung on a bank write enable
+  of about 60 pins. A second change on that net has little room.
+- The weight clamps of banks 1 to 6 are not exercised, and the two
+  testbench cases of design review rows S5 and S6 are not written.
 - The clock distribution aims of release 1.1 for insertion (at most 400 ps
   mean at SS, 471.9 ps measured in run r17) and clock power (below 9.33 mW,
   10.58 mW in run r17) are not met (`runs/r12_clock_tree.rst`, section 5).
   The `clk_core` skew of run r17 is 31.3 ps at SS and 37.4 ps at FF.
 - The slowest clock pin keeps 14.2 ps under the 80 ps limit at SS (65.8 ps,
   review row K2), and the SRAM tap lead is measured but not bounded (row K3).
-- One mutant survives every bench in run r17, where release 1.1 left none:
-  bit 21 of bank 7's weight sum held at 0 (the main testbench alone catches
-  28 of 30). No case of release 1.2 carries a weight sum that far, so the
-  mutant needs a case that clamps the weight sum in bank 7.
+- In release 1.2 one mutant survives every bench (run r17): bit 21 of bank
+  7's weight sum held at 0. The `saturation` case of release 1.2.1 clamps
+  the weight sum in bank 7 and catches it (run r20, 30 of 30).
 - Global route overflow, hold margin and the other limitations listed under
   Release 1.0 stand.
 - Placed setup slack is -81.3 ps before the repair that follows the clock
