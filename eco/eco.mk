@@ -56,10 +56,9 @@ eco-test: eco-src
 # ----------------------------------------------------------------------------
 
 # The bench reads its cases and design.json its files from the working
-# folder, so the groups run in the copy. The lock is judged from this tree,
-# because the copy has no locked files beside it.
+# folder, so the groups run in the copy. The copy has no locked files beside
+# it, so the lock is judged from this tree by the base's function target.
 eco-function: eco-src
-	signoff run $(ECO_CONFIG) --only lock --out $(ECO_DIR)/lock
 	cd $(ECO_SRC) && signoff run $(ECO_CONFIG) --only design,bench,coverage,mutants -j $(ECO_JOBS) \
 	  --out $(abspath $(ECO_DIR))/function
 
@@ -76,8 +75,11 @@ eco-synth: eco-src
 
 # The change's figures are recorded in eco/, which eco-src puts in place of
 # the copy's run table, and a run with --record brings them back.
-eco-signoff: eco-synth eco-layout eco-equiv eco-scripts eco-handoff
-	signoff run $(ECO_CONFIG) --only lock --out $(ECO_DIR)/lock
+# The lock is judged from this tree together with the base's rebuilt views,
+# because a run of the lock alone judges nothing where no lock lies beside
+# the tree, and fails.
+eco-signoff: eco-synth eco-layout eco-equiv eco-scripts eco-handoff handoff
+	signoff run $(CONFIG) --only lock,rebuilt --out $(ECO_DIR)/lock
 	cd $(ECO_SRC) && signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
 	  --out $(abspath $(ECO_DIR))/signoff
 	$(if $(findstring --record,$(SIGNOFF_ARGS)),cp $(ECO_SRC)/runs/signoff.csv $(ECO_RECORD))
