@@ -55,8 +55,8 @@ Target                 Work
 ``eco-src``            patched copy in ``build/eco/src``
 ``eco-test``           model tests, case check, bank and register port unit benches,
                        in the copy
-``eco-function``       sign-off lock from this tree, then the design, bench,
-                       coverage and mutants groups in the copy
+``eco-function``       the design, bench, coverage and mutants groups in
+                       the copy
 ``eco-synth``          synthesis and cell counts of the patched RTL, in the copy
 ``eco-synth-equiv``    equivalence of that netlist with the patched RTL
 ``eco-equiv``          equivalence of the routed netlist of the change,
@@ -150,3 +150,15 @@ pins, pin order and outline must be those of the base. Signal wires reach M7
 at most, so V0, the layers above M7 and the pad layer must not change at
 all. The spares are cells of the base that keep their places, so nothing
 is excepted.
+
+The copy has no lock files beside it, so its own lock check has nothing to
+compare. ``make eco-signoff`` therefore first runs the lock and rebuilt
+groups of the base's configuration from this tree, which also checks that
+the base's committed views still rebuild. ``make ci`` judges the lock in
+the base's function target.
+
+Run r20 signed the change off for the record with SIGNOFF PASS (29 checks
+passed) from a clean checkout of commit 26b92d2, and wrote the figures in
+``signoff.csv`` beside this file (Run r20: sign-off of release 1.2.1 for
+record). That run judged the lock from the tree with a run of the lock
+group alone, which the targets above replace.
