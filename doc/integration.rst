@@ -29,7 +29,9 @@ in metal leaves unchanged.
 Release 1.2.1 adds the saturation flag STATUS[2] (SATURATED) and sets the ID
 revision to 0x02 (STAYLA-DSL Interface, sections 4.3 and 5.6). It is a
 metal-only change on the base layout of release 1.2, signed off for the
-record by run r20 (Run r20: sign-off of release 1.2.1 for record). Its
+record by run r20 (Run r20: sign-off of release 1.2.1 for record) and by
+the release run r21 from the release commit c41c24e (Run r21: release
+sign-off of release 1.2.1). Its
 views are kept in ``eco/saturation/views``, and its GDS, netlist and SPEF
 sums are given in section 1.2. The outline, pins, pin order, the M8 and
 M9 straps, the LEF and the scan chain view are those of release 1.2, so the
@@ -104,7 +106,8 @@ File                 Bytes         SHA-256
 ===================  ============  ================================================================
 
 Release 1.2.1 gave the figures below in run r20, from a clean checkout of
-commit 26b92d2. Its GDS carries the date of the base's layout sources.
+commit 26b92d2, and again in the release run r21 from the release commit
+c41c24e. Its GDS carries the date of the base's layout sources.
 
 ===================  ============  ================================================================
 File                 Bytes         SHA-256

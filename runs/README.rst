@@ -32,6 +32,7 @@ r17    fd39d94   sign-off      +19.5      0.0         +7.2      10           0  
 r18    b6e1348   release       +19.5      0.0         +7.2      10           0      48,298
 r19    4b8c456   metal change  +19.5      0.0         +7.2      n/a          0      48,298
 r20    26b92d2   sign-off      +19.5      0.0         +7.2      n/a          0      48,298
+r21    c41c24e   release       +19.5      0.0         +7.2      n/a          0      48,298
 =====  ========  ============  =========  ==========  ========  ===========  =====  =========
 
 r02 and r03 give the placed WNS in their records (-264.8 and -76.1 ps);
@@ -101,3 +102,7 @@ rebuilt the base of release 1.2 with its release GDS sum and the change of
 run r19 byte for byte, and wrote ``eco/saturation/signoff.csv``. Its own
 lock check is N/A, because it runs in the patched copy, and the lock check
 from the root of the clone passed.
+
+r21 is the release sign-off of release 1.2.1 from a clean checkout of the
+release commit beside the lock (``r21_eco_release.rst``). Its record check
+found every figure equal to run r20's, and its build gave run r20's sums.

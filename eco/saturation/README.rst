@@ -160,5 +160,7 @@ the base's function target.
 Run r20 signed the change off for the record with SIGNOFF PASS (29 checks
 passed) from a clean checkout of commit 26b92d2, and wrote the figures in
 ``signoff.csv`` beside this file (Run r20: sign-off of release 1.2.1 for
-record). That run judged the lock from the tree with a run of the lock
-group alone, which the targets above replace.
+record). That run and the release run r21 (release commit c41c24e,
+SIGNOFF PASS with 30 checks passed and the record check equal to run r20)
+judged the lock from the tree with a run of the lock group alone, which the
+targets above replace.

@@ -33,8 +33,14 @@ with 29 checks passed and five with nothing to judge (run r20, 2 h 50 min,
 release GDS sum and the change of run r19 byte for byte, and its frozen
 check found the cells, pins, outline and the layers outside M1 to M7 and
 V1 to V6 unchanged. The release run of the change,
-`make eco-signoff SIGNOFF_ARGS=--release` in a clean checkout of commit
-c41c24e, is in progress (run r21). The table below gives the figures of
+`make eco-signoff SIGNOFF_ARGS=--release` in a clean checkout of the
+release commit c41c24e beside the lock file, gave SIGNOFF PASS with 30
+checks passed and nothing open; its record check found all 17 figures equal
+to run r20's, and its build gave the sums of run r20 (3 h 33 min on a
+machine that CI shared, `runs/r21_eco_release.rst`). CI (`.ci/run` with an
+empty home folder and no PATH, in a clean checkout) passed on commit
+3894ff5 in 64 min; the commits after it change documents and records
+only. The table below gives the figures of
 release 1.2.1 from run r20, and those of the base layout from run r17
 where the change leaves them as they were.
 
@@ -128,7 +134,7 @@ run under `runs/signoff.csv`.
 | Hand-off views | committed and rebuilt-checked | LEF, SS and FF Liberty and SDC, scan view under `eco/saturation/views`; 6 of 6 rebuilt; models within 1.2 ps of flat timing | sign-off r20, 26b92d2 |
 | Full sign-off | SIGNOFF PASS | SIGNOFF PASS; lock check 2 of 2 from the root, N/A in the patched copy | sign-off r20, 26b92d2 |
 | Frozen base | cells, pins, outline and layers above M7 unchanged | 11 of 11; 0 cells added, removed, resized or moved, 469 nets rerouted | sign-off r20, 26b92d2 |
-| Release sign-off | SIGNOFF PASS with `--release` | release 1.2: SIGNOFF PASS, lock and record checks passed (r18, b6e1348); release 1.2.1: run r21 in progress | sign-off r18, b6e1348 |
+| Release sign-off | SIGNOFF PASS with `--release` | release 1.2: SIGNOFF PASS, lock and record checks passed (r18, b6e1348); release 1.2.1: SIGNOFF PASS, lock and record checks passed, 29 of 30 mutants by the main testbench alone (r21, c41c24e) | sign-off r18, b6e1348; sign-off r21, c41c24e |
 
 The block is flat, one level, so no timing across a hierarchy is needed:
 sign-off times the whole block at once. The SDC limits the slew on clock
@@ -144,7 +150,9 @@ core reset clears it (STAYLA-DSL Interface, sections 4.3 and 5.6). ID reads
 0x44534C02. The layout is the routed base of release 1.2 changed in the
 metal and via layers alone, with spare cells of the base and no cell added,
 removed, resized or moved. It is signed off for the record by run r20
-(commit 26b92d2); its release run is r21.
+(commit 26b92d2) and by the release run r21 (release commit c41c24e),
+whose build gave the release sums of the STAYLA-DSL Integration Notes,
+section 1.2.
 
 The sources of release 1.2 stay as they are, so the base still rebuilds to
 release 1.2's sums. The change is kept under `eco/`:
@@ -191,6 +199,7 @@ The change's figures against release 1.2 are given below.
 | Mutants, all and main testbench alone | 29, 28 of 30 | 30, 29 of 30 |
 | Power on the workload, TT | 196.0 mW | 196.1 mW |
 | Whole sign-off | SIGNOFF PASS | SIGNOFF PASS |
+| Release sign-off | SIGNOFF PASS (r18) | SIGNOFF PASS, record 17 of 17 equal to r20 (r21) |
 
 Only the expected STATUS and ID values that the flag moves changed in the
 testbench, and the `saturation` run checks the flag cycle-exactly against
@@ -470,8 +479,6 @@ equivalence tools, their versions and the step each one runs are listed in
 
 ## Open items
 
-- The release run of release 1.2.1 (run r21) is in progress; release 1.2.1
-  is signed off for the record by run r20 alone.
 - The worst pin slew of release 1.2.1 is 291.2 ps at SS against the 320 ps
   limit, at a spare write gate that the change hung on a bank write enable
   of about 60 pins. A second change on that net has little room.
