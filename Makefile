@@ -13,8 +13,9 @@ include tools/handoff.mk
 include tools/sim.mk
 include flow/checks.mk
 
-# Changes after release, each built on the base layout from eco/
--include eco/eco.mk $(sort $(wildcard tools/eco*.mk))
+# The metal-only change of release 1.2.1 (eco/, tools/eco*.mk) is built on
+# the base layout of release 1.2 and runs at the commit that the README names;
+# the RTL of this tree holds its function, so it is left out of the build.
 
 .PHONY: ci test-model test-unit cases-check function early-synth \
         implement place-check slack-check route-check early-place picture signoff clean-ci
@@ -26,7 +27,7 @@ include flow/checks.mk
 ci: test-model test-unit cases-check function synth synth-cells synth-eqcheck \
     early-synth implement place-check early-place slack-check route-check \
     layout-check-db layout-eqcheck scan-shift scan-capture scan-capture-fault scan-view-fault \
-    four-state own-checks spare-reach-check-fault revision-check-fault $(ECO_CI)
+    four-state own-checks spare-reach-check-fault revision-check-fault
 	@echo "ci: every step passed"
 
 # ----------------------------------------------------------------------------
@@ -97,7 +98,6 @@ SIGNOFF_ARGS ?=
 signoff: synth layout-final layout-eqcheck scan-shift scan-capture four-state own-checks layout-clocks \
          clock-slew-check handoff
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/stayla_dsl
-	$(if $(ECO_SIGNOFF),$(MAKE) --no-print-directory $(ECO_SIGNOFF))
 
 clean-ci:
 	rm -rf $(CI_DIR)

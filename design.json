@@ -69,7 +69,8 @@
       "+test=reset_core",
       "+test=reset_reg",
       "+test=reset_both",
-      "+test=reg_late"
+      "+test=reg_late",
+      "+test=saturation"
     ]
   },
   "spec": "doc/spec.rst",

@@ -25,10 +25,18 @@ SUM_MAX = (1 << 21) - 1
 WEIGHT_SUM_MAX = (1 << 24) - 1
 
 # Register map
+REG_ID = 0x000
+REG_STATUS = 0x001
 REG_CELL_PITCH = 0x002
 REG_TILE_ORIGIN = 0x003
 REG_CAM_ORIGIN = 0x004
 REG_RAY = 0x400
+ID_VALUE = 0x44534C02
+STATUS_SATURATED = 1 << 2
+
+# Saturation flag timing, edges after the pixel handshake without contention
+CLAMP_WRITE_EDGE = (21, 23)      # write register of slots 0..7 and 8..15
+FLAG_DELAY = 2                   # clamp register, then the inverted stage
 
 
 @dataclass
@@ -131,8 +139,23 @@ def slots(config, pixel):
 # ----------------------------------------------------------------------------
 # Accumulation and readout
 # ----------------------------------------------------------------------------
-def accumulate(config, pixels):
-    """Apply every update in stream order; return (sums, weight_sums)."""
+def update_cell(channel_sums, weight_sum, features, w):
+    """Add one slot to a cell in place; return (weight_sum, clamped)."""
+    clamped = False
+    for channel, feature in enumerate(features):
+        total = channel_sums[channel] + feature * w
+        channel_sums[channel] = _clamp(total, SUM_MIN, SUM_MAX)
+        clamped |= channel_sums[channel] != total
+    total = weight_sum + w
+    return min(total, WEIGHT_SUM_MAX), clamped or total > WEIGHT_SUM_MAX
+
+
+def accumulate(config, pixels, clamps=None):
+    """Apply every update in stream order; return (sums, weight_sums).
+
+    A list given as clamps receives one mask a pixel, with bit j set when
+    slot j clamped a channel sum or the weight sum.
+    """
     sums = [[0] * CHANNELS for _ in range(CELLS)]
     weight_sums = [0] * CELLS
 
@@ -143,16 +166,23 @@ def accumulate(config, pixels):
             raise ValueError("pixels follow the TLAST pixel")
 
         inv = inv_sigma(pixel.variance)
-        for valid, cell, bin_index in slots(config, pixel):
+        mask = 0
+        for slot, (valid, cell, bin_index) in enumerate(slots(config, pixel)):
             if not valid:
                 continue
             w = weight(bin_index, pixel.mean, inv)
-            channel_sums = sums[cell]
-            for channel, feature in enumerate(pixel.features):
-                channel_sums[channel] = _clamp(channel_sums[channel] + feature * w, SUM_MIN, SUM_MAX)
-            weight_sums[cell] = min(weight_sums[cell] + w, WEIGHT_SUM_MAX)
+            weight_sums[cell], clamped = update_cell(sums[cell], weight_sums[cell], pixel.features, w)
+            mask |= int(clamped) << slot
+        if clamps is not None:
+            clamps.append(mask)
 
     return sums, weight_sums
+
+
+def clamp_masks(config, pixels):
+    clamps = []
+    accumulate(config, pixels, clamps)
+    return clamps
 
 
 def divide_round_even(numerator, denominator):
@@ -171,6 +201,47 @@ def readout(sums, weight_sums):
             outputs = [_clamp(divide_round_even(s, weight_sums[cell]), -128, 127) for s in sums[cell]]
         beats.append((cell, outputs, cell == CELLS - 1))
     return beats
+
+
+# ----------------------------------------------------------------------------
+# Saturation flag
+# ----------------------------------------------------------------------------
+def clamp_write_edges(handshake_edge, mask):
+    """Edges at which a contention-free pixel loads a clamped sum."""
+    edges = []
+    for half, offset in enumerate(CLAMP_WRITE_EDGE):
+        if (mask >> (8 * half)) & 0xFF:
+            edges.append(handshake_edge + offset)
+    return edges
+
+
+class SaturationFlag:
+    """STATUS.SATURATED, advanced one clk_core edge a call."""
+
+    def __init__(self):
+        self.hit = False
+        self.pending = False
+        self.value = False
+
+    def edge(self, clamp_write=False, clear=False, reset=False):
+        # The clamp stages have no reset, so a clamp caught at the first
+        # reset edge still passes through them.
+        self.value = not reset and ((self.value and not clear) or self.pending)
+        self.pending = self.hit
+        self.hit = clamp_write
+        return self.value
+
+
+def flag_trace(first_edge, last_edge, clamp_edges=(), clear_edges=(), reset_edges=()):
+    """Flag value after each edge from first_edge to last_edge."""
+    flag = SaturationFlag()
+    clamp_edges, clear_edges, reset_edges = set(clamp_edges), set(clear_edges), set(reset_edges)
+    return {edge: flag.edge(edge in clamp_edges, edge in clear_edges, edge in reset_edges)
+            for edge in range(first_edge, last_edge + 1)}
+
+
+def status_value(banks_ready, readout_busy, saturated):
+    return (int(saturated) << 2) | (int(readout_busy) << 1) | int(banks_ready)
 
 
 def run_tile(config, pixels):

@@ -19,7 +19,9 @@ module dsl_bank #(
   input  logic         cell_clear,
   input  logic [5:0]   cell_address,
   output logic [375:0] read_data,
-  output logic         read_select
+  output logic         read_select,
+
+  output logic         clamped
 );
 
   localparam int CHANNELS = 16;
@@ -293,6 +295,7 @@ module dsl_bank #(
   // --------------------------------------------------------------------------
 
   logic [WORD_BITS-1:0] sum_word;
+  logic [CHANNELS-1:0]  channel_overflow;
 
   // Synthesis keeps every overflow as a net of its own, the tap for a later
   // change in the metal layers.
@@ -306,6 +309,7 @@ module dsl_bank #(
     assign product = slot_products[channel*16 +: 16];
     assign wide_sum = {base_sum[SUM_BITS-1], base_sum} + {{(SUM_BITS - 15){product[15]}}, product};
     assign overflow = wide_sum[SUM_BITS] ^ wide_sum[SUM_BITS-1];
+    assign channel_overflow[channel] = overflow;
 
     // Saturate toward the sign of the true sum
     assign sum_word[channel*SUM_BITS +: SUM_BITS] = overflow ? {wide_sum[SUM_BITS], {(SUM_BITS - 1){~wide_sum[SUM_BITS]}}}
@@ -327,6 +331,31 @@ module dsl_bank #(
     write_word    <= sum_word;
     write_address <= slot_address;
   end
+
+  // --------------------------------------------------------------------------
+  // Clamp detect
+  // --------------------------------------------------------------------------
+
+  // Four overflow nets a flop and the weight carry on its own, the structure
+  // that the metal-only change builds from spare cells beside the add stage.
+  // The second stage holds the inverse, and neither stage has a reset.
+  localparam int CLAMP_GROUPS = CHANNELS / 4;
+
+  logic [CLAMP_GROUPS:0] clamp_hit;
+  logic                  clamp_none;
+
+  always_ff @(posedge clk) begin
+    for (int group = 0; group < CLAMP_GROUPS; group++) begin
+      clamp_hit[group] <= write_enable & |channel_overflow[4*group +: 4];
+    end
+    clamp_hit[CLAMP_GROUPS] <= write_enable & weight_overflow;
+  end
+
+  always_ff @(posedge clk) begin
+    clamp_none <= ~|clamp_hit;
+  end
+
+  assign clamped = ~clamp_none;
 
   // --------------------------------------------------------------------------
   // Checks

@@ -17,6 +17,7 @@ module dsl_csr (
   // Status inputs
   input  logic        banks_ready,
   input  logic        readout_busy,
+  input  logic [7:0]  bank_clamped,
 
   // Ray-table access
   output logic        ray_req,
@@ -48,6 +49,8 @@ module dsl_csr (
   logic [31:0] tile_origin;
   logic [31:0] cam_origin [4];
   logic [7:0]  revision;
+  logic        saturated;
+  logic        saturated_clear;
 
   // Request from the clk_reg side
   dsl_sync u_request_sync (
@@ -120,8 +123,22 @@ module dsl_csr (
     end
   end
 
+  // Saturation flag
+  // A clamp in the cycle of a clear wins, so no clamp is ever lost.
+  assign saturated_clear = finish & access_write & (access_addr == 12'h001) & access_wdata[2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      saturated <= 1'b0;
+    end else begin
+      saturated <= (saturated & ~saturated_clear) | (|bank_clamped);
+    end
+  end
+
   // Revision field of ID
-  dsl_revision u_revision (
+  dsl_revision #(
+    .VALUE (8'h02)
+  ) u_revision (
     .revision (revision)
   );
 
@@ -129,7 +146,7 @@ module dsl_csr (
   always_comb begin
     case (access_addr)
       12'h000 : read_value = {ID_PREFIX, revision};
-      12'h001 : read_value = {30'd0, readout_busy, banks_ready};
+      12'h001 : read_value = {29'd0, saturated, readout_busy, banks_ready};
       12'h002 : read_value = {28'd0, cell_pitch};
       12'h003 : read_value = tile_origin;
       12'h004 : read_value = cam_origin[0];

@@ -25,7 +25,8 @@ module dsl_xbar #(
   output logic [375:0]         west_word,
   output logic                 east_valid,
   output logic [375:0]         east_word,
-  output logic                 tile_mark
+  output logic                 tile_mark,
+  output logic [7:0]           bank_clamped
 );
 
   localparam int BANKS = 8;
@@ -93,7 +94,8 @@ module dsl_xbar #(
       .cell_clear      (cell_clear[bank]),
       .cell_address    (cell_address),
       .read_data       (read_data[bank*WORD_BITS +: WORD_BITS]),
-      .read_select     (read_select[bank])
+      .read_select     (read_select[bank]),
+      .clamped         (bank_clamped[bank])
     );
 
     always_ff @(posedge clk) begin

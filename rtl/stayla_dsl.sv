@@ -88,6 +88,7 @@ module stayla_dsl #(
 
   logic        banks_ready;
   logic        readout_busy;
+  logic [7:0]  bank_clamped;
 
   dsl_reg_port u_reg_port (
     .clk        (clk_reg),
@@ -117,6 +118,7 @@ module stayla_dsl #(
     .core_rdata   (core_rdata),
     .banks_ready  (banks_ready),
     .readout_busy (readout_busy),
+    .bank_clamped (bank_clamped),
     .ray_req      (ray_req),
     .ray_write    (ray_write),
     .ray_column   (ray_column),
@@ -304,7 +306,8 @@ module stayla_dsl #(
     .west_word     (west_word),
     .east_valid    (east_valid),
     .east_word     (east_word),
-    .tile_mark     (tile_mark)
+    .tile_mark     (tile_mark),
+    .bank_clamped  (bank_clamped)
   );
 
   dsl_readout u_readout (

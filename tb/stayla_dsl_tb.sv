@@ -18,7 +18,7 @@ module stayla_dsl_tb;
   // ==========================================================================
   localparam int  CELLS         = 512;
   localparam int  MAX_TILES     = 8;
-  localparam int  MAX_PIXELS    = 1024;
+  localparam int  MAX_PIXELS    = 16384;
   localparam int  MAX_WRITES    = 64;
   localparam int  QUEUE_DEPTH   = 64;
   localparam int  SHADOW_SIZE   = 8 + 1024;
@@ -40,7 +40,7 @@ module stayla_dsl_tb;
   localparam logic [11:0] ADDR_TILE_ORIGIN = 12'h003;
   localparam logic [11:0] ADDR_CAM_ORIGIN3 = 12'h007;
   localparam logic [11:0] ADDR_RAY         = 12'h400;
-  localparam logic [31:0] ID_VALUE         = 32'h44534C01;
+  localparam logic [31:0] ID_VALUE         = 32'h44534C02;
   localparam logic [11:0] UNMAPPED [4]     = '{12'h008, 12'h3FF, 12'h800, 12'hFFF};
 
   // ==========================================================================
@@ -1267,6 +1267,449 @@ module stayla_dsl_tb;
   endtask
 
   // ==========================================================================
+  // Saturation flag
+  // ==========================================================================
+  // The reference follows the flag edge by edge. A clamped write of a
+  // contention-free pixel sets it two edges after the write register loads,
+  // a clear lands at its access edge, and a core reset clears it. Clamps of
+  // other tiles make it unknown until the banks are idle.
+  localparam int          CLAMP_WRITE_LOW  = 21;       // slots 0..7, edges after the handshake
+  localparam int          CLAMP_WRITE_HIGH = 23;       // slots 8..15
+  localparam int          FLAG_DELAY       = 2;
+  localparam int          ACCESS_EDGE      = 4;        // clk_core edges after the request crosses
+  localparam int          CROSS_EDGE       = 3;        // clk_reg edges from reg_req to the crossing
+  localparam int          HISTORY          = 1024;
+  localparam longint      GUARD_PS         = 30;
+  localparam logic [31:0] SATURATED        = 32'h4;
+
+  logic [15:0] clamp_words [0:MAX_PIXELS-1];
+  logic   sat_clamp_at [0:HISTORY-1];
+  logic   sat_clear_at [0:HISTORY-1];
+  logic   sat_value_at [0:HISTORY-1];
+  logic   sat_known_at [0:HISTORY-1];
+  logic   sat_hit          = 1'b0;
+  logic   sat_pending      = 1'b0;
+  logic   sat_value        = 1'b0;
+  logic   sat_untimed      = 1'b0;   // clamps of a tile with contention may still land
+  logic   sat_unknown      = 1'b0;
+  logic   sat_cleared      = 1'b0;   // a clear met untimed clamps
+  logic   sat_reset        = 1'b0;
+  int     sat_exact_edge   = -1;     // planned access edge of the request in flight
+  int     sat_request_edge = 0;
+  int     sat_checked      = 0;
+  int     sat_exact        = 0;
+  int     sat_skipped      = 0;
+  logic   sat_ack_before   = 1'b0;
+  longint core_edge_ps     = 0;
+  longint core_period_ps   = 0;
+  longint reg_edge_ps      = 0;
+
+  initial begin
+    for (int index = 0; index < HISTORY; index++) begin
+      sat_clamp_at[index] = 1'b0;
+      sat_clear_at[index] = 1'b0;
+      sat_value_at[index] = 1'b0;
+      sat_known_at[index] = 1'b0;
+    end
+  end
+
+  // Edge times for planning an access edge
+  // The simulator gives $realtime in whole ns inside a function, so each
+  // block reads it into a real variable of its own.
+  always @(posedge clk_core) begin
+    real    now_ns;
+    longint now;
+    now_ns = $realtime;
+    now    = longint'(now_ns * 1000.0);
+    if (core_edge_ps != 0) begin
+      core_period_ps = now - core_edge_ps;
+    end
+    core_edge_ps = now;
+  end
+
+  always @(posedge clk_reg) begin
+    real now_ns;
+    now_ns = $realtime;
+    reg_edge_ps = longint'(now_ns * 1000.0);
+  end
+
+  always @(negedge rst_core_n) begin
+    sat_reset = 1'b1;
+  end
+
+  always @(posedge reg_req) begin
+    sat_request_edge = core_edge;
+  end
+
+  function automatic logic clamps_in_flight();
+    logic any;
+    any = sat_hit | sat_pending;
+    for (int index = 0; index < HISTORY; index++) begin
+      any = any | sat_clamp_at[index];
+    end
+    return any;
+  endfunction
+
+  task automatic saturation_edge(input int edge_number);
+    int slot;
+    int tile;
+    int index;
+    slot = edge_number % HISTORY;
+
+    // State after this edge
+    if (!rst_core_n || sat_reset) begin
+      sat_reset   = 1'b0;
+      sat_hit     = 1'b0;
+      sat_pending = 1'b0;
+      sat_value   = 1'b0;
+      sat_untimed = 1'b0;
+      sat_unknown = 1'b0;
+      sat_cleared = 1'b0;
+      for (int entry = 0; entry < HISTORY; entry++) begin
+        sat_clamp_at[entry] = 1'b0;
+        sat_clear_at[entry] = 1'b0;
+      end
+    end else begin
+      sat_value   = (sat_value & ~sat_clear_at[slot]) | sat_pending;
+      sat_pending = sat_hit;
+      sat_hit     = sat_clamp_at[slot];
+    end
+    sat_clamp_at[slot] = 1'b0;
+    sat_clear_at[slot] = 1'b0;
+    sat_value_at[slot] = sat_value;
+    sat_known_at[slot] = !sat_unknown;
+
+    // Clamps of the pixel taken at this edge, from the model
+    if (pix_tvalid && pix_tready === 1'b1 && rst_core_n && plan_head != plan_tail) begin
+      tile  = plan_tile[plan_head % QUEUE_DEPTH];
+      index = tile_pixel_first[tile] + plan_offset;
+      if ((tile_flags[tile] & FLAG_TIMED) != 0) begin
+        if (clamp_words[index][7:0] != 0) begin
+          sat_clamp_at[(edge_number + CLAMP_WRITE_LOW) % HISTORY] = 1'b1;
+        end
+        if (clamp_words[index][15:8] != 0) begin
+          sat_clamp_at[(edge_number + CLAMP_WRITE_HIGH) % HISTORY] = 1'b1;
+        end
+      end else if (clamp_words[index] != 0) begin
+        sat_untimed = 1'b1;
+        sat_unknown = sat_unknown | ~sat_value;
+      end
+    end
+
+    // Every clamp has landed once the banks are idle
+    if (sat_untimed && core_idle()) begin
+      sat_untimed = 1'b0;
+      if (!sat_cleared) begin
+        sat_value   = 1'b1;
+        sat_unknown = 1'b0;
+      end
+    end
+  endtask
+
+  initial begin : saturation_reference
+    forever begin
+      @(negedge clk_core);
+      saturation_edge(core_edge + 1);
+    end
+  end
+
+  task automatic saturation_clear(input int access_edge);
+    if (sat_untimed || sat_unknown) begin
+      sat_unknown = 1'b1;
+      sat_cleared = 1'b1;
+    end else if (access_edge >= 0) begin
+      sat_clear_at[access_edge % HISTORY] = 1'b1;
+    end else if (clamps_in_flight()) begin
+      sat_unknown = 1'b1;
+      sat_cleared = 1'b1;
+    end else begin
+      sat_value = 1'b0;
+    end
+  endtask
+
+  // A clear at idle settles the reference again
+  task automatic saturation_settle();
+    if (sat_cleared && !sat_untimed && !clamps_in_flight()) begin
+      sat_value   = 1'b0;
+      sat_unknown = 1'b0;
+      sat_cleared = 1'b0;
+    end
+  endtask
+
+  // Every STATUS access is checked against the reference: at its planned
+  // access edge, or else where the reference holds one known value over
+  // the whole access
+  task automatic check_status_access(input logic write, input logic [31:0] wdata, input logic [31:0] rdata);
+    int   first;
+    int   last;
+    logic value;
+    logic steady;
+    if (write) begin
+      if (wdata[2] && sat_exact_edge < 0) begin
+        saturation_clear(-1);
+        saturation_settle();
+      end
+      return;
+    end
+    if (rdata[31:3] != 0) begin
+      fail($sformatf("STATUS reads %h, bits 31:3 must be 0", rdata));
+    end
+    if (sat_exact_edge >= 0) begin
+      first = sat_exact_edge - 1;
+      last  = first;
+    end else begin
+      first = sat_request_edge;
+      last  = core_edge;
+    end
+    if (last - first >= HISTORY / 2 || core_edge - first >= HISTORY / 2) begin
+      sat_skipped++;
+      return;
+    end
+    value  = sat_value_at[first % HISTORY];
+    steady = 1'b1;
+    for (int edge_number = first; edge_number <= last; edge_number++) begin
+      steady = steady & sat_known_at[edge_number % HISTORY] & (sat_value_at[edge_number % HISTORY] == value);
+    end
+    if (!steady) begin
+      sat_skipped++;
+      return;
+    end
+    sat_checked++;
+    sat_exact += int'(sat_exact_edge >= 0);
+    if (rdata[2] !== value) begin
+      fail($sformatf("STATUS.SATURATED reads %0d, the model gives %0d %s", rdata[2], value,
+                     sat_exact_edge >= 0 ? $sformatf("before access edge %0d", sat_exact_edge)
+                                         : $sformatf("over edges %0d to %0d", first, last)));
+    end
+  endtask
+
+  initial begin : saturation_monitor
+    forever begin
+      @(negedge clk_reg);
+      if (rst_reg_n && reg_checks_on && reg_ack === 1'b1 && !sat_ack_before && reg_addr == ADDR_STATUS) begin
+        check_status_access(reg_write, reg_wdata, reg_rdata);
+      end
+      sat_ack_before = (reg_ack === 1'b1);
+    end
+  end
+
+  // Access edge of a request raised after the clk_reg edge `wait_edges`
+  // ahead of the last one, or -1 where a clk_core edge lies too close
+  function automatic int access_edge_after(input int wait_edges);
+    longint crossing;
+    longint offset;
+    longint remainder;
+    if (core_period_ps == 0) begin
+      return -1;
+    end
+    crossing  = reg_edge_ps + longint'(wait_edges + CROSS_EDGE) * longint'(REG_PERIOD * 1000.0);
+    offset    = crossing - core_edge_ps;
+    remainder = offset % core_period_ps;
+    if (remainder < GUARD_PS || core_period_ps - remainder < GUARD_PS) begin
+      return -1;
+    end
+    return core_edge + int'(offset / core_period_ps) + ACCESS_EDGE;
+  endfunction
+
+  // Pixel of a tile whose clamp sets the flag first, and the set edge after its handshake
+  task automatic first_clamp(input int tile, output int pixel, output int delay);
+    pixel = -1;
+    delay = 0;
+    for (int index = 0; index < tile_pixel_count[tile]; index++) begin
+      if (clamp_words[tile_pixel_first[tile] + index] != 0) begin
+        pixel = index;
+        delay = (clamp_words[tile_pixel_first[tile] + index][7:0] != 0 ? CLAMP_WRITE_LOW : CLAMP_WRITE_HIGH) + FLAG_DELAY;
+        return;
+      end
+    end
+  endtask
+
+  // Plans a contention-free tile and a STATUS access so that the access
+  // edge falls `offset` edges after the tile's first set edge
+  task automatic plan_aligned(input int tile, input int offset,
+                              output int start_edge, output int wait_edges, output int access_edge);
+    int pixel;
+    int delay;
+    int ready_parity;
+    first_clamp(tile, pixel, delay);
+    if (pixel < 0 || (tile_flags[tile] & FLAG_TIMED) == 0) begin
+      fail($sformatf("tile %0d has no clamp at a predicted edge", tile));
+      wait_edges = -1;
+      return;
+    end
+    @(posedge clk_reg);
+    #(DRIVE);
+    ready_parity = pix_tready === 1'b1 ? (core_edge + 1) % 2 : core_edge % 2;
+    for (wait_edges = 8; wait_edges < 400; wait_edges++) begin
+      access_edge = access_edge_after(wait_edges);
+      start_edge  = access_edge - offset - delay - 4 * pixel;
+      if (access_edge >= 0 && start_edge > core_edge + 2 && start_edge % 2 == ready_parity) begin
+        return;
+      end
+    end
+    fail("no clk_reg edge fits the planned access edge");
+    wait_edges = -1;
+  endtask
+
+  // Offers the tile at start_edge, so that each pixel is taken 4 edges after the last
+  task automatic offer_at(input int tile, input int start_edge);
+    wait (core_edge == start_edge - 1);
+    #(DRIVE / 2.0);
+    enqueue_tile(tile);
+  endtask
+
+  // A STATUS access at a planned edge relative to the tile's set edge
+  task automatic aligned_status(input int tile, input int offset, input logic write, input logic [31:0] data,
+                                output logic [31:0] rdata);
+    int   start_edge;
+    int   wait_edges;
+    int   access_edge;
+    logic done;
+    rdata = '0;
+    plan_aligned(tile, offset, start_edge, wait_edges, access_edge);
+    if (wait_edges < 0) begin
+      return;
+    end
+    if (write && data[2]) begin
+      saturation_clear(access_edge);
+    end
+    fork
+      offer_at(tile, start_edge);
+      begin
+        repeat (wait_edges) @(posedge clk_reg);
+        #(DRIVE);
+        sat_exact_edge = access_edge;
+        reg_access(write, ADDR_STATUS, data, 1'b1, 0, rdata, done);
+        sat_exact_edge = -1;
+        if (!done) begin
+          fail("planned STATUS access did not complete");
+        end
+      end
+    join
+    wait_idle();
+    if (tile_first_edge[tile] != start_edge) begin
+      fail($sformatf("tile %0d started at edge %0d, planned %0d", tile, tile_first_edge[tile], start_edge));
+    end
+  endtask
+
+  // Weight sum alone; the flag stays clear until the first clamping pixel
+  // One bank takes all 16 slots of a pixel, so the tile runs at 32 cycles
+  // a pixel, past the limit of one wait, and the bench waits pixel by pixel.
+  task automatic weight_alone(input int tile);
+    int base;
+    int pixel;
+    int delay;
+    base = pixels_taken;
+    start_tile(tile, 1'b0);
+    first_clamp(tile, pixel, delay);
+    if (pixel < 100) begin
+      fail($sformatf("tile %0d clamps before pixel 100 or not at all", tile));
+    end
+    while (pixels_taken - base < pixel - 100) begin
+      wait_pixels(1);
+    end
+    reg_read_expect(ADDR_STATUS, 32'h0, SATURATED);
+    while (plan_head != plan_tail) begin
+      wait_pixels(1);
+    end
+    wait_idle();
+    reg_read_expect(ADDR_STATUS, 32'h5, '1);
+  endtask
+
+  task automatic test_saturation();
+    logic [31:0] rdata;
+    logic        done;
+    int          start_edge;
+    int          wait_edges;
+    int          access_edge;
+    int          set_edge;
+
+    startup();
+    reg_read_expect(ADDR_STATUS, 32'h1, '1);
+
+    // Channel sums clamped high; writes without bit 2 keep the flag
+    start_tile(0, 1'b0);
+    wait_idle();
+    reg_read_expect(ADDR_STATUS, 32'h5, '1);
+    reg_write_now(ADDR_STATUS, 32'h0);
+    reg_read_expect(ADDR_STATUS, 32'h5, '1);
+    reg_write_now(ADDR_STATUS, 32'hFFFF_FFFB);
+    reg_read_expect(ADDR_STATUS, 32'h5, '1);
+    reg_write_now(ADDR_STATUS, SATURATED);
+    reg_read_expect(ADDR_STATUS, 32'h1, '1);
+
+    // Clamped low, and set again after a clear
+    start_tile(1, 1'b0);
+    wait_idle();
+    reg_read_expect(ADDR_STATUS, 32'h5, '1);
+    reg_write_now(ADDR_STATUS, 32'hFFFF_FFFF);
+    reg_read_expect(ADDR_STATUS, 32'h1, '1);
+    start_tile(0, 1'b0);
+    wait_idle();
+    reg_read_expect(ADDR_STATUS, 32'h5, '1);
+    reg_write_now(ADDR_STATUS, SATURATED);
+
+    // One set edge S in the tile: reads at S and S+1
+    aligned_status(3, 0, 1'b0, '0, rdata);
+    if (rdata[2] !== 1'b0) begin
+      fail("STATUS read at the set edge shows the flag already set");
+    end
+    reg_read_expect(ADDR_STATUS, 32'h5, '1);
+    reg_write_now(ADDR_STATUS, SATURATED);
+    aligned_status(3, 1, 1'b0, '0, rdata);
+    if (rdata[2] !== 1'b1) begin
+      fail("STATUS read one edge after the set edge shows the flag clear");
+    end
+    reg_write_now(ADDR_STATUS, SATURATED);
+
+    // Clears at S-1, S and S+1: only the last one stays
+    aligned_status(3, -1, 1'b1, SATURATED, rdata);
+    reg_read_expect(ADDR_STATUS, 32'h5, '1);
+    reg_write_now(ADDR_STATUS, SATURATED);
+    aligned_status(3, 0, 1'b1, SATURATED, rdata);
+    reg_read_expect(ADDR_STATUS, 32'h5, '1);
+    reg_write_now(ADDR_STATUS, SATURATED);
+    aligned_status(3, 1, 1'b1, SATURATED, rdata);
+    reg_read_expect(ADDR_STATUS, 32'h1, '1);
+
+    // Weight sum alone in bank 0, cleared, then in bank 7
+    weight_alone(2);
+    reg_write_now(ADDR_STATUS, SATURATED);
+    reg_read_expect(ADDR_STATUS, 32'h1, '1);
+    weight_alone(4);
+
+    // Core reset at the only clamped write of a tile, with the flag set and
+    // a read that waits for the first access edge after the reset
+    apply_writes(3, 1'b0);
+    plan_aligned(3, 2, start_edge, wait_edges, access_edge);
+    set_edge = access_edge - 2;
+    fork
+      offer_at(3, start_edge);
+      begin
+        wait (core_edge == set_edge - 4);
+        assert_core_reset(1'b1);
+        release_core_reset(4);
+      end
+      begin
+        repeat (wait_edges) @(posedge clk_reg);
+        #(DRIVE);
+        reg_access(1'b0, ADDR_STATUS, '0, 1'b1, 0, rdata, done);
+        if (!done || rdata !== 32'h0) begin
+          fail($sformatf("first STATUS read after the core reset returned %h (done %0d), expected 00000000", rdata, done));
+        end
+      end
+    join
+    core_cycles(RESET_READY_EDGE + 2);
+    reg_read_expect(ADDR_STATUS, 32'h1, '1);
+    reg_read_expect(ADDR_ID, ID_VALUE, '1);
+    $display("STATUS reads checked against the flag reference: %0d, %0d at a planned edge, %0d skipped",
+             sat_checked, sat_exact, sat_skipped);
+    if (sat_exact < 2) begin
+      fail("fewer than two STATUS reads checked at a planned edge");
+    end
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
   initial begin : main
@@ -1299,6 +1742,7 @@ module stayla_dsl_tb;
     $readmemh({"tests/cases/", test_name, "/writes.hex"}, write_words);
     $readmemh({"tests/cases/", test_name, "/pixels.hex"}, pixel_words);
     $readmemh({"tests/cases/", test_name, "/beats.hex"}, beat_words);
+    $readmemh({"tests/cases/", test_name, "/clamps.hex"}, clamp_words);
     tile_count  = int'(case_counts[0][47:32]);
     pixel_count = int'(case_counts[0][31:16]);
     write_count = int'(case_counts[0][15:0]);
@@ -1324,6 +1768,7 @@ module stayla_dsl_tb;
       "reset_reg":    test_reset_reg();
       "reset_both":   test_reset_both();
       "reg_late":     test_reg_late();
+      "saturation":   test_saturation();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 

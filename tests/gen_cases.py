@@ -4,13 +4,14 @@
 # ============================================================================
 """Write tests/cases/<test>/ for the top-level testbench.
 
-Every folder holds five hex files read with $readmemh:
+Every folder holds six hex files read with $readmemh:
 
   counts.hex   tiles, pixels, register writes (16 bits each)
   tiles.hex    per tile: flags, first write, write count, first pixel, pixel count
   writes.hex   per write: address (12 bits), data (32 bits)
   pixels.hex   per pixel: tlast, pix_tdata
   beats.hex    512 per tile: tlast, tuser, tdata
+  clamps.hex   per pixel: slots whose update clamps a sum (16 bits)
 
 Tile flags: bit 0 marks a tile without bank contention (cycle-exact checks
 apply), bit 1 a tile that runs on the reset values of the configuration.
@@ -18,6 +19,7 @@ The writes of a tile are applied before its pixels, once every earlier tile
 has been read out.
 """
 import argparse
+import dataclasses
 import random
 import sys
 from pathlib import Path
@@ -28,6 +30,7 @@ sys.path.insert(0, str(ROOT / "model"))
 from stayla_model import (  # noqa: E402
     Config,
     Pixel,
+    clamp_masks,
     pack_beat,
     pack_pixel,
     register_writes,
@@ -284,6 +287,48 @@ def tlast():
     return tiles
 
 
+def saturation():
+    rng = random.Random(1010)
+    config = streaming_config(rng, (100,))
+
+    # Every copy adds up to 32,512 to the loud channel of each of its 16
+    # cells, so the 65th copy is the first to clamp.
+    def repeated(loud_channel, loud_value, count):
+        quiet = [rng.randint(-8, 8) for _ in range(16)]
+        quiet[loud_channel] = loud_value
+        pixel = Pixel(quiet, mean_for_centre(rng, 33), 65535, 0, 100)
+        assert full_window(config, pixel) and conflict_free(config, pixel)
+        return [dataclasses.replace(pixel) for _ in range(count)]
+
+    loud = repeated(3, 127, 70)
+    tiles = [
+        Tile(config, loud, flags=FLAG_TIMED),
+        Tile(config, repeated(9, -128, 70), write=False, flags=FLAG_TIMED),
+    ]
+
+    # All 16 bins of every pixel in one cell with zero features, so only the
+    # weight sum can clamp, after 2^24 / 16 / 256 = 4096 pixels at the least.
+    # Camera 0 sees cell 0 (bank 0), camera 1 cell 511 (bank 7, address 63).
+    still = Config(cameras=((0, 0), (8064, 3968), (0, 0), (0, 0)), rays={300: (0, 0)})
+    origin_pixel = Pixel([0] * 16, mean_for_centre(rng, 20), 65535, 0, 300)
+    corner_pixel = dataclasses.replace(origin_pixel, camera=1)
+    assert [cell for _, cell, _ in slots(still, origin_pixel)] == [0] * 16
+    assert [cell for _, cell, _ in slots(still, corner_pixel)] == [511] * 16
+    tiles.append(Tile(still, [dataclasses.replace(origin_pixel) for _ in range(4200)]))
+
+    # 64 loud copies and a last pixel that clamps in one window only, so the
+    # flag has exactly one set edge in the tile
+    last = dataclasses.replace(loud[0], mean=loud[0].mean + 4 * HALF_METRE, last=False)
+    assert full_window(config, last) and conflict_free(config, last)
+    mask = clamp_masks(config, loud[:64] + [last])[-1]
+    assert mask and mask >> 8 == 0
+    tiles.append(Tile(config, [dataclasses.replace(pixel) for pixel in loud[:64]] + [last], flags=FLAG_TIMED))
+
+    # The bench runs this tile straight after tile 2, on the same registers
+    tiles.append(Tile(still, [dataclasses.replace(corner_pixel) for _ in range(4200)], write=False))
+    return tiles
+
+
 def default_rays(rng, columns):
     return {column: (rng.randint(1000, ONE), rng.randint(0, 8000)) for column in columns}
 
@@ -347,6 +392,7 @@ TESTS = {
     "reset_reg": reset_reg,
     "reset_both": reset_both,
     "reg_late": reg_late,
+    "saturation": saturation,
 }
 
 
@@ -362,7 +408,7 @@ def write_hex(path, width, values):
 def write_case(name, tiles):
     folder = CASES / name
     folder.mkdir(parents=True, exist_ok=True)
-    tile_words, write_words, pixel_words, beat_words = [], [], [], []
+    tile_words, write_words, pixel_words, beat_words, clamp_words = [], [], [], [], []
 
     for tile in tiles:
         writes = register_writes(tile.config) if tile.write else []
@@ -377,6 +423,7 @@ def write_case(name, tiles):
         )
         write_words += [(address << 32) | data for address, data in writes]
         pixel_words += [(int(pixel.last) << 176) | pack_pixel(pixel) for pixel in tile.pixels]
+        clamp_words += clamp_masks(tile.config, tile.pixels)
         for cell, outputs, last in run_tile(tile.config, tile.pixels):
             beat_words.append((int(last) << 137) | (cell << 128) | pack_beat(outputs))
 
@@ -385,6 +432,7 @@ def write_case(name, tiles):
     write_hex(folder / "writes.hex", 44, write_words)
     write_hex(folder / "pixels.hex", 180, pixel_words)
     write_hex(folder / "beats.hex", 140, beat_words)
+    write_hex(folder / "clamps.hex", 16, clamp_words)
     return len(tiles), len(pixel_words), len(write_words)
 
 

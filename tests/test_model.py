@@ -200,6 +200,85 @@ def test_weight_sum_saturates_at_24_bits():
     assert weight_sums[0] == (1 << 24) - 1
 
 
+def test_clamp_mask_marks_the_clamping_update():
+    config = single_slot_config()
+
+    # 64 x 127 x 256 stays below 2^21 - 1, the 65th update clamps
+    masks = model.clamp_masks(config, [single_slot_pixel(127)] * 66)
+    assert masks == [0] * 64 + [1 << 8] * 2
+
+    # 64 x -128 x 256 reaches -2^21 exactly, which is no clamp
+    masks = model.clamp_masks(config, [single_slot_pixel(-128)] * 65)
+    assert masks == [0] * 64 + [1 << 8]
+
+    # A clamped sum that moves back in range does not clamp again
+    masks = model.clamp_masks(config, [single_slot_pixel(-128)] * 65 + [single_slot_pixel(127)])
+    assert masks[-1] == 0
+
+
+def test_clamp_mask_counts_the_weight_sum():
+    config = Config(rays={0: (0, 0)})
+    pixel = Pixel([0] * 16, mean=2560, variance=65535, camera=0, column=0)
+    inv = model.inv_sigma(pixel.variance)
+    weights = [model.weight(bin_index, pixel.mean, inv) for _, _, bin_index in model.slots(config, pixel)]
+    count = ((1 << 24) - 1) // sum(weights)
+
+    masks = model.clamp_masks(config, [pixel] * (count + 2))
+    assert masks[:count] == [0] * count
+    total = count * sum(weights)
+    first = next(slot for slot in range(16) if total + sum(weights[:slot + 1]) > (1 << 24) - 1)
+    assert masks[count] == (0xFFFF << first) & 0xFFFF
+    assert masks[count + 1] == 0xFFFF
+    sums, _ = model.accumulate(config, [pixel] * (count + 2))
+    assert sums[0] == [0] * 16
+
+
+def test_clamp_write_edges():
+    assert model.clamp_write_edges(100, 0) == []
+    assert model.clamp_write_edges(100, 0x0080) == [121]
+    assert model.clamp_write_edges(100, 0x0100) == [123]
+    assert model.clamp_write_edges(100, 0x8001) == [121, 123]
+
+
+def test_flag_sets_two_edges_after_the_write():
+    trace = model.flag_trace(0, 20, clamp_edges=[10])
+    assert [edge for edge, value in trace.items() if value] == list(range(12, 21))
+
+
+def test_flag_clamp_wins_over_a_clear_in_its_cycle():
+    trace = model.flag_trace(0, 20, clamp_edges=[10], clear_edges=[12])
+    assert trace[12] and trace[20]
+
+    # One edge later the clear takes effect, and a later clamp sets it again
+    trace = model.flag_trace(0, 20, clamp_edges=[10, 15], clear_edges=[13])
+    assert trace[12] and not trace[13] and not trace[16] and trace[17]
+
+    # A clear before the set edge leaves the clamp to set the flag
+    trace = model.flag_trace(0, 20, clamp_edges=[10], clear_edges=[11])
+    assert not trace[11] and trace[12]
+
+
+def test_flag_reset_flushes_clamps_in_flight():
+    # Three reset edges flush a clamp caught at the first of them
+    trace = model.flag_trace(0, 20, clamp_edges=[10], reset_edges=[10, 11, 12])
+    assert not any(trace.values())
+
+    # Two do not, which is why the reset has a minimum length
+    trace = model.flag_trace(0, 20, clamp_edges=[10], reset_edges=[10, 11])
+    assert not trace[11] and trace[12]
+
+    # A reset clears a set flag
+    trace = model.flag_trace(0, 20, clamp_edges=[2], reset_edges=[8, 9, 10])
+    assert trace[7] and not any(trace[edge] for edge in range(8, 21))
+
+
+def test_status_and_id_values():
+    assert model.ID_VALUE == 0x44534C02
+    assert model.status_value(True, False, False) == 0x1
+    assert model.status_value(True, True, True) == 0x7
+    assert model.status_value(False, False, True) == model.STATUS_SATURATED
+
+
 def test_run_tile_order_and_format():
     config = single_slot_config()
     beats = model.run_tile(config, [single_slot_pixel(127)] * 65 + [single_slot_pixel(-128, last=True)])

@@ -267,8 +267,14 @@ module fourstate_tb;
     $display("fourstate: pix_tready first sampled 1 at edge R%0d", core_edges - core_release + 1);
 
     reg_access(1'b0, 12'h000, 32'd0, read_data);
-    if (read_data !== 32'h4453_4C01) begin
+    if (read_data !== 32'h4453_4C02) begin
       fail("ID", $sformatf("ID reads %h", read_data));
+    end
+
+    // The clamp registers have no reset, so the flag must be flushed by it
+    reg_access(1'b0, 12'h001, 32'd0, read_data);
+    if ($isunknown(read_data) || read_data[2] !== 1'b0) begin
+      fail("STATUS", $sformatf("STATUS reads %h after reset", read_data));
     end
     reg_access(1'b1, 12'h400, {16'sd0, 16'sd16384}, read_data);
 

@@ -15,7 +15,7 @@ module tb_regport;
   localparam realtime LATE        = 2500.0;
   localparam int      TIMEOUT     = 400;
 
-  localparam logic [31:0] ID_VALUE = 32'h44534C01;
+  localparam logic [31:0] ID_VALUE = 32'h44534C02;
 
   logic clk_core = 1'b0;
   logic clk_reg  = 1'b0;
@@ -71,6 +71,7 @@ module tb_regport;
 
   logic        banks_ready  = 1'b0;
   logic        readout_busy = 1'b0;
+  logic [7:0]  bank_clamped = 8'd0;
 
   logic        ray_req;
   logic        ray_write;
@@ -125,6 +126,7 @@ module tb_regport;
     .core_rdata   (core_rdata),
     .banks_ready  (banks_ready),
     .readout_busy (readout_busy),
+    .bank_clamped (bank_clamped),
     .ray_req      (ray_req),
     .ray_write    (ray_write),
     .ray_column   (ray_column),
