@@ -37,19 +37,29 @@ module dsl_reg_port (
     .q   (done)
   );
 
-  // A new access starts only when the previous one is fully closed
-  assign start    = request & ~launch & ~req_int & ~ack & ~done;
+  // A new access starts only out of reset and when the previous one is fully
+  // closed: acknowledged and its request seen low, and done low again.
+  assign start    = rst_n & request & ~launch & ~req_int & ~ack & ~done;
   assign complete = req_int & done;
 
+  // Request pin, sampled at every edge, in reset too
+  always_ff @(posedge clk) begin
+    request <= reg_req;
+  end
+
   // Handshake flags
+  // The register reset clears the launch and the internal request. The
+  // acknowledge flag is kept, or set by an access that completes at that
+  // edge, for as long as the request stays 1: a request held through the
+  // reset that was acknowledged before it is not started again, and one that
+  // was not is started after release and acknowledged once. A request low at
+  // any edge in reset clears the flag, which also sets it to 0 at power-up.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      request <= 1'b0;
       launch  <= 1'b0;
       req_int <= 1'b0;
-      ack     <= 1'b0;
+      ack     <= (ack | complete) & request;
     end else begin
-      request <= reg_req;
       launch  <= start;
 
       if (launch) begin
@@ -85,6 +95,7 @@ module dsl_reg_port (
     end
   end
 
+  // Both terms are flops of clk_reg, so reg_ack falls only after an edge
   assign reg_ack = ack & rst_n;
 
 endmodule
