@@ -2,11 +2,14 @@
 # resets.sdc : asynchronous reset inputs
 # ============================================================================
 
-# The raw resets reach only the asynchronous clears of the two-flop reset
-# synchronizer of their domain. Assertion is asynchronous and release is
-# retimed by the synchronizer, so the bound only keeps both stages clearing
-# within one cycle of their clock. Removal is not a concern for the same
-# reason, so the hold side is cut.
+# Each raw reset reaches only the first flop of the two-flop synchronizer of
+# its domain, as the data input of a synchronizer: it may fall and rise at
+# any time, and the second flop gives the domain a reset that changes only
+# after a clock edge. The synchronized reset, and every output and flop input
+# that it reaches, is timed against the domain's clock like any register
+# path. The bound below only keeps the raw path short, within one cycle of
+# the domain's clock. A hold check means nothing at a synchronizer input, so
+# the hold side is cut.
 set_max_delay 600 -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 

@@ -1,7 +1,11 @@
 // ============================================================================
-// dsl_reset_sync.sv : reset synchronizer, asynchronous assert
+// dsl_reset_sync.sv : reset synchronizer, synchronous assert and release
 // ============================================================================
 
+// The raw reset enters a two-flop synchronizer in the domain's clock, so the
+// synchronized reset both falls and rises one flop delay after a clock edge.
+// Every flop that reads it, and every output that it gates, is then timed
+// against the domain's clock like any other register path.
 module dsl_reset_sync (
   input  logic clk,
   input  logic rst_in_n,
@@ -11,14 +15,9 @@ module dsl_reset_sync (
   logic stage;
 
   // Only non-scan flops of the domain
-  always_ff @(posedge clk or negedge rst_in_n) begin
-    if (!rst_in_n) begin
-      stage <= 1'b0;
-      rst_n <= 1'b0;
-    end else begin
-      stage <= 1'b1;
-      rst_n <= stage;
-    end
+  always_ff @(posedge clk) begin
+    stage <= rst_in_n;
+    rst_n <= stage;
   end
 
 endmodule
