@@ -124,7 +124,7 @@ module dsl_csr (
   end
 
   // Saturation flag
-  // A clamp in the cycle of a clear wins, so no clamp is ever lost.
+  // A clamp at the clear's own edge wins and the flag stays 1.
   assign saturated_clear = finish & access_write & (access_addr == 12'h001) & access_wdata[2];
 
   always_ff @(posedge clk) begin
@@ -136,9 +136,7 @@ module dsl_csr (
   end
 
   // Revision field of ID
-  dsl_revision #(
-    .VALUE (8'h02)
-  ) u_revision (
+  dsl_revision u_revision (
     .revision (revision)
   );
 

@@ -40,7 +40,7 @@ module stayla_dsl_tb;
   localparam logic [11:0] ADDR_TILE_ORIGIN = 12'h003;
   localparam logic [11:0] ADDR_CAM_ORIGIN3 = 12'h007;
   localparam logic [11:0] ADDR_RAY         = 12'h400;
-  localparam logic [31:0] ID_VALUE         = 32'h44534C02;
+  localparam logic [31:0] ID_VALUE         = 32'h44534C03;
   localparam logic [11:0] UNMAPPED [4]     = '{12'h008, 12'h3FF, 12'h800, 12'hFFF};
 
   // ==========================================================================
