@@ -372,9 +372,9 @@ def check_scan(report, design, library):
     netlist = Netlist(design, library)
     scan_flops = {name for name, item in design.components.items() if re.match(r"^SDF[HL]x", item["master"])}
     other_flops = [name for name, item in design.components.items() if re.match(r"^DFF", item["master"])]
-    asynchronous = [name for name in other_flops if design.components[name]["master"].startswith("DFFASR")]
-    report.check("non-scan flops", len(other_flops) == NON_SCAN_FLOPS and len(asynchronous) == NON_SCAN_FLOPS,
-                 f"{len(other_flops)} outside the chains, {len(asynchronous)} of them reset synchronizers")
+    synchronizers = [name for name in other_flops if re.match(r"^u_(core|reg)_reset\.", name)]
+    report.check("non-scan flops", len(other_flops) == NON_SCAN_FLOPS and len(synchronizers) == NON_SCAN_FLOPS,
+                 f"{len(other_flops)} outside the chains, {len(synchronizers)} of them reset synchronizers")
 
     chains = []
     problems = []

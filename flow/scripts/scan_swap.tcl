@@ -3,8 +3,10 @@
 # ============================================================================
 
 # ASAP7 has scan flops only with QN. A flop with Q (DFFHQx4) becomes SDFHx4
-# with an inverter behind it. Flops with an asynchronous set or reset (the
-# reset synchronizers) have no scan twin and stay out of the chains.
+# with an inverter behind it. The reset synchronizers stay out of the chains,
+# so that a shift never resets a domain and the raw reset stays the only
+# input of their first stage.
+set keep_out {u_core_reset.* u_reg_reset.*}
 
 set block   [ord::get_db_block]
 set db      [ord::get_db]
@@ -18,6 +20,15 @@ set inverted 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
   if {![regexp {^DFF([HL])(QN?)x(\d)_(ASAP7_75t_\w+)$} $name -> edge output drive suffix]} {
+    continue
+  }
+  set kept 0
+  foreach pattern $keep_out {
+    if {[string match $pattern [$inst getName]]} {
+      set kept 1
+    }
+  }
+  if {$kept} {
     continue
   }
   set master [$db findMaster "SDF${edge}x[expr {min($drive, 4)}]_$suffix"]
