@@ -130,7 +130,7 @@ reason = "held by the core while done is high"
 scheme = "reset"
 from   = ["rst_core_n", "rst_reg_n"]
 modes  = ["func"]
-reason = "asynchronous assertion, release through the two-flop reset synchronizer of each domain"
+reason = "asynchronous reset into the data input of the two-flop reset synchronizer of each domain, which asserts and releases on the domain's clock"
 
 [[crossing]]
 scheme = "reset"
