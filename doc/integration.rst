@@ -457,9 +457,11 @@ setup at SS, +25.2 and +7.2 ps hold at SS and FF). Run r17 did not run it.
 5 Resets
 ========
 
-Each clock domain has one active-low reset, which asserts asynchronously and
-is released through a two-flop synchronizer in its own clock. The parent
-drives each as listed below.
+Each clock domain has one active-low reset, which may fall and rise at any
+time. It reaches only the data input of a two-flop synchronizer in its own
+clock, so the reset inside the block changes only after a clock edge
+(STAYLA-DSL Interface, section 6.1). The parent drives each reset as listed
+below.
 
 ==============  ============  ===================  ===============================
 Reset           Clock         Minimum low          Bound from the port
@@ -468,13 +470,27 @@ Reset           Clock         Minimum low          Bound from the port
 ``rst_reg_n``   ``clk_reg``   4 cycles (20 ns)     4.5 ns, without clock latency
 ==============  ============  ===================  ===============================
 
-The clock must run during the reset for the minimum to hold. The block needs
-no ordering between the two resets. After ``rst_core_n`` rises, the block
-clears its banks and first raises ``pix_tready`` at the 69th ``clk_core``
-edge (edge R69). The configuration registers return to their reset values
-and must be written again after every core reset, while the ray table keeps
-its contents (STAYLA-DSL Interface, section 6.2). Both resets are held
-inactive during scan shift and capture.
+The clock must run during the reset for the minimum to hold. ``reg_req``
+must be 0 at some edge while ``rst_reg_n`` is low for the first time after
+power-up, because the register port keeps its acknowledge through a register
+reset for as long as the request stays 1 (STAYLA-DSL Interface, section
+6.3). The block needs no ordering between the two resets.
+
+A reset of one domain alone may be asserted at any time while the neighbours
+of the block keep running. ``pix_tready``, ``bev_tvalid`` and ``reg_ack`` fall
+after the second edge of their clock after the reset falls, as clock-to-output
+paths within the port budgets of section 4.1, so the pixel source, the BEV
+encoder and the register master sample them as any other synchronous input.
+A transfer can still complete at that edge, and none completes later while
+the block is in reset. The parent needs no synchronizer of its own for the
+resets and no rule on the edge at which it asserts them.
+
+After ``rst_core_n`` rises, the block clears its banks and first raises
+``pix_tready`` at the 69th ``clk_core`` edge (edge R69). The configuration
+registers return to their reset values and must be written again after
+every core reset, while the ray table keeps its contents (STAYLA-DSL
+Interface, section 6.2). Both resets are held inactive during scan shift
+and capture.
 
 
 6 Scan
@@ -699,9 +715,18 @@ Supply pins on M9                      180 straps
 
 Every instance has its own clock pins, resets, register port, scan ports and
 supply pins, and nothing is shared inside the block. The ID register reads
-0x44534C01 in all four in release 1.2, and 0x44534C02 from release 1.2.1.
-The parent's address decode tells them apart, and
-the configuration and ray table are written to each. The parent completes a
+0x44534C01 in all four in release 1.2, 0x44534C02 in release 1.2.1 and
+0x44534C03 in release 1.3. The parent's address decode tells them apart, and
+the configuration and ray table are written to each.
+
+The four register ports are independent, and each instance applies a write
+at any pixel between its request and its acknowledge (STAYLA-DSL Interface,
+section 5.2). A configuration or ray-table write to the four instances
+therefore cannot take effect at the same pixel in all of them, and one pixel
+could be lifted with two geometries in two channel groups. The parent makes
+such writes while the pixel stream is stopped, for example during the
+readout, and sends the next pixel only once every instance has acknowledged
+them. The parent completes a
 pixel handshake with each instance on its own ``pix_tready`` and a BEV beat
 with each on its own ``bev_tvalid``. Whether four instances with the same
 configuration, the same stream and resets released at the same edge stall

@@ -8,8 +8,9 @@ STAYLA-DSL Interface
 STAYLA-DSL has a pixel stream in, a BEV stream out, a register port on its own
 clock, and scan. Every output comes straight from a flop. ``pix_tready``,
 ``bev_tvalid`` and ``reg_ack`` are also ANDed with the synchronized reset of
-their own domain, so they fall as soon as that reset asserts. The ports are
-listed below.
+their own domain, which is itself a flop in that domain's clock, so every
+output changes only after a rising edge of its clock and within the budget
+below, at a reset too (section 6.1). The ports are listed below.
 
 =================  =====  =====  ==============  ==================================================
 Port               Dir    Width  Clock           Function
@@ -66,12 +67,22 @@ pixel is never taken in two consecutive cycles, and at full rate the block
 takes one pixel every 4 cycles (STAYLA-DSL Specification, section 1.3). The
 source may hold ``pix_tvalid`` at 1 and wait for ``pix_tready``.
 
+``pix_tready`` is 1 at an even edge when STATUS.READY is 1, no tile is being
+read out, no TLAST pixel has been taken since the last readout, no pixel was
+taken at the even edge before, and at most two pixels were outstanding
+(taken and not yet fully issued to the lanes) two edges earlier. The pixel
+register, the scheduler's waiting entry and the pixel being issued hold up
+to three pixels, so a pixel can be taken before the scheduler is free of the
+previous one, at ``LANES`` = 2 and behind a bank conflict.
+
 A tile ends with the pixel that has ``pix_tlast`` = 1. ``pix_tready`` is 0
 from that handshake until the tile has been read out and the banks cleared,
 and without contention or back-pressure it is next 1 at edge E538 counted from
 the TLAST handshake. Edges are counted as in the STAYLA-DSL Specification,
-section 3.1, and the readout timing is given in its section 3.5. A tile may
-hold any number of pixels from one on.
+section 3.1, and the readout timing is given in its section 3.5. These edges
+and those of section 3 hold at ``LANES`` = 4, and the specification's section
+3.1 gives how they move at other lane counts. A tile may hold any number of
+pixels from one on.
 
 2.2 Pixel word
 --------------
@@ -102,10 +113,12 @@ A cell with a zero weight sum reads out as zeros.
 Without back-pressure the first beat is valid at edge E44 after the TLAST
 handshake and one beat follows at every edge, up to cell 511 at E555. A beat
 waits with its data stable for as long as ``bev_tready`` is 0. Back-pressure
-stops the bank reads once the output FIFO is full, but never the dividers,
-and delays the last bank clear and the return of ``pix_tready`` by the same
-number of cycles. Beats are
-never reordered or dropped outside a core reset.
+stops the bank reads once the output FIFO is full, but never the dividers.
+At full rate the FIFO is already full when the first beat is offered, so it
+absorbs no back-pressure. A stall of S cycles from the first beat on delays
+the last bank clear and the return of ``pix_tready`` by S rounded up to an
+even number of cycles, because cell pairs are read only at odd edges. Beats
+are never reordered or dropped outside a core reset.
 
 
 4 Register port
@@ -130,7 +143,10 @@ The register port uses a four-phase handshake in ``clk_reg``:
 ``reg_ack`` stays 1 until ``reg_req`` falls, whatever happens in the core.
 A new request may be raised once ``reg_ack`` has fallen. The block starts it
 only when the previous access has closed on both sides, so a request raised
-early waits and is never merged with the previous one. Accesses are performed
+early waits and is never merged with the previous one. Every request gets
+exactly one acknowledge, its own, and ``reg_ack`` is 1 only while the request
+that it belongs to is 1 or in the cycle of step 4. This also holds across a
+register reset, which interrupts ``reg_ack`` as section 6.3 gives. Accesses are performed
 one at a time in the order of their requests. An access is acknowledged about
 6 ``clk_reg`` cycles after ``reg_req`` rises. The count varies by a cycle with
 the phase of the two clocks, so a requester must wait for ``reg_ack``.
@@ -146,13 +162,13 @@ synchronized request, performs the access and raises a done level, with read
 data held stable while done is 1. Done returns through a two-flop
 synchronizer, ``reg_rdata`` is captured in ``clk_reg`` behind it and
 ``reg_ack`` rises, and the internal request falls at the same edge. The core
-drops done when it sees the request fall. The held registers have no reset
+drops done whenever it sees the request low. The held registers have no reset
 and load only when a new request starts.
 
 4.3 Register map
 ----------------
 
-``reg_addr`` is a word address. The register map of release 1.2.1 is given
+``reg_addr`` is a word address. The register map of release 1.3 is given
 below. STATUS and the configuration registers (0x002 to 0x007) are in
 ``clk_core`` and are reset by the core reset, not by the register reset. The
 ray table keeps its contents through every reset, and its contents after
@@ -161,7 +177,7 @@ power-up are undefined until written.
 =============  ===============  ======  ============  ==================================
 Address        Name             Access  Reset value   Content
 =============  ===============  ======  ============  ==================================
-0x000          ID               RO      0x44534C02    block identifier and revision
+0x000          ID               RO      0x44534C03    block identifier and revision
 0x001          STATUS           RO/W1C  0x00000000    bank, readout and saturation state
 0x002          CELL_PITCH       RW      0x00000008    cell pitch shift
 0x003          TILE_ORIGIN      RW      0x00000000    tile origin (x, y)
@@ -174,18 +190,18 @@ Every access is acknowledged, including writes to read-only and reserved
 addresses, which change nothing. A write to STATUS acts only through bit 2,
 and every other bit of the write data is ignored. Release 1.2 differs in two
 fields. Its ID reads 0x44534C01, and its STATUS has no SATURATED bit, so
-bit 2 reads 0 and a write of STATUS changes nothing. The fields of release
-1.2.1 are listed below.
+bit 2 reads 0 and a write of STATUS changes nothing. Release 1.2.1 has the
+fields of release 1.3 with ID 0x44534C02. The fields are listed below.
 
 =============  ========  ========================================================
 Register       Bits      Field
 =============  ========  ========================================================
 ID             [31:8]    block code, 0x44534C
-ID             [7:0]     revision, set in the metal layers: 0x02 from
-                         release 1.2.1, 0x01 in release 1.2
+ID             [7:0]     revision, set in the metal layers: 0x03 in
+                         release 1.3, 0x02 in 1.2.1, 0x01 in 1.2
 STATUS         [0]       READY: 1 when the bank clear after a core reset is done
 STATUS         [1]       READOUT: 1 while a tile is being read out
-STATUS         [2]       SATURATED (release 1.2.1): 1 once an update has
+STATUS         [2]       SATURATED (from release 1.2.1): 1 once an update has
                          clamped a sum since the flag was last cleared,
                          write 1 to clear
 STATUS         [31:3]    read 0
@@ -198,6 +214,13 @@ CAM_ORIGINn    [31:16]   y of camera n, signed Q8.8 m
 RAYc           [15:0]    dx of column c, signed Q2.14
 RAYc           [31:16]   dy of column c, signed Q2.14
 =============  ========  ========================================================
+
+READY loads 1 at edge R66 after a core reset (section 6.2), so a read with
+access edge R66 returns 0 and one at R67 returns 1. READOUT loads 1 at edge
+E21 after the TLAST handshake, when the TLAST mark reaches the banks, and 0
+at E536, the last bank clear, so it is already 0 while the last beats leave
+(up to E555). Under contention and back-pressure both edges move with the
+bank write of slot 15 and the last clear.
 
 Column c of the ray table is stored in macro c[9:8] at address c[7:0].
 
@@ -281,7 +304,7 @@ tile.
 5.6 Saturation flag
 -------------------
 
-Release 1.2.1 adds the saturation flag. An update clamps when its true
+The saturation flag was added in release 1.2.1. An update clamps when its true
 channel sum lies outside -2^21 to 2^21 - 1 or its true weight sum exceeds
 2^24 - 1 (STAYLA-DSL Specification, section 2.7). A sum that reaches a limit
 exactly does not clamp. The first clamp sets STATUS.SATURATED, and the flag
@@ -295,10 +318,11 @@ specification gives the edges). A read with access edge A therefore returns
 1 when A is E24 or later, and the value before the clamp when A is E23 or
 earlier. Under contention the set edge moves with the bank write.
 
-A clear takes effect at its access edge. When a clamp sets the flag at the
-same edge, the clamp wins and the flag stays 1, so no clamp is ever lost.
-A clear at an earlier edge leaves the flag to be set by the clamp, and a
-clear at a later edge leaves it 0 until the next clamp.
+A clear takes effect at its access edge. A clamp that sets the flag at that
+same edge wins and is kept, and a clamp at a later edge sets the flag again.
+A clamp at an earlier edge is cleared with it, including one that came
+between the clear's request and its acknowledge, so software that must
+count every clamp reads STATUS before it clears the flag.
 
 
 6 Resets
@@ -307,31 +331,41 @@ clear at a later edge leaves it 0 until the next clamp.
 6.1 Both resets
 ---------------
 
-Each reset is active low, asserts asynchronously and is released through a
-two-flop synchronizer in its own clock, which releases at the second edge
-after the raw reset rises. Each must be held low for at least 4 cycles of its
-own clock (2.7 ns for ``rst_core_n``, 20 ns for ``rst_reg_n``). The
-synchronized reset follows the raw reset at once, and every control flop of
-the domain takes it synchronously at one edge. No state has to be flushed
-through a pipeline, because valid bits, counters and handshake flags are
-reset directly and datapath registers need no reset. From release 1.2.1 the
-exceptions are the two clamp registers of each bank that feed
+Each reset is active low and may fall and rise at any time. It passes a
+two-flop synchronizer in its own clock, with no asynchronous clear, so the
+synchronized reset changes only after a clock edge. Counting A1 as the first
+edge of the domain's clock after the raw reset falls, the synchronized reset
+falls after edge A2, and every control flop of the domain takes it from edge
+A3. Counting R1 as the first edge after the raw reset rises, the synchronized
+reset rises after edge R2, which is the last edge in reset. A synchronizer
+can take one edge more at either end. Each reset must be held low for at
+least 4 cycles of its own clock (2.7 ns for ``rst_core_n``, 20 ns for
+``rst_reg_n``) while that clock runs, which gives every control flop at least
+three edges in reset.
+
+No state has to be flushed through a pipeline, because valid bits, counters
+and handshake flags are reset directly and datapath registers need no reset.
+The exceptions are the two clamp registers of each bank that feed
 STATUS.SATURATED, which have no reset and are flushed instead. A clamp caught
-at the first edge in reset leaves them after the third, so the core reset
-must give at least three edges in reset. The synchronizer holds the reset for
-two more edges after the raw reset rises, so a 4-cycle reset gives every
-control flop at least five edges in reset while its clock runs, which covers
-the flush. Neither reset has to be seen by the other domain, because the
+at the first edge in reset leaves them after the third, which the minimum
+reset covers.
+
+``pix_tready``, ``bev_tvalid`` and ``reg_ack`` are ANDed with the synchronized
+reset, so they fall after edge A2 of their clock, within the port budgets of
+section 1, and stay 0 through R2. A transfer can still complete at A2, where
+the logic behind the port is not yet in reset, and none completes at an edge
+at which it is. Neither reset has to be seen by the other domain, because the
 handshake of section 4 recovers from either side on its own.
 
 6.2 Core reset alone
 --------------------
 
-A core reset stops the pixel stream, the pipeline and the readout at once.
-``pix_tready`` and ``bev_tvalid`` fall as it asserts, so a pixel offered in
-that cycle is not taken, and a BEV beat that has not been accepted is
-withdrawn and not sent again. Pixels in the pipeline and a tile in readout are
-discarded. The configuration registers and STATUS.SATURATED return to their
+A core reset stops the pixel stream, the pipeline and the readout.
+``pix_tready`` and ``bev_tvalid`` fall after edge A2 of ``clk_core``
+(section 6.1), so a pixel or a BEV beat can still be taken at A2 and none
+after it, and a BEV beat that has not been accepted by then is withdrawn and
+not sent again. Pixels in the pipeline, a pixel taken at A2 included, and a
+tile in readout are discarded. The configuration registers and STATUS.SATURATED return to their
 reset values, a clamp of an update in flight is discarded with it, and the
 ray table keeps its contents.
 
@@ -342,9 +376,9 @@ pixel after the reset can be taken at that edge.
 
 The register side sees only a delay. A request that has not been performed
 when the core reset asserts waits and is performed after release. The core's
-done level is not cleared by the core reset but falls only when the request
-falls, so an access performed before the reset is acknowledged once and never
-repeated. ``reg_ack`` is held until ``reg_req`` falls, and the next request
+done level is not cleared by the core reset and is 0 whenever the core sees
+the request low, so an access performed before the reset is acknowledged once
+and never repeated. ``reg_ack`` is held until ``reg_req`` falls, and the next request
 starts only when the synchronized done is low, so a core reset in the
 acknowledge phase can give no false acknowledge. A configuration write
 performed before the reset asserts is replaced by the reset value, so the
@@ -357,32 +391,51 @@ used by the first pixel.
 6.3 Register reset alone
 ------------------------
 
-A register reset drops ``reg_ack`` as it asserts, and the internal request
-and the handshake flags at the next ``clk_reg`` edge. No acknowledge follows
-for the access in flight. The held write flag, address and data have no reset and load only when
-a new request starts, so the core, which may still be sampling them, sees the
-fields of that access and never a changed address. An access in flight is
-therefore performed at most once, with its own address and data, and the
-requester repeats it if it needs it.
+A register reset drops ``reg_ack`` after edge A2 of ``clk_reg`` and clears
+the internal request from A3 (section 6.1). The held write flag, address and
+data have no reset and load only when a new request starts, which never
+happens in reset, so the core, which may still be sampling them, sees the
+fields of the access in flight and never a changed address. The core keeps
+running and keeps its configuration. If the core was holding done, it drops
+it when it sees the request low.
 
-The core keeps running and keeps its configuration. If the core was holding
-done, it drops it when it sees the request fall. After release the block
-starts a new request only when the synchronized done is low, so it gives no
-acknowledge that belongs to the earlier access. A request that is 1 when the
-reset releases is taken as a new request and performed once, so an access
-whose ``reg_req`` is held through the reset can be performed twice. No access
-of release 1.2 has a side effect, so the second leaves the same state. From
-release 1.2.1 the only access with a side effect is a write of STATUS with bit
-2 set. Performed twice, it clears the flag twice, and a clamp that sets the
-flag between the two is cleared by the second. Software that must not miss a
-clamp reads STATUS again after the register reset.
+The block samples ``reg_req`` at every edge in reset too, and keeps the
+acknowledge of the last access for as long as ``reg_req`` stays 1. What
+follows the release depends on the request, as listed below.
+
+=============================================  ==========================================================
+Request at the reset                           After release
+=============================================  ==========================================================
+acknowledged, ``reg_req`` 1 at every edge      not performed again. ``reg_ack`` is 1 again from R3 until
+from A2 to R1                                  ``reg_req`` falls, as steps 3 and 4 of section 4.1 give
+not acknowledged, ``reg_req`` 1 at every edge  performed once the synchronized done is low, and
+from A2 to R1                                  acknowledged once
+``reg_req`` 0 at an edge from A2 to R1         abandoned, performed at most once and not acknowledged
+=============================================  ==========================================================
+
+A new request that is 1 at R1 is performed after release like any other. The
+block starts a request only when the synchronized done is low, so it gives no
+acknowledge that belongs to an earlier access, and an access is performed
+with its own address and data. An access that the core had performed before
+the reset and that was not acknowledged is performed a second time when its
+request is held through the reset. No access of release 1.3 has a side
+effect except a write of STATUS with bit 2 set, and a second performance of
+that clear is a clear between its request and its acknowledge (section 5.6).
+A requester that abandons an access drops ``reg_req`` before ``rst_reg_n``
+rises and repeats the access if it needs it.
+
+The acknowledge that is kept through the reset starts at 0 after power-up
+only when ``reg_req`` is 0 at an edge of the first register reset, so
+``reg_req`` must be 0 while ``rst_reg_n`` is first held low.
 
 6.4 Both resets together
 ------------------------
 
 With both resets asserted, each domain behaves as in sections 6.2 and 6.3, in
-either order of assertion and release. The access in flight is performed at
-most once and is not acknowledged, the configuration registers return to
-their reset values and the ray table keeps its contents. The first register
+either order of assertion and release. The access in flight follows the
+table of section 6.3. A request held through both resets and not
+acknowledged before them is performed after both releases, the configuration
+registers return to their reset values and the ray table keeps its contents.
+The first register
 access after both releases completes normally. If it reaches the core before
 the bank clear ends, it is performed during the clear.

@@ -197,8 +197,8 @@ weight is computed as follows::
 The constant 47274 is round(2^16 * log2(e) / 2). The weight is therefore
 w = 256 * 2^-x, with the integer part of x applied as a shift and the fraction taken
 from the table of section 2.6. The result is 256 at t = 0, 3 at \|t\| = 12288
-(exactly 3) and 0 from \|t\| = 12289 on. Over all t its largest error against
-256 * exp(-t^2 / 2) is 0.534 LSB. Exact ties of the rounding occur only at
+(exactly 3) and 0 from \|t\| = 12289 on. For \|t\| <= 3 its largest error
+against 256 * exp(-t^2 / 2) is 0.534 LSB. Exact ties of the rounding occur only at
 \|t\| = 6099, 9117 and 11352, which give 85, 22 and 6.
 
 2.6 Exponential table
@@ -278,8 +278,8 @@ the edge at which the macro takes it. A free-running phase bit divides the
 cycles into even cycles, which end at even edges and in which pixels are
 accepted and banks write, and odd cycles, in which banks read. The table
 gives the edge at which each stage loads, for the first and the last issue
-group of a pixel without contention. The second and third groups are issued
-at E6 and E7 and follow the same pattern.
+group of a pixel without contention at ``LANES`` = 4. The second and third
+groups are issued at E6 and E7 and follow the same pattern.
 
 ===========  ==========  ================================================================
 First group  Last group  Register loaded
@@ -304,7 +304,13 @@ E22          E24         SRAM write (even edge), inverted clamp register
 E23          E25         STATUS.SATURATED after a clamp
 ===========  ==========  ================================================================
 
-The clamp registers and STATUS.SATURATED are part of release 1.2.1 only.
+The clamp registers and STATUS.SATURATED were added in release 1.2.1.
+
+Without contention the last group is issued at E4 + ceil(16 / ``LANES``).
+The bank write of slot 15 and every readout edge after it (section 3.5)
+move with that edge. At ``LANES`` = 2, for example, slot 15 is written at E28,
+the first beat is valid at E48, ``pix_tready`` is 1 again at E542 and the
+last beat leaves at E559.
 
 The pixel register loads at every edge except the three after a handshake
 (E1 to E3), at which ``pix_tready`` is never 1. It therefore holds the pixel
@@ -467,8 +473,8 @@ against free entries of the output FIFO, so ``bev_tready`` never stalls the
 dividers. ``pix_tready`` is 0 from the TLAST handshake until the last pair
 has been cleared.
 
-The observable timing without contention or back-pressure is given in the
-table below, with E0 at the TLAST handshake.
+The observable timing without contention or back-pressure at ``LANES`` = 4
+is given in the table below, with E0 at the TLAST handshake.
 
 =====================================================  =============
 Event                                                  Edge
@@ -514,14 +520,16 @@ describes the handshake.
 ----------
 
 Each clock domain has one active-low reset (``rst_core_n``, ``rst_reg_n``)
-and one two-flop synchronizer with asynchronous clear. The synchronized reset
-asserts at once and releases at the second clock edge after the raw reset
-rises. Every other control register is reset synchronously by it, and
-datapath registers have no reset. The clamp registers of the banks in release
-1.2.1 also have no reset, and the minimum reset length flushes them
-(STAYLA-DSL Interface, section 6.1). ``pix_tready``, ``bev_tvalid`` and
-``reg_ack`` are ANDed with their domain's synchronized reset, so no port
-accepts or offers a transfer from the moment its reset asserts.
+and one two-flop synchronizer without asynchronous clear, which takes the raw
+reset at its data input. The synchronized reset falls after the second clock
+edge after the raw reset falls and rises after the second edge after it
+rises, so it changes only after a clock edge and every path from it is timed
+against its clock. Every other control register is reset synchronously by
+it, and datapath registers have no reset. The clamp registers of the banks
+also have no reset, and the minimum reset length flushes them (STAYLA-DSL
+Interface, section 6.1). ``pix_tready``, ``bev_tvalid`` and ``reg_ack`` are
+ANDed with their domain's synchronized reset, so no port accepts or offers a
+transfer at an edge at which the logic behind it is in reset.
 
 Edge R1 is the first ``clk_core`` edge after ``rst_core_n`` rises, and the
 synchronized core reset releases at R2. Because the banks hold stale sums
@@ -1081,20 +1089,20 @@ pin, and a change builds a synchronous reset from gates as the RTL does.
 ------------------------------------
 
 The low byte of ID (STAYLA-DSL Interface, section 4.3) is the revision, 0x01
-in release 1.2 and 0x02 in release 1.2.1. It comes from eight
+in release 1.2, 0x02 in release 1.2.1 and 0x03 in release 1.3. It comes from eight
 ``dsl_revision_bit`` modules in ``dsl_revision`` (instance
 ``u_csr.u_revision``). Synthesis keeps each bit as a module of its own,
 holding one tie cell whose net feeds the read multiplexer through a buffer
 that synthesis puts at the kept port. The placer puts the bits beside their
-load at the read multiplexer. The cells of the field in release 1.2, and the
+load at the read multiplexer. The cells of the field in release 1.3, and the
 tie cell that each bit takes for another revision, are listed below.
 
 ========  =====  ============  ===================================================
 Bit       Value  Tie cell      Tie cell for the other value
 ========  =====  ============  ===================================================
-ID[0]     1      ``TIEHIx1``   the ``TIELOx1`` of any other bit
-ID[7:1]   0      ``TIELOx1``   the ``TIEHIx1`` of bit 0 or the spare ``TIEHIx1``
-                               of a csr group
+ID[1:0]   1      ``TIEHIx1``   the ``TIELOx1`` of any other bit
+ID[7:2]   0      ``TIELOx1``   the ``TIEHIx1`` of bit 0 or 1 or the spare
+                               ``TIEHIx1`` of a csr group
 ========  =====  ============  ===================================================
 
 The cells and nets of the field are kept (dont_touch) from the floorplan
@@ -1162,4 +1170,7 @@ by the equivalence check.
 Release 1.2.1 is the first such change. It adds STATUS.SATURATED with the
 clamp registers of section 3.4 and sets the revision to 0x02. Its patches,
 make targets and sign-off configuration are kept in ``eco/saturation`` and
-described in the STAYLA-DSL Release 1.2.1 Change notes.
+described in the STAYLA-DSL Release 1.2.1 Change notes. Release 1.3 is a
+new layout from RTL that holds the function of release 1.2.1 and changes
+the register port and the reset synchronizers, so the change of release
+1.2.1 is no longer built. It runs at the commit that the README names.
