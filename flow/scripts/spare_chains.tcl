@@ -46,7 +46,7 @@ proc chain_next {net {depth 0}} {
         lappend outputs [$pin getNet]
       }
     }
-    if {$inputs != 1 || [llength $outputs] != 1 || ![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+    if {$inputs != 1 || [llength $outputs] != 1 || ![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
       continue
     }
     set found [chain_next [lindex $outputs 0] [expr {$depth + 1}]]
