@@ -12,7 +12,7 @@ OWN_CHECKS_LEFS     = $(addprefix $(OWN_CHECKS_LEF_DIR)/,asap7sc7p5t_28_L_1x_220
 
 .PHONY: own-checks vt-check outline-check stage-slack stage-slack-check congestion-picture floorplan-picture \
         stage-slack-table clock-slew-check clock-slew-check-fault spare-reach-check spare-reach-check-fault \
-        revision-check revision-check-fault spare-power
+        revision-check revision-check-fault spare-power handoff-known-fault
 
 own-checks: vt-check outline-check stage-slack-check spare-reach-check revision-check
 
@@ -190,3 +190,18 @@ FLOORPLAN_IMAGE ?= doc/layout.png
 
 floorplan-picture:
 	python3 flow/floorplan_picture.py --def $(FLOORPLAN_DEF) $(addprefix --lef ,$(OWN_CHECKS_LEFS)) $(FLOORPLAN_IMAGE)
+
+# ----------------------------------------------------------------------------
+# Listed misses of the timing model check
+# ----------------------------------------------------------------------------
+
+# A failure that the list does not hold, and a check log without its summary
+# line, must both fail.
+handoff-known-fault:
+	if python3 flow/handoff_known.py --log tests/handoff/unlisted_check.log \
+	  --known flow/handoff_known.txt --status 1 > /dev/null; then \
+	  echo "handoff-known-fault: an unlisted port failure passed"; exit 1; fi
+	if head -1 tests/handoff/unlisted_check.log | python3 flow/handoff_known.py --log /dev/stdin \
+	  --known flow/handoff_known.txt --status 1 > /dev/null; then \
+	  echo "handoff-known-fault: a log without its summary passed"; exit 1; fi
+	@echo "handoff-known-fault: the check failed on both bad logs, as it must"
