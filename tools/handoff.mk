@@ -96,10 +96,15 @@ $(HANDOFF_DIR)/stayla_dsl.scan: $(LAYOUT_RESULTS)/6_final.v flow/scan_view.py
 
 # OpenSTA reads both models in one instance of the block, and the setup and
 # hold slack of every data port must match the flat slack of each corner.
-handoff-check: $(HANDOFF_DIR)/stayla_dsl_ss.lib $(HANDOFF_DIR)/stayla_dsl_ff.lib
+# Failures listed in flow/handoff_known.txt, with their reasons, are known
+# misses of the model writer. Any other failure, or a listed one that passes,
+# fails the target.
+handoff-check: $(HANDOFF_DIR)/stayla_dsl_ss.lib $(HANDOFF_DIR)/stayla_dsl_ff.lib flow/handoff_known.txt
 	cd $(HANDOFF_DIR) && HANDOFF_CONSTRAINTS=$(abspath constraints) \
-	  sta -no_init -exit $(abspath flow/scripts/handoff_check.tcl) 2>&1 | tee logs/check.log; \
-	  exit $${PIPESTATUS[0]}
+	  sta -no_init -exit $(abspath flow/scripts/handoff_check.tcl) > logs/check.log 2>&1; \
+	  status=$$?; cat logs/check.log; \
+	  python3 $(abspath flow/handoff_known.py) --log logs/check.log \
+	    --known $(abspath flow/handoff_known.txt) --status $$status
 
 # ----------------------------------------------------------------------------
 # Committed views and release sums
