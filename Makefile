@@ -27,7 +27,7 @@ include flow/checks.mk
 ci: test-model test-unit cases-check function synth synth-cells synth-eqcheck \
     early-synth implement place-check early-place slack-check route-check \
     layout-check-db layout-eqcheck scan-shift scan-capture scan-capture-fault scan-view-fault \
-    four-state own-checks spare-reach-check-fault revision-check-fault
+    four-state own-checks spare-reach-check-fault revision-check-fault handoff-known-fault
 	@echo "ci: every step passed"
 
 # ----------------------------------------------------------------------------
