@@ -38,8 +38,9 @@ module dsl_reg_port (
   );
 
   // A new access starts only out of reset and when the previous one is fully
-  // closed: acknowledged and its request seen low, and done low again.
-  assign start    = rst_n & request & ~launch & ~req_int & ~ack & ~done;
+  // closed: acknowledged and its request seen low, and done low again. The
+  // pin must still be 1 at the edge that loads the held fields.
+  assign start    = rst_n & reg_req & request & ~launch & ~req_int & ~ack & ~done;
   assign complete = req_int & done;
 
   // Request pin, sampled at every edge, in reset too
@@ -47,18 +48,21 @@ module dsl_reg_port (
     request <= reg_req;
   end
 
+  // Acknowledge flag
+  // It is set by a completing access and kept only while the request pin is
+  // 1 at the edge, in reset too. An acknowledged request held through a
+  // register reset is therefore not started again, an access whose request
+  // has fallen is never acknowledged, and a request low at any edge clears
+  // the flag, also at power-up.
+  always_ff @(posedge clk) begin
+    ack <= (ack | complete) & reg_req;
+  end
+
   // Handshake flags
-  // The register reset clears the launch and the internal request. The
-  // acknowledge flag is kept, or set by an access that completes at that
-  // edge, for as long as the request stays 1: a request held through the
-  // reset that was acknowledged before it is not started again, and one that
-  // was not is started after release and acknowledged once. A request low at
-  // any edge in reset clears the flag, which also sets it to 0 at power-up.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       launch  <= 1'b0;
       req_int <= 1'b0;
-      ack     <= (ack | complete) & request;
     end else begin
       launch  <= start;
 
@@ -67,19 +71,13 @@ module dsl_reg_port (
       end else if (done) begin
         req_int <= 1'b0;
       end
-
-      if (complete) begin
-        ack <= 1'b1;
-      end else if (!request) begin
-        ack <= 1'b0;
-      end
     end
   end
 
   // Held access, no reset
-  // The pins have been stable for a full cycle when start is seen, and they
-  // stay untouched until the next start, so a register reset in mid-access
-  // cannot change what the core samples.
+  // The pins are stable while reg_req is 1, and the held fields stay
+  // untouched until the next start, so a register reset in mid-access cannot
+  // change what the core samples.
   always_ff @(posedge clk) begin
     if (start) begin
       held_write <= reg_write;
@@ -88,9 +86,9 @@ module dsl_reg_port (
     end
   end
 
-  // Read data behind the synchronized done
+  // Read data behind the synchronized done, for an acknowledged read only
   always_ff @(posedge clk) begin
-    if (complete && !held_write) begin
+    if (complete && reg_req && !held_write) begin
       reg_rdata <= core_rdata;
     end
   end
