@@ -138,15 +138,18 @@ The register port uses a four-phase handshake in ``clk_reg``:
    From the assertion of ``rst_reg_n`` it is undefined until a read is
    acknowledged.
 3. The requester drops ``reg_req``.
-4. The block drops ``reg_ack`` at the edge after it samples ``reg_req`` low.
+4. The block drops ``reg_ack`` at the edge at which it samples ``reg_req``
+   low.
 
 ``reg_ack`` stays 1 until ``reg_req`` falls, whatever happens in the core.
 A new request may be raised once ``reg_ack`` has fallen. The block starts it
 only when the previous access has closed on both sides, so a request raised
-early waits and is never merged with the previous one. Every request gets
-exactly one acknowledge, its own, and ``reg_ack`` is 1 only while the request
-that it belongs to is 1 or in the cycle of step 4. This also holds across a
-register reset, which interrupts ``reg_ack`` as section 6.3 gives. Accesses are performed
+early waits and is never merged with the previous one. The block sets and
+keeps its acknowledge only while it samples ``reg_req`` at 1, so ``reg_ack``
+rises only for a request that is 1 at that edge and falls in the cycle after
+``reg_req`` falls. Every request gets exactly one acknowledge, its own. This
+also holds across a register reset, which interrupts ``reg_ack`` as section
+6.3 gives. Accesses are performed
 one at a time in the order of their requests. An access is acknowledged about
 6 ``clk_reg`` cycles after ``reg_req`` rises. The count varies by a cycle with
 the phase of the two clocks, so a requester must wait for ``reg_ack``.
@@ -400,33 +403,35 @@ running and keeps its configuration. If the core was holding done, it drops
 it when it sees the request low.
 
 The block samples ``reg_req`` at every edge in reset too, and keeps the
-acknowledge of the last access for as long as ``reg_req`` stays 1. What
-follows the release depends on the request, as listed below.
+acknowledge of the last access for as long as ``reg_req`` is 1 at every edge.
+What follows the release depends on the request, as listed below.
 
 =============================================  ==========================================================
 Request at the reset                           After release
 =============================================  ==========================================================
 acknowledged, ``reg_req`` 1 at every edge      not performed again. ``reg_ack`` is 1 again from R3 until
-from A2 to R1                                  ``reg_req`` falls, as steps 3 and 4 of section 4.1 give
+from A1 to R2                                  ``reg_req`` falls, as steps 3 and 4 of section 4.1 give
 not acknowledged, ``reg_req`` 1 at every edge  performed once the synchronized done is low, and
-from A2 to R1                                  acknowledged once
-``reg_req`` 0 at an edge from A2 to R1         abandoned, performed at most once and not acknowledged
+from A1 to R2                                  acknowledged once
+not acknowledged, ``reg_req`` 0 at an edge     abandoned, performed at most once and not acknowledged
+from A1 to R2
 =============================================  ==========================================================
 
-A new request that is 1 at R1 is performed after release like any other. The
-block starts a request only when the synchronized done is low, so it gives no
-acknowledge that belongs to an earlier access, and an access is performed
-with its own address and data. An access that the core had performed before
-the reset and that was not acknowledged is performed a second time when its
-request is held through the reset. No access of release 1.3 has a side
-effect except a write of STATUS with bit 2 set, and a second performance of
-that clear is a clear between its request and its acknowledge (section 5.6).
-A requester that abandons an access drops ``reg_req`` before ``rst_reg_n``
-rises and repeats the access if it needs it.
+A new request that is 1 at R2 is performed after release like any other. The
+block starts a request only when the synchronized done is low and the
+request pin is 1, so it gives no acknowledge that belongs to an earlier
+access, and an access is performed with its own address and data. An access
+that the core had performed before the reset and that was not acknowledged
+is performed a second time when its request is held through the reset. No
+access of release 1.3 has a side effect except a write of STATUS with bit 2
+set, and a second performance of that clear is a clear between its request
+and its acknowledge (section 5.6). A requester abandons an access only by
+dropping ``reg_req`` while ``rst_reg_n`` is low, and raises the next request
+once ``rst_reg_n`` has risen. It repeats the access if it needs it.
 
-The acknowledge that is kept through the reset starts at 0 after power-up
-only when ``reg_req`` is 0 at an edge of the first register reset, so
-``reg_req`` must be 0 while ``rst_reg_n`` is first held low.
+The acknowledge flag has no reset of its own. It is cleared at any edge at
+which ``reg_req`` is 0, so ``reg_req`` must be 0 at some ``clk_reg`` edge after
+power-up before the first request.
 
 6.4 Both resets together
 ------------------------
