@@ -4,8 +4,8 @@
 
 # The chains are stitched after the first global placement, before the
 # spares exist. Each spare flop is put into the chain link after the nearest
-# chain flop, and every clk_core chain takes the same number of spares, so
-# the chains stay balanced.
+# chain flop, and the clk_core chains take as even a share of the spares as
+# their count allows, so the chains stay balanced.
 
 set block [ord::get_db_block]
 
@@ -100,13 +100,14 @@ foreach inst [$block getInsts] {
     lappend spares [$inst getName]
   }
 }
+# The group count follows each unit's placement, so the spares need not
+# share evenly: the first chains then take one spare more than the rest.
 set spares [lsort $spares]
-set quota [expr {[llength $spares] / $chain_count}]
-if {$quota * $chain_count != [llength $spares]} {
-  utl::error FLW 51 "Spare chains: [llength $spares] spare flops do not share evenly over $chain_count chains."
-}
+set base  [expr {[llength $spares] / $chain_count}]
+set extra [expr {[llength $spares] % $chain_count}]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set taken($chain) 0
+  set quota($chain) [expr {$base + ($chain < $extra ? 1 : 0)}]
 }
 
 foreach name $spares {
@@ -116,7 +117,7 @@ foreach name $spares {
   set best_distance ""
   foreach candidate $candidates {
     lassign $candidate x y flop chain
-    if {$taken($chain) >= $quota} {
+    if {$taken($chain) >= $quota($chain)} {
       continue
     }
     set distance [expr {abs($x - $sx) + abs($y - $sy)}]
@@ -152,4 +153,4 @@ foreach line $lines {
 }
 close $handle
 
-utl::report "Spare chains: [llength $spares] spare flops, $quota in each of $chain_count chains"
+utl::report "Spare chains: [llength $spares] spare flops, $base or [expr {$base + ($extra > 0)}] in each of $chain_count chains"
