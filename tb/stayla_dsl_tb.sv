@@ -262,6 +262,100 @@ module stayla_dsl_tb;
   end
 
   // ==========================================================================
+  // Reset reference and output timing
+  // ==========================================================================
+  // Each raw reset passes two flops of its own clock, so the logic of a
+  // domain is in reset from the third edge after the raw reset falls up to
+  // the second edge after it rises. The reference stays unknown until two
+  // edges have sampled the raw reset.
+  logic core_stage_n   = 1'bx;
+  logic core_sync_n    = 1'bx;
+  logic reg_stage_n    = 1'bx;
+  logic reg_sync_n     = 1'bx;
+  int   core_fall_edge = 0;
+  int   reg_fall_edge  = 0;
+  real  core_edge_ns   = -1.0;
+  real  reg_edge_ns    = -1.0;
+  real  core_raw_ns    = -2.0;
+  real  reg_raw_ns     = -2.0;
+  logic core_timing_on = 1'b0;
+  logic reg_timing_on  = 1'b0;
+
+  always @(posedge clk_core) begin
+    core_edge_ns = $realtime;
+    if (core_raw_ns == core_edge_ns) begin
+      fail("rst_core_n changed in the time step of a clk_core edge");
+    end
+    core_sync_n  = core_stage_n;
+    core_stage_n = rst_core_n;
+    core_fall_edge++;
+  end
+
+  always @(posedge clk_reg) begin
+    reg_edge_ns = $realtime;
+    if (reg_raw_ns == reg_edge_ns) begin
+      fail("rst_reg_n changed in the time step of a clk_reg edge");
+    end
+    reg_sync_n  = reg_stage_n;
+    reg_stage_n = rst_reg_n;
+    reg_fall_edge++;
+  end
+
+  // A raw reset that changes at its own clock edge may be caught by either edge
+  always @(rst_core_n) begin
+    core_raw_ns = $realtime;
+    if (core_raw_ns == core_edge_ns) begin
+      fail("rst_core_n changed in the time step of a clk_core edge");
+    end
+    if (!rst_core_n) begin
+      core_fall_edge = 0;
+    end
+  end
+
+  always @(rst_reg_n) begin
+    reg_raw_ns = $realtime;
+    if (reg_raw_ns == reg_edge_ns) begin
+      fail("rst_reg_n changed in the time step of a clk_reg edge");
+    end
+    if (!rst_reg_n) begin
+      reg_fall_edge = 0;
+    end
+  end
+
+  // The outputs are unknown at power-up until the first reset reaches them
+  always @(negedge clk_core) begin
+    if (core_sync_n === 1'b0) begin
+      core_timing_on = 1'b1;
+    end
+  end
+
+  always @(negedge clk_reg) begin
+    if (reg_sync_n === 1'b0) begin
+      reg_timing_on = 1'b1;
+    end
+  end
+
+  // pix_tready and bev_tvalid are flops of clk_core gated by the synchronized
+  // reset, and reg_ack a flop of clk_reg gated the same way, so each change
+  // falls in the time step of a rising edge of its own clock.
+  always @(pix_tready or bev_tvalid) begin
+    real now_ns;
+    now_ns = $realtime;
+    if (core_timing_on && now_ns != core_edge_ns) begin
+      fail($sformatf("pix_tready %b bev_tvalid %b changed %.3f ns after the last clk_core edge",
+                     pix_tready, bev_tvalid, now_ns - core_edge_ns));
+    end
+  end
+
+  always @(reg_ack) begin
+    real now_ns;
+    now_ns = $realtime;
+    if (reg_timing_on && now_ns != reg_edge_ns) begin
+      fail($sformatf("reg_ack %b changed %.3f ns after the last clk_reg edge", reg_ack, now_ns - reg_edge_ns));
+    end
+  end
+
+  // ==========================================================================
   // Pixel driver and pixel-side checks
   // ==========================================================================
   task automatic pixel_taken(input int edge_number);
@@ -289,20 +383,31 @@ module stayla_dsl_tb;
     int offset;
     fired = 1'b0;
 
-    // Reset holds the port closed
+    // Release edges count from the raw reset
     if (!rst_core_n) begin
-      if (pix_tready !== 1'b0) begin
-        fail("pix_tready is not 0 while rst_core_n is low");
-      end
       core_in_reset = 1'b1;
       release_check = 1'b0;
       ready_check   = 1'b0;
-      return;
-    end
-    if (core_in_reset) begin
+    end else if (core_in_reset) begin
       core_in_reset = 1'b0;
       release_check = 1'b1;
       release_edge  = edge_number;
+    end
+
+    // Reset holds the port closed once it reaches the core logic
+    if (core_sync_n === 1'b0) begin
+      if (pix_tready !== 1'b0) begin
+        fail($sformatf("pix_tready is %b at edge E%0d after rst_core_n fell, with the core logic in reset",
+                       pix_tready, core_fall_edge + 1));
+      end
+      if (pix_tvalid && pix_tready === 1'b1) begin
+        fail($sformatf("pixel taken at edge E%0d after rst_core_n fell, with the core logic in reset", core_fall_edge + 1));
+      end
+    end
+
+    // A pixel taken after the raw reset fell is discarded by it
+    if (!rst_core_n || core_sync_n !== 1'b1) begin
+      return;
     end
     if (core_checks_on && $isunknown(pix_tready)) begin
       fail("pix_tready is unknown");
@@ -387,8 +492,9 @@ module stayla_dsl_tb;
   // ==========================================================================
   // BEV sink and beat checks
   // ==========================================================================
-  logic         hold_pending = 1'b0;
-  logic [137:0] hold_word    = '0;
+  logic         hold_pending  = 1'b0;
+  logic [137:0] hold_word     = '0;
+  logic         readout_flush = 1'b0;
 
   task automatic check_beat_side(input int edge_number);
     int           tile;
@@ -396,11 +502,24 @@ module stayla_dsl_tb;
     logic [137:0] seen;
     logic [137:0] expected;
 
-    if (!rst_core_n) begin
-      if (bev_tvalid !== 1'b0) begin
-        fail("bev_tvalid is not 0 while rst_core_n is low");
+    // Beats up to the second edge after the raw reset falls are still sent,
+    // so the expected readout is dropped only when the reset takes hold
+    if (core_sync_n !== 1'b1) begin
+      if (core_sync_n === 1'b0 && bev_tvalid !== 1'b0) begin
+        fail($sformatf("bev_tvalid is %b at edge E%0d after rst_core_n fell, with the core logic in reset",
+                       bev_tvalid, core_fall_edge + 1));
+      end
+      if (core_sync_n === 1'b0 && bev_tvalid === 1'b1 && bev_tready) begin
+        fail($sformatf("BEV beat counted at edge E%0d after rst_core_n fell, with the core logic in reset",
+                       core_fall_edge + 1));
       end
       hold_pending = 1'b0;
+      if (readout_flush) begin
+        readout_flush = 1'b0;
+        readout_head  = readout_tail;
+        beat_index    = 0;
+        beat_reports  = 0;
+      end
       return;
     end
     if (core_checks_on && $isunknown(bev_tvalid)) begin
@@ -462,25 +581,70 @@ module stayla_dsl_tb;
   // ==========================================================================
   // Register port monitor
   // ==========================================================================
+  // Request as sampled at each clk_reg edge, and the acknowledge it has had
+  logic req_at_edge   = 1'b0;
+  logic wait_at_edge  = 1'b0;
+  int   req_low_edges = 0;
+  logic ack_given     = 1'b0;     // the request now held has been acknowledged
+  logic ack_cut       = 1'b0;     // and a register reset has reached the port since
+  int   ack_rises     = 0;
+  int   ack_returns   = 0;
+
+  always @(posedge clk_reg) begin
+    req_at_edge  = reg_req;
+    wait_at_edge = reg_waiting;
+    if (reg_req) begin
+      req_low_edges = 0;
+    end else begin
+      req_low_edges++;
+      ack_given = 1'b0;
+      ack_cut   = 1'b0;
+    end
+  end
+
   initial begin : register_monitor
     forever begin
       @(negedge clk_reg);
-      if (!rst_reg_n) begin
+      if (reg_sync_n === 1'b0) begin
         if (reg_ack !== 1'b0) begin
-          fail("reg_ack is not 0 while rst_reg_n is low");
+          fail($sformatf("reg_ack is %b at edge %0d after rst_reg_n fell, with the register logic in reset",
+                         reg_ack, reg_fall_edge));
         end
+        ack_cut = ack_given;
       end else if (reg_checks_on) begin
         if ($isunknown(reg_ack)) begin
           fail("reg_ack is unknown");
-        end else if (reg_ack && !ack_before) begin
-          if (reg_waiting) begin
-            reg_waiting = 1'b0;
-            reg_acks++;
-          end else begin
-            fail("reg_ack rose with no access waiting for it");
+        end else begin
+          // An acknowledged request held through a register reset keeps its
+          // acknowledge, back at the first edge out of reset
+          if (ack_cut && req_at_edge && !reg_ack) begin
+            fail("reg_ack is 0 after the register reset, with the acknowledged request still held");
+            ack_cut = 1'b0;
           end
-        end else if (!reg_ack && ack_before && reg_req) begin
-          fail("reg_ack fell while reg_req is still high");
+          if (reg_ack && !ack_before) begin
+            ack_rises++;
+            if (!req_at_edge) begin
+              fail("reg_ack rose at a clk_reg edge with reg_req low, for no pending request");
+            end else if (wait_at_edge) begin
+              reg_waiting = 1'b0;
+              reg_acks++;
+              ack_given = 1'b1;
+              ack_cut   = 1'b0;
+              if (reg_addr == ADDR_STATUS) begin
+                check_status_access(reg_write, reg_wdata, reg_rdata);
+              end
+            end else if (ack_cut) begin
+              ack_returns++;
+              ack_cut = 1'b0;
+            end else begin
+              fail("reg_ack rose with no access waiting for it");
+            end
+          end else if (!reg_ack && ack_before && reg_req) begin
+            fail("reg_ack fell while reg_req is still high");
+          end
+          if (reg_ack && req_low_edges >= 2) begin
+            fail($sformatf("reg_ack is still 1 after %0d edges in a row sampled reg_req low", req_low_edges));
+          end
         end
       end
 
@@ -683,9 +847,7 @@ module stayla_dsl_tb;
     plan_head     = plan_tail;
     plan_offset   = 0;
     gap_left      = 0;
-    readout_head  = readout_tail;
-    beat_index    = 0;
-    beat_reports  = 0;
+    readout_flush = 1'b1;
     ready_check   = 1'b0;
     shadow_core_reset();
   endtask
@@ -729,6 +891,20 @@ module stayla_dsl_tb;
     reg_abort = 1'b0;
   endtask
 
+  // A random instant moves off the clock edges, where either edge could catch the reset
+  task automatic clear_of_edges();
+    real    now_ns;
+    longint now;
+    now_ns = $realtime;
+    now    = longint'(now_ns * 1000.0);
+    while (core_period_ps == 0
+           || (now - core_edge_ps) % core_period_ps == 0
+           || (now - reg_edge_ps) % longint'(REG_PERIOD * 1000.0) == 0) begin
+      #(0.001);
+      now++;
+    end
+  endtask
+
   // Both at one instant, each released after its own minimum; a tile given
   // here is offered from the first cycle after the core release
   task automatic both_reset_pulse(input int tile);
@@ -769,6 +945,9 @@ module stayla_dsl_tb;
         fail($sformatf("time-out: %0d tiles not streamed, %0d tiles not read out (beat %0d)",
                        plan_tail - plan_head, readout_tail - readout_head, beat_index));
         flush_core_side();
+        readout_flush = 1'b0;
+        readout_head  = readout_tail;
+        beat_index    = 0;
         return;
       end
     end
@@ -953,7 +1132,8 @@ module stayla_dsl_tb;
     start_tile(0, 1'b0);
     wait_idle();
 
-    // Reset in mid-stream; the pixel offered in that cycle must not be taken
+    // Reset in mid-stream; pixels taken at the two edges before the reset
+    // reaches the core logic are discarded, and the tile runs again whole
     enqueue_tile(1);
     wait_pixels(20);
     if (pix_tvalid !== 1'b1) begin
@@ -964,7 +1144,8 @@ module stayla_dsl_tb;
     release_core_reset(4);
     wait_idle();
 
-    // Reset in mid-readout, with a beat offered in that cycle
+    // Reset in mid-readout, with a beat offered in that cycle; beats go on
+    // up to the second edge and then stop
     enqueue_tile(2);
     wait_beats(100);
     if (bev_tvalid !== 1'b1) begin
@@ -1202,6 +1383,7 @@ module stayla_dsl_tb;
         begin
           core_cycles(draw_main(1500));
           #(real'(draw_main(600)) / 1000.0);
+          clear_of_edges();
           both_reset_pulse(1 + round % 3);
         end
       join
@@ -1293,13 +1475,11 @@ module stayla_dsl_tb;
   logic   sat_untimed      = 1'b0;   // clamps of a tile with contention may still land
   logic   sat_unknown      = 1'b0;
   logic   sat_cleared      = 1'b0;   // a clear met untimed clamps
-  logic   sat_reset        = 1'b0;
   int     sat_exact_edge   = -1;     // planned access edge of the request in flight
   int     sat_request_edge = 0;
   int     sat_checked      = 0;
   int     sat_exact        = 0;
   int     sat_skipped      = 0;
-  logic   sat_ack_before   = 1'b0;
   longint core_edge_ps     = 0;
   longint core_period_ps   = 0;
   longint reg_edge_ps      = 0;
@@ -1333,10 +1513,6 @@ module stayla_dsl_tb;
     reg_edge_ps = longint'(now_ns * 1000.0);
   end
 
-  always @(negedge rst_core_n) begin
-    sat_reset = 1'b1;
-  end
-
   always @(posedge reg_req) begin
     sat_request_edge = core_edge;
   end
@@ -1357,8 +1533,7 @@ module stayla_dsl_tb;
     slot = edge_number % HISTORY;
 
     // State after this edge
-    if (!rst_core_n || sat_reset) begin
-      sat_reset   = 1'b0;
+    if (core_sync_n !== 1'b1) begin
       sat_hit     = 1'b0;
       sat_pending = 1'b0;
       sat_value   = 1'b0;
@@ -1482,16 +1657,6 @@ module stayla_dsl_tb;
                                          : $sformatf("over edges %0d to %0d", first, last)));
     end
   endtask
-
-  initial begin : saturation_monitor
-    forever begin
-      @(negedge clk_reg);
-      if (rst_reg_n && reg_checks_on && reg_ack === 1'b1 && !sat_ack_before && reg_addr == ADDR_STATUS) begin
-        check_status_access(reg_write, reg_wdata, reg_rdata);
-      end
-      sat_ack_before = (reg_ack === 1'b1);
-    end
-  end
 
   // Access edge of a request raised after the clk_reg edge `wait_edges`
   // ahead of the last one, or -1 where a clk_core edge lies too close
