@@ -70,7 +70,8 @@
       "+test=reset_reg",
       "+test=reset_both",
       "+test=reg_late",
-      "+test=saturation"
+      "+test=saturation",
+      "+test=reset_hold"
     ]
   },
   "spec": "doc/spec.rst",

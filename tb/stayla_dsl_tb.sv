@@ -38,6 +38,8 @@ module stayla_dsl_tb;
   localparam logic [11:0] ADDR_STATUS      = 12'h001;
   localparam logic [11:0] ADDR_CELL_PITCH  = 12'h002;
   localparam logic [11:0] ADDR_TILE_ORIGIN = 12'h003;
+  localparam logic [11:0] ADDR_CAM_ORIGIN1 = 12'h005;
+  localparam logic [11:0] ADDR_CAM_ORIGIN2 = 12'h006;
   localparam logic [11:0] ADDR_CAM_ORIGIN3 = 12'h007;
   localparam logic [11:0] ADDR_RAY         = 12'h400;
   localparam logic [31:0] ID_VALUE         = 32'h44534C03;
@@ -1875,6 +1877,305 @@ module stayla_dsl_tb;
   endtask
 
   // ==========================================================================
+  // Requests held through a register reset
+  // ==========================================================================
+  localparam int          DROP_EDGES  = 10;      // release edges swept before the held request drops
+  localparam int          LEAD_EDGES  = 7;       // clk_reg edges swept from a request to the reset
+  localparam int          FLIGHT_MIN  = 16;      // of 4 x LEAD_EDGES, still in flight at the reset
+  localparam int          HELD_COLUMN = 960;
+  localparam logic [31:0] STATUS_IDLE = 32'h1;
+  localparam logic [31:0] STATUS_SET  = 32'h5;
+
+  int raw_release_rises = 0;
+
+  function automatic string reset_name(input logic with_core);
+    string name;
+    name = with_core ? "both resets" : "register reset";
+    return name;
+  endfunction
+
+  function automatic string access_name(input logic write);
+    string name;
+    name = write ? "write" : "read";
+    return name;
+  endfunction
+
+  // Raised DRIVE after the next clk_reg edge, then held by the requester
+  task automatic raise_held(input logic write, input logic [11:0] address, input logic [31:0] data);
+    @(posedge clk_reg);
+    #(DRIVE);
+    reg_waiting = 1'b1;
+    reg_req     = 1'b1;
+    reg_write   = write;
+    reg_addr    = address;
+    reg_wdata   = data;
+  endtask
+
+  // reg_ack as the requester sees it, at the falling edges of clk_reg
+  task automatic await_ack(input logic level, input string what, output logic seen);
+    seen = 1'b0;
+    for (int waited = 0; waited <= ACK_LIMIT; waited++) begin
+      @(negedge clk_reg);
+      if (reg_ack === level) begin
+        seen = 1'b1;
+        return;
+      end
+    end
+    fail($sformatf("reg_ack not %0d within %0d clk_reg cycles: %s", level, ACK_LIMIT, what));
+    reg_req     = 1'b0;
+    reg_waiting = 1'b0;
+  endtask
+
+  // The fields of another write go on the pins as the request drops
+  task automatic drop_held(input logic [11:0] stray_address, input logic [31:0] stray_data);
+    reg_req   = 1'b0;
+    reg_write = 1'b1;
+    reg_addr  = stray_address;
+    reg_wdata = stray_data;
+  endtask
+
+  // Minimum register reset from DRIVE after a clk_reg edge, with a minimum
+  // core reset at the same instant when asked; the request is left alone
+  task automatic held_reset(input logic with_core);
+    @(posedge clk_reg);
+    #(DRIVE);
+    rst_reg_n = 1'b0;
+    if (with_core) begin
+      rst_core_n = 1'b0;
+      flush_core_side();
+    end
+    fork
+      begin
+        repeat (4) @(posedge clk_reg);
+        #(DRIVE);
+        rst_reg_n = 1'b1;
+        raw_release_rises = ack_rises;
+      end
+      if (with_core) begin
+        release_core_reset(4);
+      end
+    join
+  endtask
+
+  task automatic read_check(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] rdata;
+    logic        done;
+    reg_access(1'b0, address, '0, 1'b0, 0, rdata, done);
+    if (!done || rdata !== expected) begin
+      fail($sformatf("%s: 0x%03h reads %h (done %0d), expected %h", what, address, rdata, done, expected));
+    end
+  endtask
+
+  // Held write A, stray fields at the drop, then access B
+  // With both resets A targets a camera origin, so that a repeat of A shows
+  // against the reset value.
+  task automatic held_ack_case(input int drop_edge, input logic read_next, input logic with_core);
+    logic [11:0] held_address;
+    logic [11:0] stray_address;
+    logic [11:0] next_address;
+    logic [31:0] held_data;
+    logic [31:0] stray_data;
+    logic [31:0] next_data;
+    logic [31:0] rdata;
+    logic        seen;
+    logic        done;
+    int          acks;
+    int          rises;
+    string       what;
+
+    what = $sformatf("%s, drop after edge %0d, %s next", reset_name(with_core), drop_edge, access_name(!read_next));
+    held_address  = with_core ? ADDR_CAM_ORIGIN1 : ADDR_RAY + 12'(HELD_COLUMN);
+    stray_address = with_core ? ADDR_CAM_ORIGIN2 : ADDR_RAY + 12'(HELD_COLUMN + 1);
+    next_address  = with_core && !read_next ? ADDR_CAM_ORIGIN3 : ADDR_RAY + 12'(HELD_COLUMN + 2);
+    held_data     = {8'hA0, 8'(drop_edge), 8'(read_next), 8'(with_core)};
+    stray_data    = {8'h5E, 8'(drop_edge), 16'hD00D};
+    next_data     = {8'hB0, 8'(drop_edge), 8'(read_next), 8'(with_core)};
+
+    // Known contents, and ID read last so that stale read data shows
+    reg_write_now(stray_address, {8'h11, 8'(drop_edge), 16'h2233});
+    reg_write_now(next_address, {8'h44, 8'(drop_edge), 16'h5566});
+    reg_read_expect(ADDR_ID, ID_VALUE, '1);
+
+    raise_held(1'b1, held_address, held_data);
+    await_ack(1'b1, {what, ", write A"}, seen);
+    if (!seen) begin
+      return;
+    end
+    shadow_set(held_address, held_data);
+    held_reset(with_core);
+    if (with_core) begin
+      shadow_core_reset();
+    end
+
+    repeat (drop_edge) @(posedge clk_reg);
+    #(DRIVE);
+    drop_held(stray_address, stray_data);
+    await_ack(1'b0, {what, ", drop of A"}, seen);
+
+    // B raised DRIVE after the next edge
+    acks  = reg_acks;
+    rises = ack_rises;
+    reg_access(!read_next, next_address, next_data, 1'b0, 0, rdata, done);
+    if (!done || reg_acks != acks + 1 || ack_rises != rises + 1) begin
+      fail($sformatf("%s: access B done %0d with %0d acknowledges and %0d rises of reg_ack, expected one",
+                     what, done, reg_acks - acks, ack_rises - rises));
+    end
+    if (read_next) begin
+      if (rdata !== shadow_value[shadow_index(next_address)]) begin
+        fail($sformatf("%s: read B of 0x%03h returned %h, expected %h", what, next_address, rdata,
+                       shadow_value[shadow_index(next_address)]));
+      end
+    end else begin
+      shadow_set(next_address, next_data);
+    end
+
+    // B in place, no access from the stray fields, A not performed again
+    read_check(next_address, shadow_value[shadow_index(next_address)], {what, ", B read back"});
+    read_check(stray_address, shadow_value[shadow_index(stray_address)], {what, ", register named by the stray fields"});
+    read_check(held_address, shadow_value[shadow_index(held_address)], {what, ", register of the held write A"});
+  endtask
+
+  // Request in flight at the reset, held through it
+  task automatic held_flight_case(input int lead, input logic write, input logic with_core, output logic in_flight);
+    logic [11:0] address;
+    logic [11:0] stray_address;
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [31:0] rdata;
+    logic        seen;
+    int          acks;
+    int          rises;
+    string       what;
+
+    what = $sformatf("%s, %s raised %0d edges before the reset", reset_name(with_core), access_name(write), lead + 1);
+    address       = ADDR_RAY + 12'(HELD_COLUMN + 8 + 2 * lead);
+    stray_address = address + 12'd1;
+    data          = {8'hC0, 8'(lead), 8'(write), 8'(with_core)};
+    reg_write_now(address, {8'h77, 8'(lead), 8'(write), 8'(with_core)});
+    reg_write_now(stray_address, {8'h66, 8'(lead), 8'(write), 8'(with_core)});
+    reg_read_expect(ADDR_ID, ID_VALUE, '1);
+    expected = write ? data : shadow_value[shadow_index(address)];
+
+    acks  = reg_acks;
+    rises = ack_rises;
+    raise_held(write, address, data);
+    repeat (lead) @(posedge clk_reg);
+    fork
+      held_reset(with_core);
+      begin
+        wait (!rst_reg_n);
+        in_flight = (reg_ack !== 1'b1 && ack_rises == rises);
+      end
+    join
+
+    await_ack(1'b1, what, seen);
+    rdata = reg_rdata;
+    @(posedge clk_reg);
+    #(DRIVE);
+    drop_held(stray_address, ~data);
+    await_ack(1'b0, {what, ", drop"}, seen);
+    if (ack_rises != raw_release_rises + 1 || reg_acks != acks + 1) begin
+      fail($sformatf("%s: %0d rises of reg_ack after the release and %0d acknowledges, expected one",
+                     what, ack_rises - raw_release_rises, reg_acks - acks));
+    end
+    if (write) begin
+      shadow_set(address, data);
+    end else if (rdata !== expected) begin
+      fail($sformatf("%s: read of 0x%03h returned %h, expected %h", what, address, rdata, expected));
+    end
+    read_check(address, expected, what);
+    read_check(stray_address, shadow_value[shadow_index(stray_address)], {what, ", register named after the drop"});
+  endtask
+
+  // Clear of SATURATED held while a clamp sets the flag
+  task automatic held_status_clear(input int drop_edge);
+    int   pixel;
+    int   delay;
+    int   set_edge;
+    int   fall_edge;
+    int   rise_edge;
+    logic seen;
+
+    start_tile(0, 1'b0);
+    wait_idle();
+    reg_read_expect(ADDR_STATUS, STATUS_SET, '1);
+
+    // Tile 1 sets the flag at one edge, counted from its first pixel
+    start_tile(1, 1'b0);
+    wait_pixels(1);
+    first_clamp(1, pixel, delay);
+    set_edge = tile_first_edge[1] + 4 * pixel + delay;
+
+    raise_held(1'b1, ADDR_STATUS, SATURATED);
+    await_ack(1'b1, "clear of SATURATED", seen);
+    if (!seen || core_edge > set_edge - 40) begin
+      fail($sformatf("clear of SATURATED acknowledged at edge %0d, too close to the set edge %0d", core_edge, set_edge));
+      return;
+    end
+    wait (core_edge == set_edge - 16);
+    fork
+      held_reset(1'b0);
+      begin
+        wait (!rst_reg_n);
+        fall_edge = core_edge;
+        wait (rst_reg_n);
+        rise_edge = core_edge;
+      end
+    join
+    if (fall_edge >= set_edge || rise_edge < set_edge) begin
+      fail($sformatf("register reset from edge %0d to %0d misses the set edge %0d", fall_edge, rise_edge, set_edge));
+    end
+
+    repeat (drop_edge) @(posedge clk_reg);
+    #(DRIVE);
+    reg_req = 1'b0;
+    await_ack(1'b0, "drop of the clear", seen);
+    wait_idle();
+    read_check(ADDR_STATUS, STATUS_SET, $sformatf("STATUS after a clear held through a register reset, drop after edge %0d",
+                                                 drop_edge));
+    reg_write_now(ADDR_STATUS, SATURATED);
+    reg_read_expect(ADDR_STATUS, STATUS_IDLE, '1);
+  endtask
+
+  task automatic test_reset_hold();
+    logic in_flight;
+    int   flights;
+
+    startup();
+
+    // Acknowledged request held, dropped after each release edge
+    for (int drop_edge = 1; drop_edge <= DROP_EDGES; drop_edge++) begin
+      held_ack_case(drop_edge, 1'b0, 1'b0);
+      held_ack_case(drop_edge, 1'b1, 1'b0);
+      held_ack_case(drop_edge, 1'b0, 1'b1);
+      held_ack_case(drop_edge, 1'b1, 1'b1);
+    end
+    core_cycles(RESET_READY_EDGE);
+    check_registers();
+
+    // Request in flight at the reset, held through it
+    flights = 0;
+    for (int lead = 0; lead < LEAD_EDGES; lead++) begin
+      for (int variant = 0; variant < 4; variant++) begin
+        held_flight_case(lead, variant[0], variant[1], in_flight);
+        flights += int'(in_flight);
+      end
+    end
+    $display("held requests in flight at the register reset: %0d of %0d", flights, 4 * LEAD_EDGES);
+    if (flights < FLIGHT_MIN) begin
+      fail($sformatf("only %0d requests were still in flight when the register reset asserted", flights));
+    end
+    core_cycles(RESET_READY_EDGE);
+    check_registers();
+
+    // Clear of SATURATED held through the reset
+    held_status_clear(2);
+    held_status_clear(5);
+    held_status_clear(8);
+    $display("held acknowledges back after a register reset: %0d", ack_returns);
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
   initial begin : main
@@ -1934,6 +2235,7 @@ module stayla_dsl_tb;
       "reset_both":   test_reset_both();
       "reg_late":     test_reg_late();
       "saturation":   test_saturation();
+      "reset_hold":   test_reset_hold();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -329,6 +329,12 @@ def saturation():
     return tiles
 
 
+def reset_hold():
+    # Flag set by the loud tile, then the tile with one set edge
+    tiles = saturation()
+    return [tiles[0], tiles[3]]
+
+
 def default_rays(rng, columns):
     return {column: (rng.randint(1000, ONE), rng.randint(0, 8000)) for column in columns}
 
@@ -393,6 +399,7 @@ TESTS = {
     "reset_both": reset_both,
     "reg_late": reg_late,
     "saturation": saturation,
+    "reset_hold": reset_hold,
 }
 
 
