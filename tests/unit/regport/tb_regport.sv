@@ -310,34 +310,156 @@ module tb_regport;
   // Monitors
   // ==========================================================================
 
-  // Acknowledge only for a raised, unanswered request, never in reset
+  // Request as sampled at each clk_reg edge
+  int req_low_edges = 0;
+
+  always @(posedge clk_reg) begin
+    req_low_edges = reg_req ? 0 : req_low_edges + 1;
+  end
+
+  // Acknowledge only for a raised, unanswered request, or back at the release
+  // for an acknowledged request held through a register reset
   bit expect_ack = 1'b0;
+  bit ack_held   = 1'b0;
+  bit ack_cut    = 1'b0;
+  int ack_rises  = 0;
 
   always @(posedge reg_ack) begin
-    if (!reg_req || !expect_ack) fail("spurious reg_ack");
-    if (!rst_reg_n) fail("reg_ack rose in register reset");
+    ack_rises++;
+    if (!reg_req) begin
+      fail("reg_ack rose with reg_req low");
+    end else if (expect_ack) begin
+      ack_held = 1'b1;
+    end else if (!ack_cut) begin
+      fail("spurious reg_ack");
+    end
+    ack_cut = 1'b0;
   end
 
-  always @(negedge rst_reg_n) begin
+  always @(negedge reg_req) begin
+    ack_held = 1'b0;
+    ack_cut  = 1'b0;
+  end
+
+  always @(negedge reg_rst_n) begin
+    ack_cut = ack_held;
+  end
+
+  always @(posedge reg_rst_n) begin
     #1;
-    if (reg_ack) fail("reg_ack high after register reset asserted");
-    if (reg_rst_n) fail("register reset did not assert at once");
+    if (ack_cut && reg_req) fail("reg_ack not back at the register reset release, with the acknowledged request held");
   end
 
-  always @(negedge rst_core_n) begin
+  // reg_ack is 0 in register reset and falls at the second edge that samples
+  // reg_req low
+  always @(posedge clk_reg) begin
     #1;
-    if (core_rst_n) fail("core reset did not assert at once");
+    if (reg_ack && !reg_rst_n) fail("reg_ack high with the synchronized register reset low");
+    if (reg_ack && req_low_edges >= 2) fail("reg_ack still high two edges after reg_req was sampled low");
   end
 
-  // Release on the second edge after the raw reset rises
-  // A rise in the same time step as a clock edge may count that edge or not,
-  // so only the later bound is checked then.
   realtime core_edge_time = 0.0;
   realtime reg_edge_time  = 0.0;
 
   always @(posedge clk_core) core_edge_time = $realtime;
   always @(posedge clk_reg)  reg_edge_time  = $realtime;
 
+  // The synchronized resets and reg_ack change only at an edge of their clock
+  bit reg_timing_on = 1'b0;
+
+  always @(negedge reg_rst_n) reg_timing_on = 1'b1;
+
+  always @(core_rst_n) begin
+    if ($realtime > 0.0 && $realtime != core_edge_time) fail("synchronized core reset changed off a clk_core edge");
+  end
+
+  always @(reg_rst_n) begin
+    if ($realtime > 0.0 && $realtime != reg_edge_time) fail("synchronized register reset changed off a clk_reg edge");
+  end
+
+  always @(reg_ack) begin
+    if (reg_timing_on && $realtime != reg_edge_time) fail("reg_ack changed off a clk_reg edge");
+  end
+
+  // Assertion on the second edge after the raw reset falls
+  // A fall in the same time step as a clock edge may count that edge or not,
+  // so only the later bound is checked then.
+  always @(negedge rst_core_n) begin
+    realtime fall;
+    bit      coincident;
+    fall       = $realtime;
+    coincident = (core_edge_time == fall);
+    @(posedge clk_core);
+    coincident = coincident || (core_edge_time == fall);
+    #1;
+    if (!rst_core_n && !core_rst_n && !coincident) fail("core reset asserted on the first edge");
+    @(posedge clk_core);
+    if (coincident) @(posedge clk_core);
+    #1;
+    if (!rst_core_n && core_rst_n) fail("core reset not asserted on the second edge");
+  end
+
+  always @(negedge rst_reg_n) begin
+    realtime fall;
+    bit      coincident;
+    fall       = $realtime;
+    coincident = (reg_edge_time == fall);
+    @(posedge clk_reg);
+    coincident = coincident || (reg_edge_time == fall);
+    #1;
+    if (!rst_reg_n && !reg_rst_n && !coincident) fail("register reset asserted on the first edge");
+    @(posedge clk_reg);
+    if (coincident) @(posedge clk_reg);
+    #1;
+    if (!rst_reg_n && reg_rst_n) fail("register reset not asserted on the second edge");
+  end
+
+  // As many edges in reset as the raw reset was low, and at least three,
+  // counted from the first assertion after power-up
+  bit core_counted     = 1'b0;
+  bit reg_counted      = 1'b0;
+  int core_raw_edges   = 0;
+  int core_reset_edges = 0;
+  int reg_raw_edges    = 0;
+  int reg_reset_edges  = 0;
+
+  always @(negedge rst_core_n) begin
+    core_counted     = 1'b1;
+    core_raw_edges   = 0;
+    core_reset_edges = 0;
+  end
+
+  always @(negedge rst_reg_n) begin
+    reg_counted     = 1'b1;
+    reg_raw_edges   = 0;
+    reg_reset_edges = 0;
+  end
+
+  always @(posedge clk_core) begin
+    core_raw_edges   += int'(rst_core_n === 1'b0);
+    core_reset_edges += int'(core_rst_n === 1'b0);
+  end
+
+  always @(posedge clk_reg) begin
+    reg_raw_edges   += int'(rst_reg_n === 1'b0);
+    reg_reset_edges += int'(reg_rst_n === 1'b0);
+  end
+
+  always @(posedge core_rst_n) begin
+    if (core_counted && (core_reset_edges != core_raw_edges || core_reset_edges < 3)) begin
+      fail($sformatf("core logic in reset at %0d edges for %0d edges of raw reset", core_reset_edges, core_raw_edges));
+    end
+  end
+
+  always @(posedge reg_rst_n) begin
+    if (reg_counted && (reg_reset_edges != reg_raw_edges || reg_reset_edges < 3)) begin
+      fail($sformatf("register logic in reset at %0d edges for %0d edges of raw reset", reg_reset_edges, reg_raw_edges));
+    end
+  end
+
+  // Release on the second edge after the raw reset rises
+  // A rise in the same time step as a clock edge may count that edge or not,
+  // so only the later bound is checked then.
   always @(posedge rst_core_n) begin
     realtime rise;
     bit      coincident;
@@ -755,8 +877,9 @@ module tb_regport;
 
   // Register reset alone at a given point of a handshake
   // A holding requester keeps reg_req through the reset; otherwise it drops it
-  // and starts a different access in the first cycle after the release
-  task automatic test_reg_reset_in_handshake(input int delay_ps, input bit hold_request);
+  // and starts a different access in the first cycle after the release. The
+  // drop comes at the first edge at which it sees the reset, or with the reset.
+  task automatic test_reg_reset_in_handshake(input int delay_ps, input bit hold_request, input bit drop_with_reset = 1'b0);
     logic [11:0] addr;
     logic [11:0] next_addr;
     logic [31:0] wdata;
@@ -777,6 +900,10 @@ module tb_regport;
     fork
       begin
         #(delay_ps);
+        if (drop_with_reset && !reg_ack) begin
+          reg_req    = 1'b0;
+          expect_ack = 1'b0;
+        end
         reg_reset_pulse();
       end
       begin
@@ -803,6 +930,67 @@ module tb_regport;
     end
     read_register(addr, rdata);
     check_all("register reset in handshake");
+  endtask
+
+  // Write acknowledged and held through a register reset, alone or with a
+  // core reset, then dropped after edge k of the release with the fields of
+  // a stray write on the pins; the next access follows once reg_ack is low.
+  // With the core reset the held write targets a configuration register, so
+  // that a repeat of it shows against the reset value.
+  task automatic test_held_through_reset(input int drop_edge, input bit with_core, input bit read_next);
+    logic [11:0] held_addr;
+    logic [11:0] stray_addr;
+    logic [11:0] next_addr;
+    logic [31:0] held_wdata;
+    logic [31:0] rdata;
+    bit          acked;
+    int          rises;
+
+    held_addr  = with_core ? 12'h005 : {2'b01, 10'(900 + drop_edge)};
+    stray_addr = with_core ? 12'h006 : {2'b01, 10'(920 + drop_edge)};
+    next_addr  = with_core && !read_next ? 12'h007 : {2'b01, 10'(940 + drop_edge)};
+    held_wdata = $urandom;
+    late_inputs = 1'b0;
+    randomize_status();
+    write_register(stray_addr, $urandom);
+    read_register(12'h000, rdata);
+
+    @(posedge clk_reg);
+    raise(1'b1, held_addr, held_wdata);
+    wait_ack(1'b0, acked);
+    check_ack(1'b1, held_addr, held_wdata, core_resets, 32'd0, "held through reset");
+    #($urandom_range(int'(REG_PERIOD) * 2, 0));
+    fork
+      reg_reset_pulse();
+      if (with_core) begin
+        #($urandom_range(2000, 0));
+        core_reset_pulse();
+      end
+    join
+    wait (rst_core_n);
+
+    // Edge k of the release, counted from the first edge after the raw rise
+    repeat (drop_edge) @(posedge clk_reg);
+    #40;
+    reg_req   = 1'b0;
+    reg_write = 1'b1;
+    reg_addr  = stray_addr;
+    reg_wdata = ~held_wdata;
+    wait_ack_low();
+
+    rises = ack_rises;
+    if (read_next) begin
+      read_register(next_addr, rdata);
+    end else begin
+      write_register(next_addr, $urandom);
+    end
+    if (ack_rises != rises + 1) begin
+      fail($sformatf("held through reset, drop after edge %0d: next access got %0d rises of reg_ack", drop_edge,
+                     ack_rises - rises));
+    end
+    read_register(held_addr, rdata);
+    read_register(stray_addr, rdata);
+    check_all($sformatf("held through reset, drop after edge %0d", drop_edge));
   endtask
 
   // Core reset alone at a given point of a handshake, requester waits
@@ -892,14 +1080,17 @@ module tb_regport;
   endtask
 
   // Access pending through a core reset, performed as soon as it ends
+  // The reset reaches the core logic two to three clk_core edges after it
+  // asserts, so it asserts before req_int rises and is in force when the
+  // synchronized request arrives.
   task automatic test_access_after_core_reset();
     logic [31:0] rdata;
     logic [31:0] value;
     value = $urandom;
     fork
       begin
-        @(posedge req_int);
-        #($urandom_range(1500, 0));
+        @(posedge u_port.launch);
+        #($urandom_range(4000, 3000));
         core_reset_pulse();
       end
       write_register(12'h007, value);
@@ -968,6 +1159,18 @@ module tb_regport;
 
     for (int delay = 0; delay < 45000; delay += 1500) begin
       test_both_resets(delay + $urandom_range(1499, 0));
+    end
+
+    // Register reset with the request dropped as it asserts
+    for (int delay = 0; delay < 40000; delay += 1250) begin
+      test_reg_reset_in_handshake(delay + $urandom_range(1249, 0), 1'b0, 1'b1);
+    end
+
+    // Acknowledged request held through the reset, dropped after each release edge
+    for (int drop_edge = 1; drop_edge <= 10; drop_edge++) begin
+      for (int variant = 0; variant < 4; variant++) begin
+        test_held_through_reset(drop_edge, variant[0], variant[1]);
+      end
     end
 
     for (int trial = 0; trial < 10; trial++) begin
