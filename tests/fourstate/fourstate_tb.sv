@@ -99,11 +99,13 @@ module fourstate_tb;
   always @(posedge clk_core) core_edges++;
 
   // Both raw resets fall together, off any clock edge, and each rises at a
-  // falling edge of its own clock after its minimum length.
+  // falling edge of its own clock after its minimum length. The synchronized
+  // reset reaches the output gates at the second edge after the fall.
   task automatic reset_core();
     rst_core_n    = 1'b0;
+    repeat (2) @(posedge clk_core);
     core_in_reset = 1'b1;
-    repeat (RESET_EDGES) @(posedge clk_core);
+    repeat (RESET_EDGES - 2) @(posedge clk_core);
     @(negedge clk_core);
     rst_core_n    = 1'b1;
     core_in_reset = 1'b0;
@@ -114,8 +116,9 @@ module fourstate_tb;
 
   task automatic reset_reg();
     rst_reg_n    = 1'b0;
+    repeat (2) @(posedge clk_reg);
     reg_in_reset = 1'b1;
-    repeat (RESET_EDGES) @(posedge clk_reg);
+    repeat (RESET_EDGES - 2) @(posedge clk_reg);
     @(negedge clk_reg);
     rst_reg_n    = 1'b1;
     reg_in_reset = 1'b0;
@@ -130,10 +133,11 @@ module fourstate_tb;
   int  beats     = 0;
   bit  last_seen = 1'b0;
 
-  // Ports that are gated by the synchronized reset must read 0 while the raw
-  // reset is low, even before any clock has cleared the flops behind them.
-  // Checks run a quarter period after the falling edge, where the stimulus
-  // changes, so that the cells' zero-delay updates have settled.
+  // Ports that are gated by the synchronized reset must read 0 from the
+  // second edge after the raw reset falls, while the flops behind them are
+  // still unknown until the next edge. Checks run a quarter period after the
+  // falling edge, where the stimulus changes, so that the cells' zero-delay
+  // updates have settled.
   always @(negedge clk_core) begin
     #(CORE_HALF / 2);
     if (core_in_reset && (pix_tready !== 1'b0 || bev_tvalid !== 1'b0)) begin
@@ -267,7 +271,7 @@ module fourstate_tb;
     $display("fourstate: pix_tready first sampled 1 at edge R%0d", core_edges - core_release + 1);
 
     reg_access(1'b0, 12'h000, 32'd0, read_data);
-    if (read_data !== 32'h4453_4C02) begin
+    if (read_data !== 32'h4453_4C03) begin
       fail("ID", $sformatf("ID reads %h", read_data));
     end
 
