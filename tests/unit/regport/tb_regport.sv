@@ -347,7 +347,7 @@ module tb_regport;
 
   always @(posedge reg_rst_n) begin
     #1;
-    if (ack_cut && reg_req) fail("reg_ack not back at the register reset release, with the acknowledged request held");
+    if (ack_cut && reg_req && !reg_ack) fail("reg_ack not back at the register reset release, with the acknowledged request held");
   end
 
   // reg_ack is 0 in register reset and falls at the second edge that samples
@@ -879,22 +879,29 @@ module tb_regport;
   // A holding requester keeps reg_req through the reset; otherwise it drops it
   // and starts a different access in the first cycle after the release. The
   // drop comes at the first edge at which it sees the reset, or with the reset.
+  // A holding requester also reads, which shows an acknowledge given without
+  // the access.
   task automatic test_reg_reset_in_handshake(input int delay_ps, input bit hold_request, input bit drop_with_reset = 1'b0);
     logic [11:0] addr;
     logic [11:0] next_addr;
     logic [31:0] wdata;
     logic [31:0] next_wdata;
     logic [31:0] rdata;
+    logic [31:0] value_before;
+    logic        write;
     bit          acked;
     int          resets_before;
 
     addr  = random_mapped_address();
     wdata = $urandom;
+    write = hold_request ? 1'($urandom) : 1'b1;
     resets_before = core_resets;
+    value_before  = model_value(addr);
     late_inputs = 1'($urandom);
+    randomize_status();
     @(posedge clk_reg);
-    raise(1'b1, addr, wdata);
-    aborted_valid = 1'b1;
+    raise(write, addr, wdata);
+    aborted_valid = write;
     aborted_addr  = addr;
     aborted_wdata = wdata;
     fork
@@ -909,7 +916,7 @@ module tb_regport;
       begin
         wait_ack(!hold_request, acked);
         if (acked) begin
-          check_ack(1'b1, addr, wdata, resets_before, 32'd0, "register reset in handshake");
+          check_ack(write, addr, wdata, resets_before, value_before, "register reset in handshake");
           aborted_valid = 1'b0;
           release_request();
           wait_ack_low();
@@ -917,7 +924,7 @@ module tb_regport;
       end
     join
 
-    if (!acked) begin
+    if (!acked && write) begin
       open_write(addr, wdata);
     end
     wait (rst_reg_n);
