@@ -38,6 +38,8 @@ module stayla_dsl_tb;
   localparam logic [11:0] ADDR_STATUS      = 12'h001;
   localparam logic [11:0] ADDR_CELL_PITCH  = 12'h002;
   localparam logic [11:0] ADDR_TILE_ORIGIN = 12'h003;
+  localparam logic [11:0] ADDR_CAM_ORIGIN1 = 12'h005;
+  localparam logic [11:0] ADDR_CAM_ORIGIN2 = 12'h006;
   localparam logic [11:0] ADDR_CAM_ORIGIN3 = 12'h007;
   localparam logic [11:0] ADDR_RAY         = 12'h400;
   localparam logic [31:0] ID_VALUE         = 32'h44534C03;
@@ -262,6 +264,100 @@ module stayla_dsl_tb;
   end
 
   // ==========================================================================
+  // Reset reference and output timing
+  // ==========================================================================
+  // Each raw reset passes two flops of its own clock, so the logic of a
+  // domain is in reset from the third edge after the raw reset falls up to
+  // the second edge after it rises. The reference stays unknown until two
+  // edges have sampled the raw reset.
+  logic core_stage_n   = 1'bx;
+  logic core_sync_n    = 1'bx;
+  logic reg_stage_n    = 1'bx;
+  logic reg_sync_n     = 1'bx;
+  int   core_fall_edge = 0;
+  int   reg_fall_edge  = 0;
+  real  core_edge_ns   = -1.0;
+  real  reg_edge_ns    = -1.0;
+  real  core_raw_ns    = -2.0;
+  real  reg_raw_ns     = -2.0;
+  logic core_timing_on = 1'b0;
+  logic reg_timing_on  = 1'b0;
+
+  always @(posedge clk_core) begin
+    core_edge_ns = $realtime;
+    if (core_raw_ns == core_edge_ns) begin
+      fail("rst_core_n changed in the time step of a clk_core edge");
+    end
+    core_sync_n  = core_stage_n;
+    core_stage_n = rst_core_n;
+    core_fall_edge++;
+  end
+
+  always @(posedge clk_reg) begin
+    reg_edge_ns = $realtime;
+    if (reg_raw_ns == reg_edge_ns) begin
+      fail("rst_reg_n changed in the time step of a clk_reg edge");
+    end
+    reg_sync_n  = reg_stage_n;
+    reg_stage_n = rst_reg_n;
+    reg_fall_edge++;
+  end
+
+  // A raw reset that changes at its own clock edge may be caught by either edge
+  always @(rst_core_n) begin
+    core_raw_ns = $realtime;
+    if (core_raw_ns == core_edge_ns) begin
+      fail("rst_core_n changed in the time step of a clk_core edge");
+    end
+    if (!rst_core_n) begin
+      core_fall_edge = 0;
+    end
+  end
+
+  always @(rst_reg_n) begin
+    reg_raw_ns = $realtime;
+    if (reg_raw_ns == reg_edge_ns) begin
+      fail("rst_reg_n changed in the time step of a clk_reg edge");
+    end
+    if (!rst_reg_n) begin
+      reg_fall_edge = 0;
+    end
+  end
+
+  // The outputs are unknown at power-up until the first reset reaches them
+  always @(negedge clk_core) begin
+    if (core_sync_n === 1'b0) begin
+      core_timing_on = 1'b1;
+    end
+  end
+
+  always @(negedge clk_reg) begin
+    if (reg_sync_n === 1'b0) begin
+      reg_timing_on = 1'b1;
+    end
+  end
+
+  // pix_tready and bev_tvalid are flops of clk_core gated by the synchronized
+  // reset, and reg_ack a flop of clk_reg gated the same way, so each change
+  // falls in the time step of a rising edge of its own clock.
+  always @(pix_tready or bev_tvalid) begin
+    real now_ns;
+    now_ns = $realtime;
+    if (core_timing_on && now_ns != core_edge_ns) begin
+      fail($sformatf("pix_tready %b bev_tvalid %b changed %.3f ns after the last clk_core edge",
+                     pix_tready, bev_tvalid, now_ns - core_edge_ns));
+    end
+  end
+
+  always @(reg_ack) begin
+    real now_ns;
+    now_ns = $realtime;
+    if (reg_timing_on && now_ns != reg_edge_ns) begin
+      fail($sformatf("reg_ack %b changed %.3f ns after the last clk_reg edge", reg_ack, now_ns - reg_edge_ns));
+    end
+  end
+
+  // ==========================================================================
   // Pixel driver and pixel-side checks
   // ==========================================================================
   task automatic pixel_taken(input int edge_number);
@@ -289,20 +385,31 @@ module stayla_dsl_tb;
     int offset;
     fired = 1'b0;
 
-    // Reset holds the port closed
+    // Release edges count from the raw reset
     if (!rst_core_n) begin
-      if (pix_tready !== 1'b0) begin
-        fail("pix_tready is not 0 while rst_core_n is low");
-      end
       core_in_reset = 1'b1;
       release_check = 1'b0;
       ready_check   = 1'b0;
-      return;
-    end
-    if (core_in_reset) begin
+    end else if (core_in_reset) begin
       core_in_reset = 1'b0;
       release_check = 1'b1;
       release_edge  = edge_number;
+    end
+
+    // Reset holds the port closed once it reaches the core logic
+    if (core_sync_n === 1'b0) begin
+      if (pix_tready !== 1'b0) begin
+        fail($sformatf("pix_tready is %b at edge E%0d after rst_core_n fell, with the core logic in reset",
+                       pix_tready, core_fall_edge + 1));
+      end
+      if (pix_tvalid && pix_tready === 1'b1) begin
+        fail($sformatf("pixel taken at edge E%0d after rst_core_n fell, with the core logic in reset", core_fall_edge + 1));
+      end
+    end
+
+    // A pixel taken after the raw reset fell is discarded by it
+    if (!rst_core_n || core_sync_n !== 1'b1) begin
+      return;
     end
     if (core_checks_on && $isunknown(pix_tready)) begin
       fail("pix_tready is unknown");
@@ -387,8 +494,9 @@ module stayla_dsl_tb;
   // ==========================================================================
   // BEV sink and beat checks
   // ==========================================================================
-  logic         hold_pending = 1'b0;
-  logic [137:0] hold_word    = '0;
+  logic         hold_pending  = 1'b0;
+  logic [137:0] hold_word     = '0;
+  logic         readout_flush = 1'b0;
 
   task automatic check_beat_side(input int edge_number);
     int           tile;
@@ -396,11 +504,24 @@ module stayla_dsl_tb;
     logic [137:0] seen;
     logic [137:0] expected;
 
-    if (!rst_core_n) begin
-      if (bev_tvalid !== 1'b0) begin
-        fail("bev_tvalid is not 0 while rst_core_n is low");
+    // Beats up to the second edge after the raw reset falls are still sent,
+    // so the expected readout is dropped only when the reset takes hold
+    if (core_sync_n !== 1'b1) begin
+      if (core_sync_n === 1'b0 && bev_tvalid !== 1'b0) begin
+        fail($sformatf("bev_tvalid is %b at edge E%0d after rst_core_n fell, with the core logic in reset",
+                       bev_tvalid, core_fall_edge + 1));
+      end
+      if (core_sync_n === 1'b0 && bev_tvalid === 1'b1 && bev_tready) begin
+        fail($sformatf("BEV beat counted at edge E%0d after rst_core_n fell, with the core logic in reset",
+                       core_fall_edge + 1));
       end
       hold_pending = 1'b0;
+      if (readout_flush) begin
+        readout_flush = 1'b0;
+        readout_head  = readout_tail;
+        beat_index    = 0;
+        beat_reports  = 0;
+      end
       return;
     end
     if (core_checks_on && $isunknown(bev_tvalid)) begin
@@ -462,25 +583,70 @@ module stayla_dsl_tb;
   // ==========================================================================
   // Register port monitor
   // ==========================================================================
+  // Request as sampled at each clk_reg edge, and the acknowledge it has had
+  logic req_at_edge   = 1'b0;
+  logic wait_at_edge  = 1'b0;
+  int   req_low_edges = 0;
+  logic ack_given     = 1'b0;     // the request now held has been acknowledged
+  logic ack_cut       = 1'b0;     // and a register reset has reached the port since
+  int   ack_rises     = 0;
+  int   ack_returns   = 0;
+
+  always @(posedge clk_reg) begin
+    req_at_edge  = reg_req;
+    wait_at_edge = reg_waiting;
+    if (reg_req) begin
+      req_low_edges = 0;
+    end else begin
+      req_low_edges++;
+      ack_given = 1'b0;
+      ack_cut   = 1'b0;
+    end
+  end
+
   initial begin : register_monitor
     forever begin
       @(negedge clk_reg);
-      if (!rst_reg_n) begin
+      if (reg_sync_n === 1'b0) begin
         if (reg_ack !== 1'b0) begin
-          fail("reg_ack is not 0 while rst_reg_n is low");
+          fail($sformatf("reg_ack is %b at edge %0d after rst_reg_n fell, with the register logic in reset",
+                         reg_ack, reg_fall_edge));
         end
+        ack_cut = ack_given;
       end else if (reg_checks_on) begin
         if ($isunknown(reg_ack)) begin
           fail("reg_ack is unknown");
-        end else if (reg_ack && !ack_before) begin
-          if (reg_waiting) begin
-            reg_waiting = 1'b0;
-            reg_acks++;
-          end else begin
-            fail("reg_ack rose with no access waiting for it");
+        end else begin
+          // An acknowledged request held through a register reset keeps its
+          // acknowledge, back at the first edge out of reset
+          if (ack_cut && req_at_edge && !reg_ack) begin
+            fail("reg_ack is 0 after the register reset, with the acknowledged request still held");
+            ack_cut = 1'b0;
           end
-        end else if (!reg_ack && ack_before && reg_req) begin
-          fail("reg_ack fell while reg_req is still high");
+          if (reg_ack && !ack_before) begin
+            ack_rises++;
+            if (!req_at_edge) begin
+              fail("reg_ack rose at a clk_reg edge with reg_req low, for no pending request");
+            end else if (wait_at_edge) begin
+              reg_waiting = 1'b0;
+              reg_acks++;
+              ack_given = 1'b1;
+              ack_cut   = 1'b0;
+              if (reg_addr == ADDR_STATUS) begin
+                check_status_access(reg_write, reg_wdata, reg_rdata);
+              end
+            end else if (ack_cut) begin
+              ack_returns++;
+              ack_cut = 1'b0;
+            end else begin
+              fail("reg_ack rose with no access waiting for it");
+            end
+          end else if (!reg_ack && ack_before && reg_req) begin
+            fail("reg_ack fell while reg_req is still high");
+          end
+          if (reg_ack && req_low_edges >= 2) begin
+            fail($sformatf("reg_ack is still 1 after %0d edges in a row sampled reg_req low", req_low_edges));
+          end
         end
       end
 
@@ -683,9 +849,7 @@ module stayla_dsl_tb;
     plan_head     = plan_tail;
     plan_offset   = 0;
     gap_left      = 0;
-    readout_head  = readout_tail;
-    beat_index    = 0;
-    beat_reports  = 0;
+    readout_flush = 1'b1;
     ready_check   = 1'b0;
     shadow_core_reset();
   endtask
@@ -729,6 +893,20 @@ module stayla_dsl_tb;
     reg_abort = 1'b0;
   endtask
 
+  // A random instant moves off the clock edges, where either edge could catch the reset
+  task automatic clear_of_edges();
+    real    now_ns;
+    longint now;
+    now_ns = $realtime;
+    now    = longint'(now_ns * 1000.0);
+    while (core_period_ps == 0
+           || (now - core_edge_ps) % core_period_ps == 0
+           || (now - reg_edge_ps) % longint'(REG_PERIOD * 1000.0) == 0) begin
+      #(0.001);
+      now++;
+    end
+  endtask
+
   // Both at one instant, each released after its own minimum; a tile given
   // here is offered from the first cycle after the core release
   task automatic both_reset_pulse(input int tile);
@@ -769,6 +947,9 @@ module stayla_dsl_tb;
         fail($sformatf("time-out: %0d tiles not streamed, %0d tiles not read out (beat %0d)",
                        plan_tail - plan_head, readout_tail - readout_head, beat_index));
         flush_core_side();
+        readout_flush = 1'b0;
+        readout_head  = readout_tail;
+        beat_index    = 0;
         return;
       end
     end
@@ -953,7 +1134,8 @@ module stayla_dsl_tb;
     start_tile(0, 1'b0);
     wait_idle();
 
-    // Reset in mid-stream; the pixel offered in that cycle must not be taken
+    // Reset in mid-stream; pixels taken at the two edges before the reset
+    // reaches the core logic are discarded, and the tile runs again whole
     enqueue_tile(1);
     wait_pixels(20);
     if (pix_tvalid !== 1'b1) begin
@@ -964,7 +1146,8 @@ module stayla_dsl_tb;
     release_core_reset(4);
     wait_idle();
 
-    // Reset in mid-readout, with a beat offered in that cycle
+    // Reset in mid-readout, with a beat offered in that cycle; beats go on
+    // up to the second edge and then stop
     enqueue_tile(2);
     wait_beats(100);
     if (bev_tvalid !== 1'b1) begin
@@ -1202,6 +1385,7 @@ module stayla_dsl_tb;
         begin
           core_cycles(draw_main(1500));
           #(real'(draw_main(600)) / 1000.0);
+          clear_of_edges();
           both_reset_pulse(1 + round % 3);
         end
       join
@@ -1293,13 +1477,11 @@ module stayla_dsl_tb;
   logic   sat_untimed      = 1'b0;   // clamps of a tile with contention may still land
   logic   sat_unknown      = 1'b0;
   logic   sat_cleared      = 1'b0;   // a clear met untimed clamps
-  logic   sat_reset        = 1'b0;
   int     sat_exact_edge   = -1;     // planned access edge of the request in flight
   int     sat_request_edge = 0;
   int     sat_checked      = 0;
   int     sat_exact        = 0;
   int     sat_skipped      = 0;
-  logic   sat_ack_before   = 1'b0;
   longint core_edge_ps     = 0;
   longint core_period_ps   = 0;
   longint reg_edge_ps      = 0;
@@ -1333,10 +1515,6 @@ module stayla_dsl_tb;
     reg_edge_ps = longint'(now_ns * 1000.0);
   end
 
-  always @(negedge rst_core_n) begin
-    sat_reset = 1'b1;
-  end
-
   always @(posedge reg_req) begin
     sat_request_edge = core_edge;
   end
@@ -1357,8 +1535,7 @@ module stayla_dsl_tb;
     slot = edge_number % HISTORY;
 
     // State after this edge
-    if (!rst_core_n || sat_reset) begin
-      sat_reset   = 1'b0;
+    if (core_sync_n !== 1'b1) begin
       sat_hit     = 1'b0;
       sat_pending = 1'b0;
       sat_value   = 1'b0;
@@ -1482,16 +1659,6 @@ module stayla_dsl_tb;
                                          : $sformatf("over edges %0d to %0d", first, last)));
     end
   endtask
-
-  initial begin : saturation_monitor
-    forever begin
-      @(negedge clk_reg);
-      if (rst_reg_n && reg_checks_on && reg_ack === 1'b1 && !sat_ack_before && reg_addr == ADDR_STATUS) begin
-        check_status_access(reg_write, reg_wdata, reg_rdata);
-      end
-      sat_ack_before = (reg_ack === 1'b1);
-    end
-  end
 
   // Access edge of a request raised after the clk_reg edge `wait_edges`
   // ahead of the last one, or -1 where a clk_core edge lies too close
@@ -1710,6 +1877,305 @@ module stayla_dsl_tb;
   endtask
 
   // ==========================================================================
+  // Requests held through a register reset
+  // ==========================================================================
+  localparam int          DROP_EDGES  = 10;      // release edges swept before the held request drops
+  localparam int          LEAD_EDGES  = 7;       // clk_reg edges swept from a request to the reset
+  localparam int          FLIGHT_MIN  = 16;      // of 4 x LEAD_EDGES, still in flight at the reset
+  localparam int          HELD_COLUMN = 960;
+  localparam logic [31:0] STATUS_IDLE = 32'h1;
+  localparam logic [31:0] STATUS_SET  = 32'h5;
+
+  int raw_release_rises = 0;
+
+  function automatic string reset_name(input logic with_core);
+    string name;
+    name = with_core ? "both resets" : "register reset";
+    return name;
+  endfunction
+
+  function automatic string access_name(input logic write);
+    string name;
+    name = write ? "write" : "read";
+    return name;
+  endfunction
+
+  // Raised DRIVE after the next clk_reg edge, then held by the requester
+  task automatic raise_held(input logic write, input logic [11:0] address, input logic [31:0] data);
+    @(posedge clk_reg);
+    #(DRIVE);
+    reg_waiting = 1'b1;
+    reg_req     = 1'b1;
+    reg_write   = write;
+    reg_addr    = address;
+    reg_wdata   = data;
+  endtask
+
+  // reg_ack as the requester sees it, at the falling edges of clk_reg
+  task automatic await_ack(input logic level, input string what, output logic seen);
+    seen = 1'b0;
+    for (int waited = 0; waited <= ACK_LIMIT; waited++) begin
+      @(negedge clk_reg);
+      if (reg_ack === level) begin
+        seen = 1'b1;
+        return;
+      end
+    end
+    fail($sformatf("reg_ack not %0d within %0d clk_reg cycles: %s", level, ACK_LIMIT, what));
+    reg_req     = 1'b0;
+    reg_waiting = 1'b0;
+  endtask
+
+  // The fields of another write go on the pins as the request drops
+  task automatic drop_held(input logic [11:0] stray_address, input logic [31:0] stray_data);
+    reg_req   = 1'b0;
+    reg_write = 1'b1;
+    reg_addr  = stray_address;
+    reg_wdata = stray_data;
+  endtask
+
+  // Minimum register reset from DRIVE after a clk_reg edge, with a minimum
+  // core reset at the same instant when asked; the request is left alone
+  task automatic held_reset(input logic with_core);
+    @(posedge clk_reg);
+    #(DRIVE);
+    rst_reg_n = 1'b0;
+    if (with_core) begin
+      rst_core_n = 1'b0;
+      flush_core_side();
+    end
+    fork
+      begin
+        repeat (4) @(posedge clk_reg);
+        #(DRIVE);
+        rst_reg_n = 1'b1;
+        raw_release_rises = ack_rises;
+      end
+      if (with_core) begin
+        release_core_reset(4);
+      end
+    join
+  endtask
+
+  task automatic read_check(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] rdata;
+    logic        done;
+    reg_access(1'b0, address, '0, 1'b0, 0, rdata, done);
+    if (!done || rdata !== expected) begin
+      fail($sformatf("%s: 0x%03h reads %h (done %0d), expected %h", what, address, rdata, done, expected));
+    end
+  endtask
+
+  // Held write A, stray fields at the drop, then access B
+  // With both resets A targets a camera origin, so that a repeat of A shows
+  // against the reset value.
+  task automatic held_ack_case(input int drop_edge, input logic read_next, input logic with_core);
+    logic [11:0] held_address;
+    logic [11:0] stray_address;
+    logic [11:0] next_address;
+    logic [31:0] held_data;
+    logic [31:0] stray_data;
+    logic [31:0] next_data;
+    logic [31:0] rdata;
+    logic        seen;
+    logic        done;
+    int          acks;
+    int          rises;
+    string       what;
+
+    what = $sformatf("%s, drop after edge %0d, %s next", reset_name(with_core), drop_edge, access_name(!read_next));
+    held_address  = with_core ? ADDR_CAM_ORIGIN1 : ADDR_RAY + 12'(HELD_COLUMN);
+    stray_address = with_core ? ADDR_CAM_ORIGIN2 : ADDR_RAY + 12'(HELD_COLUMN + 1);
+    next_address  = with_core && !read_next ? ADDR_CAM_ORIGIN3 : ADDR_RAY + 12'(HELD_COLUMN + 2);
+    held_data     = {8'hA0, 8'(drop_edge), 8'(read_next), 8'(with_core)};
+    stray_data    = {8'h5E, 8'(drop_edge), 16'hD00D};
+    next_data     = {8'hB0, 8'(drop_edge), 8'(read_next), 8'(with_core)};
+
+    // Known contents, and ID read last so that stale read data shows
+    reg_write_now(stray_address, {8'h11, 8'(drop_edge), 16'h2233});
+    reg_write_now(next_address, {8'h44, 8'(drop_edge), 16'h5566});
+    reg_read_expect(ADDR_ID, ID_VALUE, '1);
+
+    raise_held(1'b1, held_address, held_data);
+    await_ack(1'b1, {what, ", write A"}, seen);
+    if (!seen) begin
+      return;
+    end
+    shadow_set(held_address, held_data);
+    held_reset(with_core);
+    if (with_core) begin
+      shadow_core_reset();
+    end
+
+    repeat (drop_edge) @(posedge clk_reg);
+    #(DRIVE);
+    drop_held(stray_address, stray_data);
+    await_ack(1'b0, {what, ", drop of A"}, seen);
+
+    // B raised DRIVE after the next edge
+    acks  = reg_acks;
+    rises = ack_rises;
+    reg_access(!read_next, next_address, next_data, 1'b0, 0, rdata, done);
+    if (!done || reg_acks != acks + 1 || ack_rises != rises + 1) begin
+      fail($sformatf("%s: access B done %0d with %0d acknowledges and %0d rises of reg_ack, expected one",
+                     what, done, reg_acks - acks, ack_rises - rises));
+    end
+    if (read_next) begin
+      if (rdata !== shadow_value[shadow_index(next_address)]) begin
+        fail($sformatf("%s: read B of 0x%03h returned %h, expected %h", what, next_address, rdata,
+                       shadow_value[shadow_index(next_address)]));
+      end
+    end else begin
+      shadow_set(next_address, next_data);
+    end
+
+    // B in place, no access from the stray fields, A not performed again
+    read_check(next_address, shadow_value[shadow_index(next_address)], {what, ", B read back"});
+    read_check(stray_address, shadow_value[shadow_index(stray_address)], {what, ", register named by the stray fields"});
+    read_check(held_address, shadow_value[shadow_index(held_address)], {what, ", register of the held write A"});
+  endtask
+
+  // Request in flight at the reset, held through it
+  task automatic held_flight_case(input int lead, input logic write, input logic with_core, output logic in_flight);
+    logic [11:0] address;
+    logic [11:0] stray_address;
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [31:0] rdata;
+    logic        seen;
+    int          acks;
+    int          rises;
+    string       what;
+
+    what = $sformatf("%s, %s raised %0d edges before the reset", reset_name(with_core), access_name(write), lead + 1);
+    address       = ADDR_RAY + 12'(HELD_COLUMN + 8 + 2 * lead);
+    stray_address = address + 12'd1;
+    data          = {8'hC0, 8'(lead), 8'(write), 8'(with_core)};
+    reg_write_now(address, {8'h77, 8'(lead), 8'(write), 8'(with_core)});
+    reg_write_now(stray_address, {8'h66, 8'(lead), 8'(write), 8'(with_core)});
+    reg_read_expect(ADDR_ID, ID_VALUE, '1);
+    expected = write ? data : shadow_value[shadow_index(address)];
+
+    acks  = reg_acks;
+    rises = ack_rises;
+    raise_held(write, address, data);
+    repeat (lead) @(posedge clk_reg);
+    fork
+      held_reset(with_core);
+      begin
+        wait (!rst_reg_n);
+        in_flight = (reg_ack !== 1'b1 && ack_rises == rises);
+      end
+    join
+
+    await_ack(1'b1, what, seen);
+    rdata = reg_rdata;
+    @(posedge clk_reg);
+    #(DRIVE);
+    drop_held(stray_address, ~data);
+    await_ack(1'b0, {what, ", drop"}, seen);
+    if (ack_rises != raw_release_rises + 1 || reg_acks != acks + 1) begin
+      fail($sformatf("%s: %0d rises of reg_ack after the release and %0d acknowledges, expected one",
+                     what, ack_rises - raw_release_rises, reg_acks - acks));
+    end
+    if (write) begin
+      shadow_set(address, data);
+    end else if (rdata !== expected) begin
+      fail($sformatf("%s: read of 0x%03h returned %h, expected %h", what, address, rdata, expected));
+    end
+    read_check(address, expected, what);
+    read_check(stray_address, shadow_value[shadow_index(stray_address)], {what, ", register named after the drop"});
+  endtask
+
+  // Clear of SATURATED held while a clamp sets the flag
+  task automatic held_status_clear(input int drop_edge);
+    int   pixel;
+    int   delay;
+    int   set_edge;
+    int   fall_edge;
+    int   rise_edge;
+    logic seen;
+
+    start_tile(0, 1'b0);
+    wait_idle();
+    reg_read_expect(ADDR_STATUS, STATUS_SET, '1);
+
+    // Tile 1 sets the flag at one edge, counted from its first pixel
+    start_tile(1, 1'b0);
+    wait_pixels(1);
+    first_clamp(1, pixel, delay);
+    set_edge = tile_first_edge[1] + 4 * pixel + delay;
+
+    raise_held(1'b1, ADDR_STATUS, SATURATED);
+    await_ack(1'b1, "clear of SATURATED", seen);
+    if (!seen || core_edge > set_edge - 40) begin
+      fail($sformatf("clear of SATURATED acknowledged at edge %0d, too close to the set edge %0d", core_edge, set_edge));
+      return;
+    end
+    wait (core_edge == set_edge - 16);
+    fork
+      held_reset(1'b0);
+      begin
+        wait (!rst_reg_n);
+        fall_edge = core_edge;
+        wait (rst_reg_n);
+        rise_edge = core_edge;
+      end
+    join
+    if (fall_edge >= set_edge || rise_edge < set_edge) begin
+      fail($sformatf("register reset from edge %0d to %0d misses the set edge %0d", fall_edge, rise_edge, set_edge));
+    end
+
+    repeat (drop_edge) @(posedge clk_reg);
+    #(DRIVE);
+    reg_req = 1'b0;
+    await_ack(1'b0, "drop of the clear", seen);
+    wait_idle();
+    read_check(ADDR_STATUS, STATUS_SET, $sformatf("STATUS after a clear held through a register reset, drop after edge %0d",
+                                                 drop_edge));
+    reg_write_now(ADDR_STATUS, SATURATED);
+    reg_read_expect(ADDR_STATUS, STATUS_IDLE, '1);
+  endtask
+
+  task automatic test_reset_hold();
+    logic in_flight;
+    int   flights;
+
+    startup();
+
+    // Acknowledged request held, dropped after each release edge
+    for (int drop_edge = 1; drop_edge <= DROP_EDGES; drop_edge++) begin
+      held_ack_case(drop_edge, 1'b0, 1'b0);
+      held_ack_case(drop_edge, 1'b1, 1'b0);
+      held_ack_case(drop_edge, 1'b0, 1'b1);
+      held_ack_case(drop_edge, 1'b1, 1'b1);
+    end
+    core_cycles(RESET_READY_EDGE);
+    check_registers();
+
+    // Request in flight at the reset, held through it
+    flights = 0;
+    for (int lead = 0; lead < LEAD_EDGES; lead++) begin
+      for (int variant = 0; variant < 4; variant++) begin
+        held_flight_case(lead, variant[0], variant[1], in_flight);
+        flights += int'(in_flight);
+      end
+    end
+    $display("held requests in flight at the register reset: %0d of %0d", flights, 4 * LEAD_EDGES);
+    if (flights < FLIGHT_MIN) begin
+      fail($sformatf("only %0d requests were still in flight when the register reset asserted", flights));
+    end
+    core_cycles(RESET_READY_EDGE);
+    check_registers();
+
+    // Clear of SATURATED held through the reset
+    held_status_clear(2);
+    held_status_clear(5);
+    held_status_clear(8);
+    $display("held acknowledges back after a register reset: %0d", ack_returns);
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
   initial begin : main
@@ -1769,6 +2235,7 @@ module stayla_dsl_tb;
       "reset_both":   test_reset_both();
       "reg_late":     test_reg_late();
       "saturation":   test_saturation();
+      "reset_hold":   test_reset_hold();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
