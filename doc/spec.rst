@@ -905,11 +905,11 @@ Run               Content
 ``reset_core``    core reset alone, in mid-traffic and in each cycle of an access
 ``reset_reg``     register reset alone, likewise
 ``reset_both``    both resets together
+``reset_hold``    a register reset in the acknowledge phase, with the request held through it
 ``reg_late``      register inputs settling 2.5 ns after the edge
-``saturation``    STATUS.SATURATED set, cleared and reset, cycle by cycle (release 1.2.1)
+``saturation``    STATUS.SATURATED set, cleared and reset, cycle by cycle
 ================  ============================================================================
 
-The ``saturation`` run and the STATUS checks below belong to release 1.2.1.
 The model writes, for every pixel of every case, the slots whose update
 clamps a sum. From these and the pixel handshakes the testbench follows
 STATUS.SATURATED edge by edge, and it checks every STATUS read of every
@@ -932,6 +932,35 @@ survived the earlier run, in which no weight sum outside bank 0 reached
 2^21, and it now fails the STATUS read after the bank 7 tile. The weight sums
 of banks 1 to 6 still never clamp. Each tile runs at 32 cycles a pixel, about
 134,000 cycles, so this run is the longest of the testbench.
+
+A reference of each domain's two-flop reset synchronizer marks the edges at
+which the domain's logic is in reset, from the third edge after the raw
+reset falls to the second edge after it rises. At those edges
+``pix_tready``, ``bev_tvalid`` and ``reg_ack`` must be 0, and no pixel or BEV
+beat may pass. Pixels taken at the first two edges are discarded, and beats
+sent at them are still checked against the model. ``pix_tready`` and
+``bev_tvalid`` may change only in the time step of a ``clk_core`` edge, and
+``reg_ack`` only in that of a ``clk_reg`` edge. ``reg_ack`` must not rise at
+an edge at which ``reg_req`` is low, must be 0 once two edges in a row have
+sampled ``reg_req`` low, and must come back after a register reset while an
+acknowledged request is still held, with no second acknowledge for it. The
+testbench fails when a raw reset changes in the time step of an edge of its
+own clock, because the reference then cannot tell the edges apart.
+
+The ``reset_hold`` run holds an acknowledged write through a register reset
+of the minimum length, alone and with a core reset, and drops the request
+after each release edge from 1 to 10 with the fields of another write on the
+pins. The next access, a write or a read, follows once ``reg_ack`` reads 0.
+The run checks exactly one acknowledge for it, its data, that the stray
+fields were never performed and that the held write was not performed again.
+It also raises requests 1 to 7 edges before a register reset and holds them
+through it, 20 of 28 of them still in flight when the reset asserts, each of
+which must get exactly one acknowledge after release with its own data. Last,
+a clear of SATURATED is acknowledged and held through a register reset in
+which a clamp sets the flag, and STATUS must then read 0x00000005. With the
+register port and reset synchronizers of release 1.2.1 the run fails on the
+repeated write, the false acknowledges and the lost flag. The register-port
+unit testbench runs the same sequences with random clock phases.
 
 The register monitor checks that ``reg_rdata`` changes only at the edge at
 which a read is acknowledged. This check was added for a mutant of the
@@ -1077,8 +1106,11 @@ the ungated branch, balanced with every other sink within the skew bound of
 section 4.5. Their scan enable is the swapped flops' ``scan_en`` net. The
 chains of section 4.4 are stitched before the spares exist, and each spare
 flop is then put into the chain link after the nearest flop of a
-``clk_core`` chain, with the same number of spares in every such chain, so
-every spare flop is a stage of a chain and the chains stay balanced. The flops
+``clk_core`` chain. The chains take as even a share as the count allows,
+the first ones one spare more when the count does not divide, so every
+spare flop is a stage of a chain and the chains stay balanced. The group
+count follows each unit's placement, because a unit's groups fill a grid of
+columns and rows over its cells. The flops
 are left free while the tree is built, because the tree builder stops on a
 sink that is dont_touch, and become dont_touch after it, so that the later
 repairs keep their LVT cell. A spare flop put to use keeps its place in its
