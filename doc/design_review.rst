@@ -9,7 +9,9 @@ The architecture plan was reviewed against the requirements before design
 work, by working concrete cases through it. Every finding below is fixed in
 the design as specified in the STAYLA-DSL Specification and the STAYLA-DSL
 Interface. Rows R1 to R13 are the findings on the plan, and rows C1 and C2 are
-two further cases in the register handshake. Rows A1 and A2 are later changes,
+two further cases in the register handshake. Rows C3 and C4 are faults of
+release 1.2.1 in the register handshake and the reset outputs, fixed in
+release 1.3. Rows A1 and A2 are later changes,
 recorded in the same form. A1 changed the architecture after the first
 placement and A2 removed register copies after the RTL freeze. Their own
 reviews are given in sections 2 and 3. Section 4 reviews the clock
@@ -160,6 +162,35 @@ metal-only change of release 1.2. Testbench runs are named by their
        flags are reset.
      - ``+test=reset_core``, ``+test=reset_reg``; register-port unit test
        (``tests/unit/regport``)
+   * - C3
+     - The register reset cleared the acknowledge flag, so a request still
+       high from an access acknowledged before the reset counted as a new
+       one. It was performed again, or with the fields that the requester
+       had put on the free pins after dropping it, and its acknowledge went
+       to the next request. A clearing write of STATUS held through the
+       reset was performed again and cleared a later clamp.
+     - serious
+     - The acknowledge flag has no reset. It is set by a completing access
+       and kept only while ``reg_req`` is sampled 1, in reset too, and an
+       access starts only with the pin still 1. An acknowledged request
+       held through the reset is not started again, and an access whose
+       request has fallen is never acknowledged.
+     - ``+test=reset_hold``, ``+test=reset_reg``, ``+test=reset_both``;
+       register-port unit test
+   * - C4
+     - ``pix_tready``, ``bev_tvalid`` and ``reg_ack`` were ANDed with a
+       synchronized reset that asserted asynchronously, so at a reset of one
+       domain alone they fell at a time set by the reset alone, inside the
+       neighbour's setup and hold window. No constraint, check or timing
+       model bounded that fall, and the same fall reached the data inputs
+       of the synchronous-reset flops.
+     - serious
+     - The reset synchronizers assert synchronously, with the raw reset at
+       the first flop's data input. The outputs and every flop input that
+       the reset reaches change only after a clock edge, are timed by the
+       port budgets and appear in the models as clock-to-output arcs.
+     - Testbench monitor of the output change times and of the edges in
+       reset; register-port unit test; sign-off's slack and crossings checks
    * - A1
      - The first placement, at 119,935 synthesized cells, overflowed global
        route by 102,611 tracks, with 16% of the die over capacity, worst at
@@ -637,11 +668,12 @@ are listed below.
        the change, a clearing write is performed, a clamp sets SATURATED,
        and the repeated write clears it, so the clamp is never seen.
      - minor
-     - Fixed in release 1.2.1. The register map gives STATUS[2] as
-       write-one-to-clear (RO/W1C), and section 6.3 of the interface the
-       repeated clearing write and the clamp that it can clear.
-     - The interface text alone. No testbench case holds a clearing write
-       through a register reset; it has not been written
+     - Fixed in release 1.2.1 in the register map, which gives STATUS[2] as
+       write-one-to-clear (RO/W1C). The repeated clearing write remained a
+       fault until release 1.3 (row C3), where an acknowledged clear held
+       through a register reset is not performed again.
+     - ``+test=reset_hold`` (clear held through a register reset with a
+       clamp during it)
    * - S7
      - The trial layout with spares fails hold at FF. The worst endpoints
        are ``u_ingress.pixel_features[124]`` at -2.1 ps and ``[96]`` at
