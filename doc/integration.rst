@@ -473,8 +473,10 @@ Reset           Clock         Minimum low          Bound from the port
 The clock must run during the reset for the minimum to hold. ``reg_req``
 must be 0 at some ``clk_reg`` edge after power-up before the first request,
 because the register port keeps its acknowledge through a register reset
-for as long as the request stays 1 (STAYLA-DSL Interface, section 6.3). The
-block needs no ordering between the two resets.
+for as long as the request stays 1 (STAYLA-DSL Interface, section 6.3). At
+power-up both resets are asserted together and ``rst_core_n`` rises no
+earlier than ``rst_reg_n`` (STAYLA-DSL Interface, section 6.1). Later resets
+need no order, and either may be asserted alone.
 
 A reset of one domain alone may be asserted at any time while the neighbours
 of the block keep running. ``pix_tready``, ``bev_tvalid`` and ``reg_ack`` fall

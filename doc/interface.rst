@@ -360,6 +360,13 @@ the logic behind the port is not yet in reset, and none completes at an edge
 at which it is. Neither reset has to be seen by the other domain, because the
 handshake of section 4 recovers from either side on its own.
 
+After power-up the flops hold unknown values until their first edge in
+reset, so the outputs are undefined up to edge A2 of the first reset. Both
+resets are then asserted together, and ``rst_core_n`` rises no earlier than
+``rst_reg_n``. Otherwise the core, out of reset, would sample an internal
+request that the register reset has not yet cleared and could perform an
+access with undefined fields. Later resets need no order.
+
 6.2 Core reset alone
 --------------------
 

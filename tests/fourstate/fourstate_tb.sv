@@ -101,11 +101,16 @@ module fourstate_tb;
   // Both raw resets fall together, off any clock edge, and each rises at a
   // falling edge of its own clock after its minimum length. The synchronized
   // reset reaches the output gates at the second edge after the fall.
+  // At power-up the core reset is released no earlier than the register
+  // reset, because the core samples the internal request as soon as it
+  // leaves reset and that request is unknown until the register reset has
+  // cleared it.
   task automatic reset_core();
     rst_core_n    = 1'b0;
     repeat (2) @(posedge clk_core);
     core_in_reset = 1'b1;
     repeat (RESET_EDGES - 2) @(posedge clk_core);
+    wait (rst_reg_n === 1'b1);
     @(negedge clk_core);
     rst_core_n    = 1'b1;
     core_in_reset = 1'b0;
