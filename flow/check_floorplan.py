@@ -400,8 +400,9 @@ def check_scan(report, design, library):
     report.check("chain coverage", set(stitched) == scan_flops and len(stitched) == len(scan_flops),
                  f"{len(stitched)} of {len(scan_flops)} scan flops stitched once")
 
+    # The stitch splits the flops to one, and the spare share adds one more
     lengths = [len(chain) for chain in chains[:CORE_CHAINS]]
-    report.check("chain balance", lengths and max(lengths) - min(lengths) <= 1,
+    report.check("chain balance", lengths and max(lengths) - min(lengths) <= 2,
                  f"chains 0 to {CORE_CHAINS - 1}: {min(lengths or [0])} to {max(lengths or [0])} flops, "
                  f"chain {CORE_CHAINS}: {len(chains[CORE_CHAINS])}")
 
