@@ -26,12 +26,6 @@ LIMITS = {
         "placed paths miss by up to 13% of the period (-30.6 ps in run r10, -81.3 ps on a bank add "
         "stage in run r16, with spare cells); the repair closes them (+19.5 ps routed in run r16)",
     ),
-    "placed_hold_slack": (
-        -5.0,
-        "with ideal clocks and before the SRAM clock taps, which follow the tree, a ray-table SRAM "
-        "data input misses its 50 ps hold by 3.4 ps at FF in run r16; hold repair and the taps "
-        "close it (+7.2 ps routed at FF)",
-    ),
 }
 
 
