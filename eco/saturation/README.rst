@@ -13,6 +13,12 @@ The register, timing and reset rules are given in the STAYLA-DSL Interface
 (sections 4.3, 4.4, 5.6 and 6) and the bank structure in the STAYLA-DSL
 Specification (section 3.4).
 
+Release 1.3 holds the patched RTL in ``rtl/`` and is laid out anew, so the
+change is not built from the current tree. Its patches apply to the sources
+of release 1.2, and its make targets run in a checkout of commit 5e77b52,
+the last commit of release 1.2.1. The Interface sections cited here are
+those of that commit.
+
 Each bank collects its 16 channel overflow nets and its weight overflow in
 five clamp registers, four nets a flop, followed by one inverted register.
 This is the structure that the metal-only change builds from the spare

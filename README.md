@@ -154,8 +154,10 @@ removed, resized or moved. It is signed off for the record by run r20
 whose build gave the release sums of the STAYLA-DSL Integration Notes,
 section 1.2.
 
-The sources of release 1.2 stay as they are, so the base still rebuilds to
-release 1.2's sums. The change is kept under `eco/`:
+Release 1.3 folds the RTL of release 1.2.1 into `rtl/` and lays the block
+out anew, so the change below is no longer built. Its files stay in the
+tree and run at commit 5e77b52, where the sources of release 1.2 still
+rebuild the base to release 1.2's sums. The change is kept under `eco/`:
 
 - `eco/saturation/rtl.patch` and `verification.patch` give the RTL, model,
   testbench and cases of release 1.2.1 against release 1.2. `make eco-src`
@@ -441,17 +443,15 @@ tree synthesis has no clock wires, so its clock nets are drawn from driver to
 loads. `doc/integration.rst` describes the views and how the parent uses the
 block.
 
-The metal change of release 1.2.1 has targets of its own. `make ci` runs
-`eco-test`, `eco-function`, `eco-layout` and `eco-equiv`, and `make
-signoff` runs `eco-signoff` after the sign-off of the base. `make eco-src` applies its patches in a copy
-(`build/eco/src`), `make eco-test` and `make eco-function` run the model
-tests, unit benches and function sign-off there, `make eco-layout` changes
-the routed base, `make eco-equiv` proves the changed netlist equal to the
-patched RTL, `make eco-timing` times the changed endpoints, `make
-eco-scripts` runs the own checks on the change, `make eco-handoff` and
-`make eco-views` build its views, and `make eco-signoff` runs all of them
-and the whole sign-off of the change. `SIGNOFF_ARGS` applies to it as to
-`make signoff`, and `--record` renews `eco/saturation/signoff.csv`.
+The metal change of release 1.2.1 is kept under `eco/`, with its make
+files `eco/eco.mk`, `tools/eco.mk` and `tools/eco_layout.mk`, but it is
+built on the base layout of release 1.2, which the RTL of release 1.3 no
+longer rebuilds. The `Makefile` therefore leaves those make files out, and
+neither `make ci` nor `make signoff` runs them. Its targets (`make eco-src`,
+`eco-test`, `eco-function`, `eco-layout`, `eco-equiv`, `eco-timing`,
+`eco-scripts`, `eco-handoff`, `eco-views`, `eco-picture` and
+`eco-signoff`) run in a checkout of commit 5e77b52, the last commit of
+release 1.2.1, as the Release 1.2.1 Change notes describe.
 
 The project needs the installed `signoff` command, which is the project's
 sign-off: only SIGNOFF PASS signs the design off. It also needs
@@ -474,7 +474,7 @@ equivalence tools, their versions and the step each one runs are listed in
 | `views/` | committed hand-off views (LEF, Liberty, SDC, scan chain view), written by `make handoff-views` |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table, records, the stage slack table and the figures of the last sign-off |
-| `eco/` | metal-only changes after release: patches, change script, sign-off figures, views and picture of release 1.2.1 |
+| `eco/` | metal-only change of release 1.2.1 (patches, change script, sign-off figures, views, picture), kept and not built; it runs at commit 5e77b52 |
 | `tools/` | everything that names the implementation tools |
 
 ## Open items
