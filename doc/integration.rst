@@ -4,39 +4,44 @@ STAYLA-DSL integration notes
 
 ``stayla_dsl`` is one flat ASAP7 hard macro with two clocks, 20 SRAM macros
 and full scan, and the NPU places four instances of it. These notes give the
-chip team what it needs to place, supply, time and test the block. Release
-1.2 is the routed layout of run r16 (build i), built from the RTL of commit
-111dec6 with the flow of commit 2acc9ad. It keeps the function of release
-1.1 and adds spare cells and a revision field set in metal (section 10). The
+chip team what it needs to place, supply, time and test the block. The
 STAYLA-DSL Specification gives the function and floorplan, and the
 STAYLA-DSL Interface gives the behaviour at the ports.
 
-Sign-off run r17 signed the layout off for the record with SIGNOFF PASS
-from a clean checkout of commit fd39d94, which rebuilt it unchanged (Run
-r17: sign-off of release 1.2). The release run r18 gave SIGNOFF PASS from a
-clean checkout of the release commit b6e1348, with every recorded figure
-equal to run r17's (Run r18: release sign-off of release 1.2). Figures
-that name run r17 were measured on the layout of release 1.2. Figures that
-name earlier runs were measured on earlier layouts and were not measured
-again.
+Release 1.3 is the current block. It is a new layout from RTL, built from
+commit 807b38b. Its RTL holds the function of release 1.2.1 with a fix of
+the register port, its reset synchronizers have no asynchronous clear
+(section 5), and its ID revision is 0x03. Sign-off run r22 signed it off
+for the record from a clean checkout of commit 807b38b, which rebuilt the
+layout unchanged (Run r22: sign-off of release 1.3).
 
-Against release 1.1 the pin order along each edge has changed, because the
+Figures that name run r22 were measured on the layout of release 1.3.
+Figures that name run r17 were measured on the layout of release 1.2 and
+those that name earlier runs on earlier layouts, and these were not
+measured again.
+
+Against release 1.2 the pin order along each edge has changed, because the
 pins follow the placement of a new netlist, and the clock pins lie at other
-points of the west edge. The outline, the pin sides and layers and the
-supply straps are the same. Section 10 gives the spares and what a change
-in metal leaves unchanged.
+points of the west edge. The outline, the pin sides and layers, the
+obstructions of the abstract and the supply straps are the same. Section 10
+gives the spares and what a change in metal leaves unchanged.
 
-Release 1.2.1 adds the saturation flag STATUS[2] (SATURATED) and sets the ID
-revision to 0x02 (STAYLA-DSL Interface, sections 4.3 and 5.6). It is a
+Release 1.2 was the routed layout of run r16 (build i), built from the RTL
+of commit 111dec6 with the flow of commit 2acc9ad. It kept the function of
+release 1.1 and added spare cells and a revision field set in metal. Sign-off
+run r17 signed it off for the record from a clean checkout of commit fd39d94
+(Run r17: sign-off of release 1.2), and the release run r18 gave SIGNOFF
+PASS from the release commit b6e1348 with every recorded figure equal to
+run r17's (Run r18: release sign-off of release 1.2).
+
+Release 1.2.1 added the saturation flag STATUS[2] (SATURATED) and set the
+ID revision to 0x02 (STAYLA-DSL Interface, sections 4.3 and 5.6). It was a
 metal-only change on the base layout of release 1.2, signed off for the
 record by run r20 (Run r20: sign-off of release 1.2.1 for record) and by
 the release run r21 from the release commit c41c24e (Run r21: release
-sign-off of release 1.2.1). Its
-views are kept in ``eco/saturation/views``, and its GDS, netlist and SPEF
-sums are given in section 1.2. The outline, pins, pin order, the M8 and
-M9 straps, the LEF and the scan chain view are those of release 1.2, so the
-parent keeps its floorplan and takes the new GDS, netlist, SPEF, timing
-models and constraints.
+sign-off of release 1.2.1). Its views are kept in ``eco/saturation/views``,
+and its sums are given in section 1.2. Release 1.3 takes its function into
+the RTL and no longer builds the change.
 
 
 1 Release
@@ -48,8 +53,10 @@ models and constraints.
 ``make handoff`` writes the views below into ``build/handoff`` from the
 routed layout, and ``make handoff-views`` also copies the abstract, the
 timing models, their constraints and the scan chain view into ``views/``,
-where they are committed. The GDS, netlist and SPEF are not committed and
-are identified by size and SHA-256 (section 1.2).
+where they are committed. The views of release 1.3 in ``views/`` were
+written by ``make handoff-views`` from the layout of commit 807b38b. The
+GDS, netlist and SPEF are not committed and are identified by size and
+SHA-256 (section 1.2).
 
 =======================  ==========  ======================================================
 File                     Kept in     Content
@@ -77,10 +84,11 @@ check of section 4.3 and copies the views only if it passes.
 
 Sign-off's rebuilt check compares each committed view, the scan chain view
 included, with a new build of it. The LEF and SDC must be equal, and the
-Liberty figures may differ by 1% or 0.5 ps. In sign-off run r17 every
-committed view passed it (6 of 6 items).
+Liberty figures may differ by 1% or 0.5 ps. In sign-off run r22 every
+committed view of release 1.3 passed it (6 of 6 items), and each was equal
+byte for byte to the view that the run rebuilt.
 
-The SPEF is extracted by OpenROAD with the kit's extraction rules and the
+The SPEF is extracted by the router with the kit's extraction rules and the
 platform's via resistances, the same extraction that sign-off uses. One
 extraction serves both corners, as it does at sign-off, and both timing
 models and the flat timing they are checked against were computed from it.
@@ -88,14 +96,15 @@ models and the flat timing they are checked against were computed from it.
 1.2 Release sums
 ----------------
 
-``make handoff-sums`` writes ``build/handoff/SHA256SUMS`` and prints the size
-of each file that is not committed. The GDS and the SPEF carry the time of
-the last commit that changed the layout's sources in their date fields
+``make handoff-sums`` writes ``build/handoff/SHA256SUMS`` and prints the
+size of each file that is not committed. The GDS and the SPEF carry the time
+of the last commit that changed the layout's sources in their date fields
 (``flow/stamp_views.py``), so every build of a commit gives the same sums
-(Run r13: repeatable release views). The figures of release 1.2 are given
-below, from the clean build of the release commit b6e1348 in run r18. The
-netlist equals run r17's. The GDS and SPEF of run r17 carry an earlier
-commit time in their date fields, so only their dates differ.
+(Run r13: repeatable release views). The release run of release 1.3 has not
+been made, so no sums of release 1.3 are given. The figures of release 1.2
+are given below, from the clean build of the release commit b6e1348 in run
+r18. The netlist equals run r17's. The GDS and SPEF of run r17 carry an
+earlier commit time in their date fields, so only their dates differ.
 
 ===================  ============  ================================================================
 File                 Bytes         SHA-256
@@ -138,15 +147,16 @@ R0 orientation. A mirrored instance moves the west pins to the east edge.
 2.2 Signal pins
 ---------------
 
-The signal pins lie on three edges, as listed below from the abstract of the
-r17 layout. Positions are pin centres from the die origin. Every pin is one
-shape at the die edge, 0.024 x 0.084 um on M5 and 0.084 x 0.024 um on M4.
+The signal pins lie on three edges, as listed below from the abstract of
+release 1.3 (run r22). Positions are pin centres from the die origin.
+Every pin is one shape at the die edge, 0.024 x 0.084 um on M5 and
+0.084 x 0.024 um on M4.
 
 ======================================  ======  =====  ====  =========================
 Interface                               Edge    Layer  Pins  Span of centres (um)
 ======================================  ======  =====  ====  =========================
-Pixel stream                            north   M5     179   x 180.204 to 345.228
-BEV stream                              south   M5     140   x 222.828 to 297.900
+Pixel stream                            north   M5     179   x 180.204 to 346.476
+BEV stream                              south   M5     140   x 310.476 to 363.756
 Clocks, resets, register port, scan     west    M4     116   y 50.988 to 89.676
 ======================================  ======  =====  ====  =========================
 
@@ -164,7 +174,7 @@ The block's grid ends in an M8 and M9 mesh with straps 1.6 um wide on a
 24 um pitch for each net. The M9 straps are the supply pins ``VDD`` and
 ``VSS``. They run north to south over the core height only (y 2.151 to
 138.519 um), so they stop 2.15 um short of the north and south die edges.
-The straps of the r17 layout are listed below, with k counting from 0.
+The straps of the r22 layout are listed below, with k counting from 0.
 
 =====  =====  ===========  =====  ===========================  =====================
 Layer  Net    Direction    Count  Centres (um)                 Extent (um)
@@ -209,14 +219,14 @@ no halo round the block.
 
 The block has two clocks, asynchronous to each other, each with its own tree
 built from its pin on the west edge. The pins, periods and clock uncertainty
-are listed below, with the pin capacitance of the SS model of the r17
-layout.
+are listed below, with the pin capacitance of the SS model of release 1.3
+(run r22).
 
 =============  =========  ==========  ==========  ============  ===========  ============
 Clock          Pin (um)   Functional  Scan shift  Setup margin  Hold margin  Capacitance
 =============  =========  ==========  ==========  ============  ===========  ============
-``clk_core``   y 81.228   677.9 ps    10 ns       20 ps         8 ps         2.69 fF
-``clk_reg``    y 85.740   5 ns        10 ns       150 ps        8 ps         2.43 fF
+``clk_core``   y 81.420   677.9 ps    10 ns       20 ps         8 ps         3.81 fF
+``clk_reg``    y 85.260   5 ns        10 ns       150 ps        8 ps         6.31 fF
 =============  =========  ==========  ==========  ============  ===========  ============
 
 The only paths between the clocks are those of the register port handshake
@@ -226,42 +236,44 @@ The only paths between the clocks are those of the register port handshake
 ----------------------------
 
 The arrival at the register clock pins was measured by ``make layout-clocks``
-on the layout of run r17, one corner a session in OpenROAD on the routed DEF with
-the kit-rules extraction. The table gives the late rising arrival from the
-clock pin, with the block's constraints, derates included, loaded.
+on the layout of run r22, one corner a session in the router on the routed
+DEF with the kit-rules extraction. The table gives the late rising arrival
+from the clock pin, with the block's constraints, derates included, loaded.
 
 ======  ============  ======  ================  =========
 Corner  Clock         Leaves  Arrival (ps)      Skew (ps)
 ======  ============  ======  ================  =========
-SS      ``clk_core``  27,710  460.2 to 491.5    31.3
-SS      ``clk_reg``   85      213.1 to 215.7    2.7
-FF      ``clk_core``  27,710  274.2 to 311.6    37.4
-FF      ``clk_reg``   85      133.9 to 136.2    2.3
+SS      ``clk_core``  27,768  492.0 to 528.8    36.8
+SS      ``clk_reg``   85      216.6 to 218.2    1.5
+FF      ``clk_core``  27,768  306.7 to 340.4    33.7
+FF      ``clk_reg``   85      139.9 to 141.2    1.3
 ======  ============  ======  ================  =========
 
-The mean ``clk_core`` arrival over all register leaves is 471.9 ps at SS
-and 289.0 ps at FF. The port budgets of section 4.1 count from the mean
-arrival at the registers on the port paths, which sign-off gives as
-442.0 ps at SS and 271.4 ps at FF (run r17). The parent balances its tree to
-the block's ``clk_core`` pin with that figure as the pin's latency. The
-block's tree is built with the settings of release 1.0 on the placement of
-release 1.2, and the drivers of clock inputs whose slew passes 65 ps after
-the tree are made stronger. Its structure, and the floor of
-369 ps at SS that a west pin and a 545 um core impose, are given in the
-STAYLA-DSL Specification, section 4.5. The timing models also carry the insertion delay as
-minimum and maximum clock tree path arcs. Whether the parent's tree builder
-reads those arcs was not tried.
+The mean ``clk_core`` arrival over all register leaves is 509.0 ps at SS
+and 318.2 ps at FF. The port budgets of section 4.1 count from the register
+whose arrival lies nearest the mean arrival of the ``clk_core`` registers.
+In sign-off's timing of run r22 the reference registers of section 4.2 lie
+at 477.0 ps at SS and 298.9 ps at FF, within 0.1 ps of the mean of its
+arrivals at the 27,768 registers. The parent balances its tree to the
+block's ``clk_core`` pin with that figure as the pin's latency. The block's
+tree is built with the settings of release 1.0 on the placement of release
+1.3, and the drivers of clock inputs whose slew passes 65 ps after the tree
+are made stronger. Its structure, and the floor of 369 ps at SS that a west
+pin and a 545 um core impose, are given in the STAYLA-DSL Specification,
+section 4.5. The timing models also carry the insertion delay as minimum
+and maximum clock tree path arcs. Whether the parent's tree builder reads
+those arcs was not tried.
 
 3.3 SRAM clock lead
 -------------------
 
 The 20 SRAM clock pins are tapped from the ``clk_core`` tree ahead of the
-register leaves. On the r17 layout they lead the mean leaf arrival by 29.8
-to 74.9 ps (mean 61.7 ps) at SS and by 12.0 to 44.0 ps (mean 34.4 ps) at FF.
+register leaves. On the r22 layout they lead the mean leaf arrival by 46.5
+to 72.2 ps (mean 58.0 ps) at SS and by 22.8 to 43.8 ps (mean 32.4 ps) at FF.
 The lead gives the SRAM read paths more time, and together with the data
 path delay it covers the macros' 50 ps input hold. The SRAM data inputs kept
-at least 10.8 ps of hold at FF in sign-off's timing of run r17. The
-lead is inside the block and needs nothing from the parent.
+at least 20.8 ps of hold at FF in sign-off's timing of run r22. The lead is
+inside the block and needs nothing from the parent.
 
 
 3.4 Clock transition
@@ -269,14 +281,16 @@ lead is inside the block and needs nothing from the parent.
 
 The block's constraints limit the transition on every clock path to 80 ps in
 both modes, and the SDC views carry the limit. ``make clock-slew-check``
-read every pin of both clock networks on the layout of run r17, 31,747 pins
-on 1,967 nets a session. The largest slews are listed below.
+read every pin of both clock networks on the layout of run r22, 31,801 pins
+on 1,965 nets a session, and gave the same figures in both modes. The
+largest slews are listed below, with the largest at a register clock pin
+from ``make layout-clocks`` of the same run.
 
 ======  =============  =============  ================================================
 Corner  Any clock pin  Register pins  Slowest pin
 ======  =============  =============  ================================================
-SS      65.8 ps        43.1 ps        a buffer input on the ``clk_reg`` trunk
-FF      57.8 ps        27.1 ps        the same pin
+SS      75.3 ps        46.4 ps        a leaf buffer input of the bank 7 accumulator
+FF      70.3 ps        32.0 ps        ``clkbuf_1_0_0_clk_core/A``, on the trunk
 ======  =============  =============  ================================================
 
 
@@ -301,9 +315,10 @@ Register port (``reg_*``)            ``clk_reg``   2.5 ns      0
 ===================================  ============  ==========  ==========
 
 The scan ports have budgets of their own in each mode (section 6.1). The
-hold margin left inside the block beyond the minimum budget was +14.1 ps at
-FF, on the pixel input ``pix_tdata[134]`` (sign-off run r17), so the parent
-must not count on more.
+hold margin left inside the block beyond the minimum budget was +17.4 ps at
+FF, on the pixel input ``pix_tdata[12]``, the least hold slack of an
+endpoint whose worst path starts at an input port (sign-off run r22), so
+the parent must not count on more.
 
 4.2 Timing models
 -----------------
@@ -316,14 +331,17 @@ arc. The parent counts its own drivers once.
 
 The constraints are kept one file a corner. The port budgets count from the
 register whose clock arrival lies nearest the mean arrival, and that
-register differs between the corners. For ``clk_core`` in the r17 views it
-is ``u_readout.divider.state[8].remainder[156]`` at SS and
-``u_readout.divider.state[2].remainder[104]`` at FF. One merged file would place the
-budgets of one corner against the reference register of the other. Each
-file holds the on-chip variation derates, the case analysis on ``scan_en``
-and the timing exceptions that its model was written with. The reference
-pins are inner pins of the block, so the SDC files serve flat timing of the
-parent with the block's netlist and SPEF.
+register differs between the corners. For ``clk_core`` in the views of
+release 1.3 it is ``u_ingress.desc_slot_valid[13]`` at SS and
+``u_lanes.feature_stage[2].stage_features[75]`` at FF. Sign-off resolved the
+same budgets in run r22 to ``u_readout.fifo.slot[2].entry[59]`` at SS and
+``u_xbar.bank_slice[1].accumulator.multiply.partial_sum[9][2]`` at FF, whose
+arrivals differ from those of the views' registers by less than 0.1 ps. One
+merged file would place the budgets of one corner against the reference
+register of the other. Each file holds the on-chip variation derates, the
+case analysis on ``scan_en`` and the timing exceptions that its model was
+written with. The reference pins are inner pins of the block, so the SDC
+files serve flat timing of the parent with the block's netlist and SPEF.
 
 The block is signed off with 5% on-chip variation, a derate of 0.95 early
 and 1.05 late on every cell and net delay, and 0.90 and 1.10 on the SRAM
@@ -373,53 +391,56 @@ is timed in one and not in the other, or when a flat reference is missing or
 cannot be read. The reserved inputs ``pix_tdata[175:172]`` are untimed in
 both, and the resets and ``scan_en`` are not compared (section 4.4).
 
-The check passed on the r17 layout. The worst difference of each group is
-listed below, as model slack less flat slack, in ps. A negative difference
-means that the model is pessimistic.
+The check passed on the r22 layout. The largest difference of each group
+is listed below, as model slack less flat slack, in ps. A negative
+difference means that the model is pessimistic.
 
 ==========  =====  ===========  ==========  ===========  ==========
 Ports       Count  Setup at SS  Hold at SS  Setup at FF  Hold at FF
 ==========  =====  ===========  ==========  ===========  ==========
-pix in      174    0.0          0.0         0.0          0.0
-pix out     1      -0.9         -0.1        -0.6         0.0
+pix in      174    0.0          -0.8        -0.2         -0.3
+pix out     1      -0.2         0.0         -0.5         0.0
 bev in      1      0.0          0.0         0.0          0.0
-bev out     139    -0.9         -0.4        -0.5         -0.2
+bev out     139    -0.5         -0.6        -0.4         -0.4
 reg in      46     0.0          0.0         0.0          0.0
-reg out     33     -0.3         -0.6        +0.2         -0.3
+reg out     33     -0.7         -0.6        -0.5         -0.3
 scan in     16     0.0          0.0         0.0          0.0
-scan out    16     -1.2         -0.7        -0.6         -0.3
+scan out    16     -0.6         -0.7        -0.2         -0.4
 ==========  =====  ===========  ==========  ===========  ==========
 
-The largest difference is on ``scan_out[10]`` (setup at SS). Of the worst
-differences of the groups, only that of ``reg_rdata[0]`` is optimistic, by
-0.2 ps in setup at FF. The check was seen to fail with the SS model read in
-place of the FF model (852 failures), with the FF reference removed, and
-without the parent's derate on the delay arcs (756 failures), all on the
-r08 layout.
+The largest difference is -0.8 ps, on ``pix_tvalid`` (hold at SS). No
+group's largest difference is optimistic by 0.1 ps or more. The check was
+seen to fail with the SS model read in place of the FF model (852 failures),
+with the FF reference removed, and without the parent's derate on the delay
+arcs (756 failures), all on the r08 layout.
 
 4.4 Exceptions at the parent
 ----------------------------
 
-The block's timing exceptions are listed below, as its constraint files
-give them.
+The block's timing exceptions are listed below, as the constraint files of
+commit 807b38b give them.
 
-==============================  ================================================  ==============================
+==============================  ================================================  =====================================
 Paths                           Exception                                         Reason
-==============================  ================================================  ==============================
+==============================  ================================================  =====================================
 ``clk_reg`` to ``clk_core``     max delay 600 ps without clock latency, hold cut  request and held access fields
 ``clk_core`` to ``clk_reg``     max delay 600 ps without clock latency, hold cut  done and read data
-from ``rst_core_n``             max delay 600 ps without clock latency, hold cut  asynchronous reset
-from ``rst_reg_n``              max delay 4.5 ns without clock latency, hold cut  asynchronous reset
+from ``rst_core_n``             max delay 600 ps without clock latency, hold cut  reset into its two-flop synchronizer
+from ``rst_reg_n``              max delay 4.5 ns without clock latency, hold cut  reset into its two-flop synchronizer
 ``scan_en``                     constant 0                                        functional mode
-==============================  ================================================  ==============================
+==============================  ================================================  =====================================
 
-Sign-off counts 10 exceptions: the eight path exceptions of the first four
-rows, read by both modes and counted once each by their lines in
-``resets.sdc`` and ``crossings.sdc``, and the case analysis on ``scan_en``,
-0 in functional mode and 1 in shift mode. Together the path exceptions cover
-166 endpoints in each mode. The constraints define no clock groups,
-disabled arcs or clocks on inner pins. The clock-path transition limit is a
-design rule and not an exception.
+The reset bounds keep the raw path into ``u_core_reset.stage`` and
+``u_reg_reset.stage``, the first flop of each synchronizer, within one cycle
+of its clock. Sign-off run r17 counted 10 exceptions on the layout of
+release 1.2: the eight path exceptions of the first four rows, read by both
+modes and counted once each by their lines in ``resets.sdc`` and
+``crossings.sdc``, and the case analysis on ``scan_en``, 0 in functional
+mode and 1 in shift mode. Together the path exceptions covered 166 endpoints
+in each mode. The count and the endpoints of release 1.3 were not measured
+again. The constraints define no clock groups, disabled arcs or clocks on
+inner pins. The clock-path transition limit is a design rule and not an
+exception.
 
 The paths between the clocks inside the block start only at
 ``u_reg_port.req_int``, ``held_write``, ``held_addr`` and ``held_wdata`` in
@@ -428,10 +449,13 @@ The request and done pass two-flop synchronizers, and the held fields and
 read data are sampled behind them (STAYLA-DSL Interface, section 4.2).
 
 With the Liberty models, the crossing lies wholly inside the model and
-needs nothing from the parent. The models give each reset a setup arc to
-its clock that includes the block's clock latency, whereas the block bounds
-the reset path from the port without it. The parent cuts both reset arcs.
-``scan_en`` has no arc in the models and is held at 0 in functional mode.
+needs nothing from the parent. The models give each reset one setup arc to
+its clock, the setup of the synchronizer's first flop, which includes the
+block's clock latency, whereas the block bounds the reset path from the
+port without it. The parent cuts both reset arcs. ``pix_tready``,
+``bev_tvalid`` and ``reg_ack`` have clock-to-output arcs only and no arc
+from a reset. ``scan_en`` has no arc in the models and is held at 0 in
+functional mode.
 
 In flat timing with the netlist and SPEF, the parent applies the exceptions
 of the table to the block's instance. The two clocks must not be declared
@@ -443,15 +467,33 @@ the parent without touching the block's crossing.
 4.5 Block timing
 ----------------
 
-Sign-off run r17 closed setup at SS with +19.5 ps of slack in functional
-mode (``u_ingress.step_x_q[4]`` to ``u_ingress.base_x_q[15]``) and
-+179.9 ps in shift mode, where the recovery check of ``rst_core_n`` is the
-worst, and hold with +7.2 ps at FF in both modes, on the scan path from
-``u_lanes.feature_stage[9].stage_features[22]`` into
-``u_lanes.feature_stage[8].stage_features[22]``. The flow's final report of
-the same layout in run r16, one corner a session in OpenROAD on the
-kit-rules extraction, gave the same functional figures to 0.1 ps (+19.5 ps
-setup at SS, +25.2 and +7.2 ps hold at SS and FF). Run r17 did not run it.
+Sign-off run r22 closed the block's timing with the slacks listed below.
+
+======  =====  ===========  ==============================================================
+Mode    Check  Worst slack  Path
+======  =====  ===========  ==============================================================
+func    setup  +1.8 ps      ``bev_tready`` into ``u_readout.credits[1]``, at SS
+shift   setup  +303.5 ps    ``u_reg_port.held_addr[6]`` into ``u_csr.access_addr[6]``, at SS
+both    hold   +23.8 ps     ``u_readout.divider.state[8].divisor[2]`` into
+                            ``u_readout.divider.state[9].divisor[2]``, at SS
+both    hold   +8.5 ps      ``u_lanes.feature_stage[5].stage_features[41]`` into
+                            ``u_lanes.feature_stage[6].stage_features[41]``, at FF
+======  =====  ===========  ==============================================================
+
+The worst functional setup path starts at the BEV input at its full 305 ps
+budget and runs through the credit adder and two hold buffers, so the
+parent must meet the BEV budget of section 4.1 in full. The worst shift
+setup path is the register port crossing under its 600 ps bound. Since the
+reset synchronizers have no clear, no recovery check is made in either
+mode.
+
+The flow's final report of run r22 times both corners in one session on the
+flow's own extraction of the routed layout, not on the kit-rules SPEF, and
+gives other figures. Its worst setup at SS is -1.2 ps, on
+``u_readout.divider.state[4].divisor[0]`` into
+``u_readout.divider.state[5].remainder[270]``, where sign-off gives
++4.8 ps, and its worst hold at FF is +7.1 ps, on ``pix_tdata[12]``, where
+sign-off gives +17.4 ps.
 
 
 5 Resets
@@ -540,20 +582,22 @@ mode flat, with the netlist and SPEF.
 6.2 Chains
 ----------
 
-The chains of the r17 layout are listed below, as the scan chain view gives
-them. Chains 0 to 2 hold 1,848 flops each and chains 3 to 14 hold 1,847,
-12 of them spare flops in each chain (section 10).
+The chains of release 1.3 are listed below, as the scan chain view gives
+them and the scan shift simulation of run r22 measured them. Chains 0 to 6
+hold 1,852 flops each, chains 7 and 8 hold 1,851 and chains 9 to 14 hold
+1,850, with 12 or 13 spare flops in each chain (section 10).
 
 =======  ============  =============================  ==========
 Chains   Clock         Flops                          Shift rate
 =======  ============  =============================  ==========
-0 to 14  ``clk_core``  27,708 (1,847 or 1,848 each)   100 MHz
+0 to 14  ``clk_core``  27,766 (1,850 to 1,852 each)   100 MHz
 15       ``clk_reg``   83                             100 MHz
 =======  ============  =============================  ==========
 
-The four reset-synchronizer flops are the only flops outside the chains.
-Every chain samples on the rising edge of its clock, and the scan flops of
-ASAP7 have only QN, so every stage inverts.
+The 16 chains hold 27,849 flops. The four reset-synchronizer flops, which
+have no clear, are the only flops outside the chains. Every chain samples on
+the rising edge of its clock, and the scan flops of ASAP7 have only QN, so
+every stage inverts.
 
 6.3 Chain view
 --------------
@@ -563,29 +607,34 @@ committed as ``views/stayla_dsl.scan``. It is plain text, one item a line,
 with words separated by spaces and comments starting with ``#``. A header is
 followed by one block a chain and then by the state elements outside the
 chains. Instance names are those of the routed netlist without the Verilog
-escape. The beginning and end of the r17 view are shown below.
+escape. The beginning and end of the view of release 1.3 are shown below,
+with the middle of the instance names of chain 0 left out.
 
 .. code-block:: text
 
+   # Generated by 'make handoff-views' from the routed netlist. Do not edit.
    # scan chain view, format 1
    design    stayla_dsl
    netlist   6_final.v
    scan_en   scan_en 1
    chains    16
-   flops     27791
+   flops     27849
 
    chain 0
      scan_in     scan_in[0]
      scan_out    scan_out[0]
      clock       clk_core rising
-     length      1848
-     flop     0  0  SDFHx1_ASAP7_75t_R        u_xbar.bank_slice[0]...partial_carry[13][8]$_DFF_P_
-     flop     1  1  SDFHx1_ASAP7_75t_R        u_xbar.bank_slice[0]...stage_2[13].product[8]$_DFF_P_
+     length      1852
+     flop     0  0  SDFHx1_ASAP7_75t_R        u_xbar.bank_slice[0]...partial_carry[11][12]$_DFF_P_
+     flop     1  1  SDFHx1_ASAP7_75t_R        u_xbar.bank_slice[0]...read_word[249]$_DFF_P_
      ...
      out_invert  1
    end
 
-   nonscan  flop   DFFASRHQNx1_ASAP7_75t_R   u_core_reset.stage$_DFF_PN0_
+   nonscan  flop   DFFHQNx2_ASAP7_75t_SL     u_core_reset.rst_n$_DFF_P_
+   nonscan  flop   DFFHQNx1_ASAP7_75t_R      u_core_reset.stage$_DFF_P_
+   nonscan  flop   DFFHQNx1_ASAP7_75t_R      u_reg_reset.rst_n$_DFF_P_
+   nonscan  flop   DFFHQNx1_ASAP7_75t_R      u_reg_reset.stage$_DFF_P_
    nonscan  macro  fakeram7_256x32           u_ray_table.g_macro[0].sram.macro  rd_out
 
 The lines of the view are described below.
@@ -639,27 +688,31 @@ netlist.
 Every unloaded bit must equal the predicted one, and the primary outputs
 after each capture must agree between the two simulations. Patterns and
 fixed inputs come from a seeded generator (``+pattern_seed``), four patterns
-by default (``CAPTURE_PATTERNS``). Both simulations start with both resets
-low for four cycles, so the reset synchronizers outside the chains hold 1.
-The outputs of the 20 SRAM macros (``rd_out``) are forced to new seeded
-values before each capture in both simulations, so the flops they feed
-capture known values. A bit that is X in the prediction is counted as
-unpredictable, and the test fails when the count exceeds
-``CAPTURE_UNKNOWN`` (0 by default) or when no bit changes in capture.
+by default (``CAPTURE_PATTERNS``). Both simulations hold both resets low for
+four cycles and then high for four more before the first pattern, so the
+reset synchronizers outside the chains, which sample the raw reset at every
+edge, hold 1. The outputs of the 20 SRAM macros (``rd_out``) are forced to
+new seeded values before each capture in both simulations, so the flops they
+feed capture known values. A bit that is X in the prediction is counted as
+unpredictable, and the test fails when the count exceeds ``CAPTURE_UNKNOWN``
+(0 by default) or when no bit changes in capture.
 
 ``make scan-capture-fault`` exchanges the SI connections of two neighbouring
 flops of one chain in a copy of the netlist, keeping their functional
 wiring, runs the capture test on it with the view of the true netlist, and
 passes only if the test fails with mismatches. The results are listed
-below, for the routed netlist of run r17 and for the swapped pair on the r10
+below, for the routed netlist of run r22 and for the swapped pair on the r10
 layout, because ``make signoff`` does not run the fault target.
 
 ===================  ========  ========  =============  ========  ==========  ======
 Netlist              Patterns  Flops     Bits compared  Unknown   Mismatches  Result
 ===================  ========  ========  =============  ========  ==========  ======
-routed (r17)         4         27,791    111,164        0         0           PASS
+routed (r22)         4         27,849    111,396        0         0           PASS
 swapped pair (r10)   4         27,611    110,444        0         4           FAIL
 ===================  ========  ========  =============  ========  ==========  ======
+
+In run r22 capture changed 19,675 of the 111,396 predicted bits, and no
+capture gave differing primary outputs in the two simulations.
 
 The test uses zero-delay models, so it checks the connectivity and the
 capture logic, not the timing of capture. The SRAMs themselves are not
@@ -674,8 +727,9 @@ sign-off compare the block with ``scan_en`` = 0 only, and leave
 
 The block takes one supply, ``VDD``, and ``VSS``. Its power on the activity
 of the workload testbench run (``test=workload``) is given below, at the TT
-corner (sign-off run r17). The activity comes from a simulation without cell delays,
-so glitch power is left out. The SRAMs have typical views only, and their
+corner, as sign-off run r17 gave it on the layout of release 1.2. The power
+of release 1.3 was not measured again. The activity comes from a simulation
+without cell delays, so glitch power is left out. The SRAMs have typical views only, and their
 figure is an estimate from the macros' Liberty views and the power per macro
 of the STAYLA-DSL Specification, section 5.
 
@@ -688,11 +742,12 @@ Total                  196.03
 =====================  ==========
 
 The static IR drop was computed on the routed grid with ideal supplies at
-the 22 ``VDD`` and 23 ``VSS`` strap pins on M9 and 0.70 V on ``VDD``. The
-worst drop was 18.3 mV (2.61%) on ``VDD``, at the clock buffer of a ray
+the 22 ``VDD`` and 23 ``VSS`` strap pins on M9 and 0.70 V on ``VDD``, against
+a limit of 3% on each rail. On the layout of release 1.2 (sign-off run r17)
+the worst drop was 18.3 mV (2.61%) on ``VDD``, at the clock buffer of a ray
 table SRAM (``sram_clock_buffer_2``), and 14.0 mV (2.00%) on ``VSS``, at a
-ray table SRAM (sign-off run r17), against a limit of 3% on each rail. The drop of the parent's grid
-to the M9 straps adds to these figures.
+ray table SRAM. The IR drop of release 1.3 was not measured again. The drop
+of the parent's grid to the M9 straps adds to these figures.
 
 
 8 Four instances in the NPU
@@ -710,8 +765,8 @@ follow from the figures of one, as listed below.
 Figure                                 Four instances
 =====================================  ===================================
 Area (549.504 x 140.670 um each)       309,195 um^2
-Workload power at TT                   784.1 mW (sign-off run r17)
-Scan chains                            64, with 111,164 scan flops
+Workload power at TT                   784.1 mW (release 1.2, sign-off run r17)
+Scan chains                            64, with 111,396 scan flops (run r22)
 Supply pins on M9                      180 straps
 =====================================  ===================================
 
@@ -757,42 +812,43 @@ timing of the parent was run.
 10 Spare cells and metal changes
 ================================
 
-From release 1.2 the layout carries 1,560 spare cells in 60 groups and an
-ID revision field that a change in the metal and via layers alone can set
+The layout of release 1.3 carries 1,638 spare cells in 63 groups and an ID
+revision field that a change in the metal and via layers alone can set
 (STAYLA-DSL Specification, section 9). Each group holds the same kit of 23
 LVT cells of 14 kinds, three of them ``SDFHx1`` scan flops on ``clk_core``,
-with three ``TIELOx1`` cells that tie the inputs low. The spares take
-189.0 um^2, 0.4% of the cell area, and add 180 flops to the clock tree and
-the scan chains. The groups of each region are listed below, with the
-centre of each group on the routed layout of run r16
-(``make spare-reach-check``).
+with three ``TIELOx1`` cells that tie the inputs low. The spares add 189
+flops to the clock tree and the scan chains, 12 or 13 in each of chains 0
+to 14. The 60 groups of release 1.2 took 189.0 um^2, 0.4% of the cell area
+(run r16), and the area of the 63 groups was not measured again. The groups
+of each region are listed below, with the centre of each group on the
+routed layout of run r22 (``make spare-reach-check``).
 
 ==========  ======  =====  =========================================================
 Region      Groups  Cells  Group centres, x and y (um)
 ==========  ======  =====  =========================================================
-bank0            4    104  (56, 82), (74, 84), (38, 83), (44, 115)
-bank1            4    104  (152, 78), (158, 84), (132, 86), (132, 114)
-bank2            4    104  (53, 41), (73, 58), (41, 22), (41, 58)
-bank3            4    104  (140, 45), (158, 56), (131, 36), (130, 57)
-bank4            4    104  (433, 84), (417, 116), (400, 82), (410, 105)
-bank5            4    104  (510, 96), (508, 118), (499, 83), (479, 87)
-bank6            4    104  (434, 54), (419, 57), (409, 48), (400, 59)
-bank7            4    104  (506, 19), (516, 52), (498, 19), (488, 62)
-crossbar         1     26  (296, 77)
-lanes            8    208  (198, 50), (189, 118), (209, 33), (209, 96), (221, 52),
-                           (223, 98), (235, 80), (240, 125)
-scheduler        1     26  (244, 85)
-ingress          4    104  (259, 57), (242, 106), (276, 64), (279, 104)
-readout         12    312  (253, 10), (259, 25), (284, 44), (307, 21), (306, 54),
-                           (309, 91), (325, 23), (325, 61), (325, 102), (346, 19),
-                           (344, 53), (342, 94)
-csr              2     52  (267, 111), (276, 127)
+bank0            4    104  (59, 80), (55, 87), (35, 86), (43, 116)
+bank1            4    104  (152, 81), (161, 86), (130, 86), (131, 105)
+bank2            4    104  (52, 41), (55, 59), (43, 19), (40, 58)
+bank3            4    104  (140, 23), (160, 56), (131, 33), (131, 52)
+bank4            4    104  (425, 88), (422, 119), (403, 80), (410, 99)
+bank5            4    104  (522, 84), (504, 119), (495, 78), (485, 85)
+bank6            4    104  (417, 19), (435, 55), (409, 39), (399, 59)
+bank7            4    104  (507, 24), (520, 54), (500, 40), (494, 59)
+crossbar         1     26  (248, 71)
+lanes            8    208  (197, 60), (191, 121), (207, 36), (209, 92), (222, 78),
+                           (226, 112), (265, 90), (241, 125)
+scheduler        1     26  (324, 95)
+ingress          4    104  (312, 96), (281, 123), (331, 92), (331, 118)
+readout         15    390  (227, 11), (230, 29), (233, 51), (255, 19), (253, 47),
+                           (255, 75), (276, 16), (275, 41), (276, 72), (297, 19),
+                           (296, 45), (296, 70), (337, 11), (333, 30), (331, 51)
+csr              2     52  (270, 107), (278, 114)
 ==========  ======  =====  =========================================================
 
 Every register lies within 70 um, along x plus y, of a spare of each kind,
 and every bank overflow tap within 50 um of an ``OR4x1``, an ``AND2x2`` and
-a spare flop. On the layout of run r16 the worst figures are 60.9 um and
-48.5 um.
+a spare flop. On the layout of run r22 the worst figures are 56.8 um and
+23.4 um.
 
 A metal-only change keeps the items below, which the frozen check of the
 change's sign-off holds against the base.
