@@ -487,9 +487,12 @@ setup path is the register port crossing under its 600 ps bound. Since the
 reset synchronizers have no clear, no recovery check is made in either
 mode.
 
-The flow's final report of run r22 times both corners in one session on the
-flow's own extraction of the routed layout, not on the kit-rules SPEF, and
-gives other figures. Its worst setup at SS is -1.2 ps, on
+The project's final timing of the same layout (``make
+layout-timing-final``, one corner a session on the kit-rules SPEF) gave the
+functional figures of the table to 0.1 ps (+1.8 ps setup at SS, +23.8 and
++8.5 ps hold at SS and FF). The flow's stock final report of run r22 times
+both corners in one session on the flow's own extraction of the routed
+layout, not on the kit-rules SPEF, and gives other figures. Its worst setup at SS is -1.2 ps, on
 ``u_readout.divider.state[4].divisor[0]`` into
 ``u_readout.divider.state[5].remainder[270]``, where sign-off gives
 +4.8 ps, and its worst hold at FF is +7.1 ps, on ``pix_tdata[12]``, where
