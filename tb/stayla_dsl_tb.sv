@@ -268,12 +268,15 @@ module stayla_dsl_tb;
   // ==========================================================================
   // Each raw reset passes two flops of its own clock, so the logic of a
   // domain is in reset from the third edge after the raw reset falls up to
-  // the second edge after it rises. The reference stays unknown until two
-  // edges have sampled the raw reset.
+  // the second edge after it rises. The reference is taken as unknown until
+  // two edges have sampled the raw reset. The edge counts, not X, mark that,
+  // because a two-state gate-level run starts every variable at random.
   logic core_stage_n   = 1'bx;
   logic core_sync_n    = 1'bx;
   logic reg_stage_n    = 1'bx;
   logic reg_sync_n     = 1'bx;
+  int   core_ref_edges = 0;
+  int   reg_ref_edges  = 0;
   int   core_fall_edge = 0;
   int   reg_fall_edge  = 0;
   real  core_edge_ns   = -1.0;
@@ -291,6 +294,9 @@ module stayla_dsl_tb;
     core_sync_n  = core_stage_n;
     core_stage_n = rst_core_n;
     core_fall_edge++;
+    if (core_ref_edges < 2) begin
+      core_ref_edges++;
+    end
   end
 
   always @(posedge clk_reg) begin
@@ -301,6 +307,9 @@ module stayla_dsl_tb;
     reg_sync_n  = reg_stage_n;
     reg_stage_n = rst_reg_n;
     reg_fall_edge++;
+    if (reg_ref_edges < 2) begin
+      reg_ref_edges++;
+    end
   end
 
   // A raw reset that changes at its own clock edge may be caught by either edge
@@ -326,13 +335,13 @@ module stayla_dsl_tb;
 
   // The outputs are unknown at power-up until the first reset reaches them
   always @(negedge clk_core) begin
-    if (core_sync_n === 1'b0) begin
+    if (core_ref_edges == 2 && core_sync_n === 1'b0) begin
       core_timing_on = 1'b1;
     end
   end
 
   always @(negedge clk_reg) begin
-    if (reg_sync_n === 1'b0) begin
+    if (reg_ref_edges == 2 && reg_sync_n === 1'b0) begin
       reg_timing_on = 1'b1;
     end
   end
@@ -397,7 +406,7 @@ module stayla_dsl_tb;
     end
 
     // Reset holds the port closed once it reaches the core logic
-    if (core_sync_n === 1'b0) begin
+    if (core_ref_edges == 2 && core_sync_n === 1'b0) begin
       if (pix_tready !== 1'b0) begin
         fail($sformatf("pix_tready is %b at edge E%0d after rst_core_n fell, with the core logic in reset",
                        pix_tready, core_fall_edge + 1));
@@ -408,7 +417,7 @@ module stayla_dsl_tb;
     end
 
     // A pixel taken after the raw reset fell is discarded by it
-    if (!rst_core_n || core_sync_n !== 1'b1) begin
+    if (!rst_core_n || core_ref_edges < 2 || core_sync_n !== 1'b1) begin
       return;
     end
     if (core_checks_on && $isunknown(pix_tready)) begin
@@ -506,12 +515,12 @@ module stayla_dsl_tb;
 
     // Beats up to the second edge after the raw reset falls are still sent,
     // so the expected readout is dropped only when the reset takes hold
-    if (core_sync_n !== 1'b1) begin
-      if (core_sync_n === 1'b0 && bev_tvalid !== 1'b0) begin
+    if (core_ref_edges < 2 || core_sync_n !== 1'b1) begin
+      if (core_ref_edges == 2 && core_sync_n === 1'b0 && bev_tvalid !== 1'b0) begin
         fail($sformatf("bev_tvalid is %b at edge E%0d after rst_core_n fell, with the core logic in reset",
                        bev_tvalid, core_fall_edge + 1));
       end
-      if (core_sync_n === 1'b0 && bev_tvalid === 1'b1 && bev_tready) begin
+      if (core_ref_edges == 2 && core_sync_n === 1'b0 && bev_tvalid === 1'b1 && bev_tready) begin
         fail($sformatf("BEV beat counted at edge E%0d after rst_core_n fell, with the core logic in reset",
                        core_fall_edge + 1));
       end
@@ -607,7 +616,7 @@ module stayla_dsl_tb;
   initial begin : register_monitor
     forever begin
       @(negedge clk_reg);
-      if (reg_sync_n === 1'b0) begin
+      if (reg_ref_edges == 2 && reg_sync_n === 1'b0) begin
         if (reg_ack !== 1'b0) begin
           fail($sformatf("reg_ack is %b at edge %0d after rst_reg_n fell, with the register logic in reset",
                          reg_ack, reg_fall_edge));
@@ -1535,7 +1544,7 @@ module stayla_dsl_tb;
     slot = edge_number % HISTORY;
 
     // State after this edge
-    if (core_sync_n !== 1'b1) begin
+    if (core_ref_edges < 2 || core_sync_n !== 1'b1) begin
       sat_hit     = 1'b0;
       sat_pending = 1'b0;
       sat_value   = 1'b0;
