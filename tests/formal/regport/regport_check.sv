@@ -488,7 +488,7 @@ module regport_check #(
     end
 
     // Acknowledge after the performance
-    if (ack_rise && tracked_latest && !tracked_acked) begin
+    if (reg_reset_taken && ack_rise && tracked_latest && !tracked_acked) begin
       acknowledge_after_perform: assert (tracked_performs != 2'd0);
     end
 

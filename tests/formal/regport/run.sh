@@ -15,6 +15,7 @@ tasks=${*:-prove response response_tight reach}
 # Stage
 rm -rf "$out"
 mkdir -p "$out/stage"
+out=$(cd "$out" && pwd)
 for file in dsl_sync dsl_reset_sync dsl_reg_port dsl_revision_bit dsl_revision dsl_csr; do
   cp "$rtl/$file.sv" "$out/stage/"
 done
