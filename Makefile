@@ -18,7 +18,8 @@ include flow/checks.mk
 # the RTL of this tree holds its function, so it is left out of the build.
 
 .PHONY: ci test-model test-unit cases-check function early-synth \
-        implement place-check slack-check route-check early-place picture signoff clean-ci
+        implement place-check slack-check route-check early-place picture signoff clean-ci \
+        formal-regport formal-regport-wide
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -27,7 +28,8 @@ include flow/checks.mk
 ci: test-model test-unit cases-check function synth synth-cells synth-eqcheck \
     early-synth implement place-check early-place slack-check route-check \
     layout-check-db layout-eqcheck scan-shift scan-capture scan-capture-fault scan-view-fault \
-    four-state own-checks spare-reach-check-fault revision-check-fault handoff-known-fault
+    four-state own-checks spare-reach-check-fault revision-check-fault handoff-known-fault \
+    formal-regport
 	@echo "ci: every step passed"
 
 # ----------------------------------------------------------------------------
@@ -49,6 +51,21 @@ cases-check:
 	mkdir -p $(CI_DIR)/cases
 	python3 tests/gen_cases.py --out $(CI_DIR)/cases
 	diff -r tests/cases $(CI_DIR)/cases
+
+# ----------------------------------------------------------------------------
+# Formal check of the register handshake
+# ----------------------------------------------------------------------------
+
+# The requester keeps the rules of the STAYLA-DSL Interface (4.1, 6.3), and
+# clk_core has at least one edge in each clk_reg cycle.
+formal-regport:
+	sh tests/formal/regport/run.sh rtl build/formal_regport prove_strict prove_late_drop \
+	  response response_tight reach_strict
+
+# A wider model that fails, kept as a listed miss: a requester that raises
+# a new request inside a register reset, and a core clock slower than clk_reg.
+formal-regport-wide:
+	sh tests/formal/regport/run.sh rtl build/formal_regport_wide prove prove_abandon prove_slow_core reach
 
 # ----------------------------------------------------------------------------
 # Sign-off groups run at every landing
