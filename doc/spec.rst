@@ -962,6 +962,32 @@ register port and reset synchronizers of release 1.2.1 the run fails on the
 repeated write, the false acknowledges and the lost flag. The register-port
 unit testbench runs the same sequences with random clock phases.
 
+The formal check of the register handshake (``make formal-regport``) takes
+the RTL of the register port, both reset synchronizers and the access
+sequencing of the control registers, with resets of at least four cycles
+at any time, clk_core at least as fast as clk_reg and a requester that keeps
+the rules of the STAYLA-DSL Interface (sections 4.1 and 6.3). It proves
+nine properties without a depth bound: ``reg_ack`` only behind a sampled
+request, one acknowledge for each request, an acknowledge only after the
+access was performed, no performance after the acknowledge, at most one
+performance for each start, a restart only across a register reset, the
+request's own fields, and no performance without a request. A held request
+is acknowledged within 15 ``clk_reg`` edges when the ray table answers
+within four core edges, and 14 edges are refuted. Six scenarios are
+reached, among them an acknowledge kept through a register reset and an
+access performed twice across one. With the register port and reset
+synchronizers of release 1.2.1 the check fails on an acknowledged access
+performed again.
+
+A wider model (``make formal-regport-wide``) fails, and is kept as a listed
+miss. With clk_core slower than clk_reg, the done pulse of an access that a
+register reset cut short can complete the restarted access before the core
+performs it. A requester that raises a new request inside a register reset
+can receive the acknowledge of the access that it abandoned there. Both lie
+outside the Interface, whose clocks give about seven core edges in each
+``clk_reg`` cycle and whose requester raises the next request only after
+``rst_reg_n`` has risen.
+
 The register monitor checks that ``reg_rdata`` changes only at the edge at
 which a read is acknowledged. This check was added for a mutant of the
 register port that copies the core's read data in every other cycle, which
