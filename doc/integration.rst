@@ -432,13 +432,11 @@ from ``rst_reg_n``              max delay 4.5 ns without clock latency, hold cut
 
 The reset bounds keep the raw path into ``u_core_reset.stage`` and
 ``u_reg_reset.stage``, the first flop of each synchronizer, within one cycle
-of its clock. Sign-off run r17 counted 10 exceptions on the layout of
-release 1.2: the eight path exceptions of the first four rows, read by both
-modes and counted once each by their lines in ``resets.sdc`` and
-``crossings.sdc``, and the case analysis on ``scan_en``, 0 in functional
-mode and 1 in shift mode. Together the path exceptions covered 166 endpoints
-in each mode. The count and the endpoints of release 1.3 were not measured
-again. The constraints define no clock groups, disabled arcs or clocks on
+of its clock. Sign-off run r22 counted 10 exceptions: the eight path
+exceptions of the first four rows, read by both modes and counted once each
+by their lines in ``resets.sdc`` and ``crossings.sdc``, and the case
+analysis on ``scan_en``, 0 in functional mode and 1 in shift mode. Together
+the exceptions covered 324 excepted endpoints over both modes. The constraints define no clock groups, disabled arcs or clocks on
 inner pins. The clock-path transition limit is a design rule and not an
 exception.
 
@@ -730,8 +728,7 @@ sign-off compare the block with ``scan_en`` = 0 only, and leave
 
 The block takes one supply, ``VDD``, and ``VSS``. Its power on the activity
 of the workload testbench run (``test=workload``) is given below, at the TT
-corner, as sign-off run r17 gave it on the layout of release 1.2. The power
-of release 1.3 was not measured again. The activity comes from a simulation
+corner, as sign-off run r22 gave it on the layout of release 1.3. The activity comes from a simulation
 without cell delays, so glitch power is left out. The SRAMs have typical views only, and their
 figure is an estimate from the macros' Liberty views and the power per macro
 of the STAYLA-DSL Specification, section 5.
@@ -739,17 +736,16 @@ of the STAYLA-DSL Specification, section 5.
 =====================  ==========
 Part                   Power (mW)
 =====================  ==========
-SRAM macros            153.07
-Standard cells         42.96
-Total                  196.03
+SRAM macros            153.09
+Standard cells         44.22
+Total                  197.31
 =====================  ==========
 
 The static IR drop was computed on the routed grid with ideal supplies at
 the 22 ``VDD`` and 23 ``VSS`` strap pins on M9 and 0.70 V on ``VDD``, against
-a limit of 3% on each rail. On the layout of release 1.2 (sign-off run r17)
-the worst drop was 18.3 mV (2.61%) on ``VDD``, at the clock buffer of a ray
-table SRAM (``sram_clock_buffer_2``), and 14.0 mV (2.00%) on ``VSS``, at a
-ray table SRAM. The IR drop of release 1.3 was not measured again. The drop
+a limit of 3% on each rail. In sign-off run r22 the worst drop was 17.6 mV
+(2.52%) on ``VDD`` and 13.9 mV (1.98%) on ``VSS``. The places of the worst
+drops were not read from that run. The drop
 of the parent's grid to the M9 straps adds to these figures.
 
 
@@ -768,7 +764,7 @@ follow from the figures of one, as listed below.
 Figure                                 Four instances
 =====================================  ===================================
 Area (549.504 x 140.670 um each)       309,195 um^2
-Workload power at TT                   784.1 mW (release 1.2, sign-off run r17)
+Workload power at TT                   789.2 mW (sign-off run r22)
 Scan chains                            64, with 111,396 scan flops (run r22)
 Supply pins on M9                      180 straps
 =====================================  ===================================

@@ -33,6 +33,7 @@ r18    b6e1348   release       +19.5      0.0         +7.2      10           0  
 r19    4b8c456   metal change  +19.5      0.0         +7.2      n/a          0      48,298
 r20    26b92d2   sign-off      +19.5      0.0         +7.2      n/a          0      48,298
 r21    c41c24e   release       +19.5      0.0         +7.2      n/a          0      48,298
+r22    807b38b   sign-off      +1.8       0.0         +8.5      11           0      48,408
 =====  ========  ============  =========  ==========  ========  ===========  =====  =========
 
 r02 and r03 give the placed WNS in their records (-264.8 and -76.1 ps);
@@ -106,3 +107,10 @@ from the root of the clone passed.
 r21 is the release sign-off of release 1.2.1 from a clean checkout of the
 release commit beside the lock (``r21_eco_release.rst``). Its record check
 found every figure equal to run r20's, and its build gave run r20's sums.
+
+r22 is the record sign-off of release 1.3 from a clean checkout beside the
+lock (``r22_signoff.rst``). It failed gatesim on a testbench fault and
+passed every other check; with the testbench fixed, gatesim alone passed. Its layout is new, from the RTL of release 1.2.1
+with the register port and reset synchronizers of release 1.3, and it wrote
+``runs/signoff.csv``. Its overflow is that of the first global route, 6
+after the repairs. Its area is the design area of the flow's final report.
