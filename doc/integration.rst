@@ -11,9 +11,12 @@ STAYLA-DSL Interface gives the behaviour at the ports.
 Release 1.3 is the current block. It is a new layout from RTL, built from
 commit 807b38b. Its RTL holds the function of release 1.2.1 with a fix of
 the register port, its reset synchronizers have no asynchronous clear
-(section 5), and its ID revision is 0x03. Sign-off run r22 signed it off
-for the record from a clean checkout of commit 807b38b, which rebuilt the
-layout unchanged (Run r22: sign-off of release 1.3).
+(section 5), and its ID revision is 0x03. Sign-off run r22, from a clean
+checkout of commit 807b38b, rebuilt the layout unchanged and passed every
+check but the gate-level simulation, which failed on a testbench fault;
+with the testbench fixed that check passed alone (Run r22: sign-off of
+release 1.3). Release 1.3 is not signed off until a whole sign-off of the
+fixed commit passes.
 
 Figures that name run r22 were measured on the layout of release 1.3.
 Figures that name run r17 were measured on the layout of release 1.2 and
