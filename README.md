@@ -11,11 +11,11 @@ hard macro, `stayla_dsl`, with a core clock of 1.475 GHz (677.9 ps) at SS and
 
 ![Routed layout: SRAM macros, cells by unit, clock tree and spare cells](doc/layout.png)
 
-The picture shows the routed base layout of release 1.2 (run r16, build i,
-flow of commit 2acc9ad; `make floorplan-picture`): the SRAM macros in grey,
-the placed cells coloured by unit, the clock trunk in red, the gated
-branches in purple, the clock gates as diamonds, the 60 spare cell groups
-as green squares and the eight revision tie cells of ID as orange dots
+The picture shows the routed layout of release 1.3 (the build of commit
+807b38b, which run r22 rebuilt with equal views; `make floorplan-picture`):
+the SRAM macros in grey, the placed cells coloured by unit, the clock trunk
+in red, the gated branches in purple, the clock gates as diamonds, the 63
+spare cell groups as green squares and the eight revision tie cells of ID as orange dots
 beside the register read logic. The banks sit in two rows at the west and
 east ends with their logic in the channels between the macro pairs, the
 ray tables at the north of the centre, and the crossbar and readout in the
@@ -23,26 +23,30 @@ band and the centre column.
 
 ## Status
 
-Release 1.2.1 adds the saturation flag STATUS[2] (SATURATED) and sets the
-ID revision to 0x02 by a change in the metal and via layers alone on the
-base layout of release 1.2 (see Release 1.2.1 below). The whole sign-off of
-the change, `make eco-signoff SIGNOFF_ARGS=--record` run as one command in
-a clean checkout of commit 26b92d2 beside the lock file, gave SIGNOFF PASS
-with 29 checks passed and five with nothing to judge (run r20, 2 h 50 min,
-`runs/r20_eco_signoff.rst`). It rebuilt the base of release 1.2 with its
-release GDS sum and the change of run r19 byte for byte, and its frozen
-check found the cells, pins, outline and the layers outside M1 to M7 and
-V1 to V6 unchanged. The release run of the change,
-`make eco-signoff SIGNOFF_ARGS=--release` in a clean checkout of the
-release commit c41c24e beside the lock file, gave SIGNOFF PASS with 30
-checks passed and nothing open; its record check found all 17 figures equal
-to run r20's, and its build gave the sums of run r20 (3 h 33 min on a
-machine that CI shared, `runs/r21_eco_release.rst`). CI (`.ci/run` with an
-empty home folder and no PATH, in a clean checkout) passed on commit
-3894ff5 in 64 min; the commits after it change documents and records
-only. The table below gives the figures of
-release 1.2.1 from run r20, and those of the base layout from run r17
-where the change leaves them as they were.
+Release 1.3 mends the register port after a register reset and makes both
+reset synchronizers assert synchronously, so that `pix_tready`,
+`bev_tvalid` and `reg_ack` fall at a reset only after an edge of their own
+clock, within the port budgets (see Release 1.3 below). It keeps the
+function of release 1.2.1, whose RTL is now in `rtl/`, sets the ID
+revision to 0x03 and is a new layout from RTL. The whole sign-off,
+`make signoff SIGNOFF_ARGS=--record` run as one command in a clean checkout
+of commit 807b38b beside the lock file, gave SIGNOFF FAIL: 28 checks passed, five had nothing to judge, and gatesim failed 0 of 22, because the testbench's reset reference took the random start values of the two-state gate-level runs as a reset already in force. With the testbench fixed (commit 55e2e3b), sign-off's gatesim check alone passed 22 of 22 on the netlists of the same layout (run r22,
+`runs/r22_signoff.rst`). It rebuilt the committed hand-off views byte for
+byte and wrote `runs/signoff.csv`. CI (`.ci/run` with an empty home folder
+and no PATH, in a clean checkout) passed on commit bff43e7 in 45 min, with
+the fixed testbench and the formal check; the commits after it change
+documents and records only. A whole sign-off of the
+fixed commit and the release run of release 1.3 have not been made. The table below gives the
+figures of run r22 on commit 807b38b.
+
+Release 1.2.1 added the saturation flag STATUS[2] (SATURATED) and the ID
+revision 0x02 by a change in the metal and via layers alone on the base
+layout of release 1.2. Its record sign-off, run r20 (commit 26b92d2), and
+its release run r21 (release commit c41c24e), both beside the lock file,
+gave SIGNOFF PASS with 29 and 30 checks passed (`runs/r20_eco_signoff.rst`,
+`runs/r21_eco_release.rst`), and its release sums are those of the
+STAYLA-DSL Integration Notes, section 1.2. Its two faults in the register
+port and the reset outputs are mended in release 1.3, not in the metal.
 
 Release 1.2 is signed off by runs r17 and r18. Its base layout (run r16,
 `runs/r16_spares.rst`) carries 1,560 spare cells in 60 groups, an ID
@@ -103,43 +107,121 @@ run under `runs/signoff.csv`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput on conflict-free 16-bin windows | at most 4.0 cycles a pixel | 4.000 | sign-off r20 bench `test=workload`, 26b92d2 |
-| Latency, handshake to bank write of slot 15 | at most 28 cycles | 24, readout start checked cycle-exact | sign-off r10 bench `test=tlast`, 7c13ebc |
-| Bit-exact BEV output against the model | every beat | every bench run passes, STATUS.SATURATED cycle-exact in `test=saturation` | sign-off r20 bench, 26b92d2 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30 with the pitch sweep bench, 29 of 30 by the main testbench alone; 20 of 20 in control | sign-off r20, 26b92d2 |
-| Core clock at SS with 5% OCV | 677.9 ps | +19.5 ps setup slack (func), +179.9 ps (shift, reset recovery); changed endpoints +83.4 ps | sign-off r20, 26b92d2; `make eco-timing` |
-| Hold at SS and FF | no negative slack | +25.2 ps (SS), +7.2 ps (FF, scan path between lane feature registers); changed endpoints +57.6 ps (SS), +28.7 ps (FF) | sign-off r20, 26b92d2; `make eco-timing` |
-| Flow's last report against sign-off | within 2 ps, each corner | within 0.1 ps at SS and FF, setup and hold | `make layout-timing-final`, c95768f |
-| Placed setup slack before repair | within about 34 ps | -81.3 ps, a bank add stage before its carry net is buffered; not met, the slack check allows -85 ps with its reason | flow, r17, fd39d94 |
-| Slew, capacitance at every pin | Liberty limits | none over, worst slew 0.291 ns of 0.32 at a spare write gate that the change joined to a bank write enable | sign-off r20, 26b92d2 |
-| Slew at every clock pin | 80 ps (SDC, clock paths) | 65.8 ps at SS and 57.8 ps at FF, a buffer input on the `clk_reg` trunk; register clock pins 43.1 ps at SS | `make clock-slew-check`, r20, 26b92d2 |
-| Synthesized cells | ceiling 170,000 (about 110,000 fits one sign-off run) | 129,281 (patched RTL; the layout holds the base's 142,037 placed cells) | sign-off r20, 26b92d2 |
-| SLVT share of cells | at most 35% | 12.7% of 142,037 logic cells | own check, r20, 26b92d2 |
-| Die area (locked goal) | at most 77,299 um^2 | 77,298.7 um^2 (549.504 x 140.670 um) | sign-off r20 goals, 26b92d2 |
-| Starting utilization and outline | 63%, 4:1 | 62.8%, 3.998:1; core 545.184 x 136.350 um | own check, r17, fd39d94 |
-| Global route overflow | none | base: 10 gcell edges one track over at the first route, 6 at the last (21 and 14 in release 1.1); not met. The change's incremental route gives no figure | flow, r17, fd39d94 |
+| Throughput on conflict-free 16-bin windows | at most 4.0 cycles a pixel | 4.000 | sign-off r22 bench `test=workload`, 807b38b |
+| Latency, handshake to bank write of slot 15 | at most 28 cycles | 24, readout start checked cycle-exact | sign-off r22 bench `test=tlast`, 807b38b |
+| Bit-exact BEV output against the model | every beat | every bench run passes, STATUS.SATURATED cycle-exact in `test=saturation` | sign-off r22 bench, 807b38b |
+| Register port across a register reset | one acknowledge for each request, no repeat, no unrequested access | `test=reset_hold`, `reset_reg` and `reset_both` pass; they fail on the register port of release 1.2.1 | sign-off r22 bench, 807b38b |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 by the main testbench alone (the ingress pitch survivor, caught by the pitch sweep bench); 19 of 20 in control (the `~launch` mutant, equivalent) | sign-off r22, 807b38b |
+| Core clock at SS with 5% OCV | 677.9 ps | +1.8 ps setup slack (func, the `bev_tready` input at its 305 ps budget into the readout credits), +303.5 ps (shift) | sign-off r22, 807b38b |
+| Hold at SS and FF | no negative slack | +23.8 ps (SS), +8.5 ps (FF, a lane feature register) | sign-off r22, 807b38b |
+| Flow's last report against sign-off | within 2 ps, each corner | equal to 0.1 ps at SS and FF, setup and hold (the stock final report on its own extraction gives -1.2 ps at SS) | `make layout-timing-final`, 807b38b |
+| Placed setup slack before repair | within about 34 ps | -57.1 ps; not met, the slack check allows -85 ps with its reason | flow, r22, 807b38b |
+| Slew, capacitance at every pin | Liberty limits | none over, worst slew 0.237 ns of 0.32 at SS on a repair buffer input; worst load 8.4 fF of 23.0 fF | sign-off r22, 807b38b |
+| Slew at every clock pin | 80 ps (SDC, clock paths) | 75.3 ps at SS, a leaf buffer input of bank 7, and 70.3 ps at FF, a `clk_core` trunk buffer input | `make clock-slew-check`, r22, 807b38b |
+| Synthesized cells | ceiling 170,000 (about 110,000 fits one sign-off run) | 128,380 (142,770 placed logic cells) | sign-off r22, 807b38b |
+| SLVT share of cells | at most 35% | 11.8% of 142,770 logic cells | own check, r22, 807b38b |
+| Die area (locked goal) | at most 77,299 um^2 | 77,298.7 um^2 (549.504 x 140.670 um) | sign-off r22 goals, 807b38b |
+| Starting utilization and outline | 63%, 4:1 | 62.9%, 3.998:1; core 545.184 x 136.350 um | own check, r22, 807b38b |
+| Global route overflow | none | 11 gcell edges one track over at the first route, 6 at the last; not met | flow, r22, 807b38b |
 | Register copies | each justified by routed slack | none kept; every former copy keeps at least 51.7 ps without it | `runs/r09_clones.rst` section 6, r10 |
-| Hold buffers | as few as the margin needs | 1,236 (1,335 in release 1.1), margin 12 ps from the measured drift, 10 ps more at the pixel inputs | flow, r17, fd39d94 |
-| Router DRC violations | none | 0 | sign-off r20, 26b92d2 |
-| DRC and LVS | clean | 0 violations, LVS 7 of 7 | sign-off r20, 26b92d2 |
-| Signal layers and supply layers | M1 to M7, M8 and M9 | no net above M7, no supply above M9 | sign-off r20, 26b92d2 |
-| Static IR drop per rail | within 3% | 2.61% on VDD, 2.00% on VSS | sign-off r20, 26b92d2 |
-| Power on the workload, TT | measured | 196.1 mW, 153.1 mW of it in the SRAMs | sign-off r20, 26b92d2 |
-| Weight-stage slack balance | within 15% of the period (101.7 ps) | 47.5 ps spread | own check, r17, fd39d94 |
-| Clock power on the workload, TT | below release 1.0's 9.33 mW | 10.59 mW; not met | sign-off r20, 26b92d2 |
-| Mean `clk_core` insertion at SS | at most 400 ps | 472.0 ps; floor 369 ps; not met | `make layout-clocks`, r20, 26b92d2; `runs/r12_clock_tree.rst` |
-| Clock trees, SS | measured | `clk_core` 460.7 to 491.5 ps, 30.8 ps skew; SRAM clocks 30.0 to 74.9 ps early | `make layout-clocks`, r20, 26b92d2 |
-| Clock trees, FF | measured | `clk_core` 274.2 to 311.6 ps, 37.4 ps skew; SRAM clocks 12.1 to 44.0 ps early | `make layout-clocks`, r20, 26b92d2 |
-| Scan | full scan, chains traceable | 16 chains, 27,791 flops with the 180 spare flops, 49 of them used by the change; capture test 111,164 bits; swapped pair caught at r10 | `make eco-signoff`, r20, 26b92d2; `runs/r10_scan.rst` |
-| Hand-off views | committed and rebuilt-checked | LEF, SS and FF Liberty and SDC, scan view under `eco/saturation/views`; 6 of 6 rebuilt; models within 1.2 ps of flat timing | sign-off r20, 26b92d2 |
-| Full sign-off | SIGNOFF PASS | SIGNOFF PASS; lock check 2 of 2 from the root, N/A in the patched copy | sign-off r20, 26b92d2 |
-| Frozen base | cells, pins, outline and layers above M7 unchanged | 11 of 11; 0 cells added, removed, resized or moved, 469 nets rerouted | sign-off r20, 26b92d2 |
-| Release sign-off | SIGNOFF PASS with `--release` | release 1.2: SIGNOFF PASS, lock and record checks passed (r18, b6e1348); release 1.2.1: SIGNOFF PASS, lock and record checks passed, 29 of 30 mutants by the main testbench alone (r21, c41c24e) | sign-off r18, b6e1348; sign-off r21, c41c24e |
+| Hold buffers | as few as the margin needs | 2,142 (1,260 after the tree, 882 after global route; 1,236 in release 1.2), margin 12 ps, 10 ps more at the pixel inputs | flow, r22, 807b38b |
+| Router DRC violations | none | 0 | `make route-check`, r22, 807b38b |
+| DRC and LVS | clean | 0 violations, LVS 7 of 7 | sign-off r22, 807b38b |
+| Signal layers and supply layers | M1 to M7, M8 and M9 | no net above M7, no supply above M9 | sign-off r22, 807b38b |
+| Static IR drop per rail | within 3% | 2.52% on VDD (17.6 mV), 1.98% on VSS (13.9 mV) | sign-off r22, 807b38b |
+| Power on the workload, TT | measured | 197.3 mW, 153.1 mW of it in the SRAMs | sign-off r22, 807b38b |
+| Weight-stage slack balance | within 15% of the period (101.7 ps) | 46.0 ps spread | own check, r22, 807b38b |
+| Clock power on the workload, TT | below release 1.0's 9.33 mW | 10.65 mW; not met | sign-off r22, 807b38b |
+| Mean `clk_core` insertion at SS | at most 400 ps | 509.0 ps; floor 369 ps; not met | `make layout-clocks`, r22, 807b38b; `runs/r12_clock_tree.rst` |
+| Clock trees, SS | measured | `clk_core` 492.0 to 528.8 ps, 36.8 ps skew; SRAM clocks 46.5 to 72.2 ps early | `make layout-clocks`, r22, 807b38b |
+| Clock trees, FF | measured | `clk_core` 306.7 to 340.4 ps, 33.7 ps skew; SRAM clocks 22.8 to 43.8 ps early | `make layout-clocks`, r22, 807b38b |
+| Scan | full scan, chains traceable | 16 chains, 27,849 flops with the 189 spare flops; capture test 111,396 bits; swapped pair caught at r10 | `make signoff`, r22, 807b38b; `runs/r10_scan.rst` |
+| Hand-off views | committed and rebuilt-checked | LEF, SS and FF Liberty and SDC, scan view under `views/`; 6 of 6 rebuilt; models within 0.8 ps of flat timing | sign-off r22, 807b38b |
+| Full sign-off | SIGNOFF PASS | SIGNOFF FAIL in r22 (gatesim, a testbench fault); every other check passed, and gatesim passed alone after the fix; a whole run of the fixed commit is open | sign-off r22, 807b38b |
+| Release sign-off | SIGNOFF PASS with `--release` | release 1.2: SIGNOFF PASS (r18, b6e1348); release 1.2.1: SIGNOFF PASS (r21, c41c24e); release 1.3: not made | sign-off r18, b6e1348; sign-off r21, c41c24e |
 
 The block is flat, one level, so no timing across a hierarchy is needed:
 sign-off times the whole block at once. The SDC limits the slew on clock
 paths to 80 ps, and `make clock-slew-check` holds every pin of both clock
 networks to it on the routed layout, at SS and FF in both modes.
+
+## Release 1.3
+
+Release 1.3 mends two faults of release 1.2.1 and lays the block out anew
+from RTL. It keeps the function of release 1.2.1, with STATUS[2]
+(SATURATED) now in `rtl/`, and ID reads 0x44534C03.
+
+- The register port keeps its acknowledge flag through a register reset
+  for as long as `reg_req` is sampled 1, and sets the flag only while the
+  pin is 1. An access acknowledged before a register reset whose request is
+  still held is not performed again, and its acknowledge shows again after
+  release until `reg_req` falls. A request held through the reset and not
+  acknowledged is performed after release and acknowledged once. No access
+  is performed without a request, and `reg_ack` rises only at an edge at
+  which `reg_req` is 1 (STAYLA-DSL Interface, sections 4.1, 6.3 and 6.4).
+- The reset synchronizers assert synchronously. The raw reset enters the
+  first flop's data input, so `pix_tready`, `bev_tvalid`, `reg_ack` and
+  every flop that the reset reaches change only after an edge of their own
+  clock. The fall of the three outputs at a reset is a clock-to-output path
+  within the port budgets, timed by sign-off and carried in the timing
+  models as the outputs' clock-to-output arcs (Interface, section 6.1;
+  STAYLA-DSL Integration Notes, section 5). At power-up `rst_core_n` must
+  rise no earlier than `rst_reg_n`, and `reg_req` must be 0 at some
+  `clk_reg` edge before the first request.
+- The testbench gains the `reset_hold` run, a reference of both reset
+  synchronizers with checks of the output change times and the edges in
+  reset, and rules on `reg_ack` (STAYLA-DSL Specification, section 8). With
+  the register port and reset synchronizers of release 1.2.1 the new checks
+  fail on repeated and falsely acknowledged accesses, the lost clamp and the
+  output timing.
+- `make formal-regport` (in CI) proves nine properties of the register
+  handshake across both resets without a depth bound, for a requester that
+  keeps the Interface's rules and a core clock at least as fast as
+  `clk_reg`. `make formal-regport-wide` fails, as a listed miss, for a
+  slower core clock and for a requester that raises a new request inside
+  a register reset (Specification, section 8).
+
+The figures of release 1.3 against release 1.2.1 are given below.
+
+| Figure | Release 1.2.1 (r20) | Release 1.3 (r22) |
+|---|---|---|
+| Setup at SS, worst endpoint | +19.5 ps, an ingress path | +1.8 ps, the `bev_tready` input into the readout credits |
+| Hold at SS and FF, worst endpoint | +25.2, +7.2 ps | +23.8, +8.5 ps |
+| Mean `clk_core` insertion and skew at SS | 472.0 ps, 30.8 ps | 509.0 ps, 36.8 ps |
+| Clock skew at FF | 37.4 ps | 33.7 ps |
+| Hold buffers | 1,236 | 2,142 |
+| Global route overflow, first and last route | 10, 6 (base) | 11, 6 |
+| Spare groups, spare flops | 60, 180 | 63, 189 |
+| Scan flops | 27,791 | 27,849 |
+| Model check, largest difference | 1.2 ps | 0.8 ps |
+| Power on the workload, TT | 196.1 mW | 197.3 mW |
+| Clock power | 10.59 mW | 10.65 mW |
+| Mutants by the main testbench alone | 29 of 30 | 29 of 30; 19 of 20 in control |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL (gatesim, a testbench fault); gatesim passed alone after the fix |
+
+Known limitations of release 1.3:
+
+- Setup at SS keeps only +1.8 ps, on the `bev_tready` input at its 305 ps
+  budget. The path holds two hold buffers that its minimum delay of 0 needs,
+  so a parent that drives `bev_tready` later than the budget fails it.
+- The clock tree is longer and has more skew than that of release 1.2
+  (509.0 ps mean at SS, 36.8 ps skew), and the hold buffers almost doubled.
+  The layout was not tuned after the first build that met timing.
+- After power-up the outputs are undefined until the second edge of the
+  first reset, and the resets have an order at power-up (Interface,
+  section 6.1).
+- The acknowledge flag of the register port has no reset; `reg_req` must be 0 at
+  some edge after power-up.
+- An unacknowledged access held through a register reset can be performed
+  twice, and a clearing write of STATUS then clears a clamp that came
+  between its two performances (Interface, sections 5.6 and 6.3).
+- Mutant 93 of the control set, `~launch` stuck at 1 in the start term of
+  the register port, survives. A second start in the launch cycle reloads
+  the held fields with the same values, because the pins are stable while
+  `reg_req` is 1, so no legal stimulus can tell it apart.
+- The weight clamps of banks 1 to 6 are still not exercised, and no case
+  holds a STATUS read while a clamp arrives (STAYLA-DSL Design Review,
+  row S5).
 
 ## Release 1.2.1
 
@@ -422,13 +504,17 @@ sign-off on the netlist and on the placed layout, the layout flow at full size
 through detailed routing with the routed timing at each corner, the
 floorplan, scan and slack checks, the router's violation report, the
 equivalence of the routed netlist with the RTL, the scan shift, scan
-capture and four-state simulations, the two scan fault checks, and the
+capture and four-state simulations, the two scan fault checks, the
 project's own checks (SLVT share, utilization and aspect, weight-stage slack
-balance).
+balance) and the fault targets of the spare reach, revision and model
+misses checks.
 
 `make signoff` rebuilds everything from the checkout, runs those scripts,
 measures the clock trees (`make layout-clocks`), builds and checks the
 hand-off views (`make handoff`) and runs the whole sign-off with three jobs.
+The model check fails on any port whose model slack differs from flat
+timing by more than 3 ps, unless `flow/handoff_known.txt` lists it with its
+reason; the list is empty for release 1.3.
 `SIGNOFF_ARGS=--release` applies the release bars and `SIGNOFF_ARGS=--record`
 renews `runs/signoff.csv`. `make handoff-views` renews the committed views
 in `views/`, and `make handoff-sums` writes the size and SHA-256 of the
@@ -479,23 +565,29 @@ equivalence tools, their versions and the step each one runs are listed in
 
 ## Open items
 
-- The worst pin slew of release 1.2.1 is 291.2 ps at SS against the 320 ps
-  limit, at a spare write gate that the change hung on a bank write enable
-  of about 60 pins. A second change on that net has little room.
-- The weight clamps of banks 1 to 6 are not exercised, and the two
-  testbench cases of design review rows S5 and S6 are not written.
-- The clock distribution aims of release 1.1 for insertion (at most 400 ps
-  mean at SS, 471.9 ps measured in run r17) and clock power (below 9.33 mW,
-  10.58 mW in run r17) are not met (`runs/r12_clock_tree.rst`, section 5).
-  The `clk_core` skew of run r17 is 31.3 ps at SS and 37.4 ps at FF.
-- The slowest clock pin keeps 14.2 ps under the 80 ps limit at SS (65.8 ps,
+- Release 1.3 has no SIGNOFF PASS yet. Run r22 failed only gatesim, on a
+  testbench fault that commit 55e2e3b fixes, and sign-off's gatesim check
+  alone then passed 22 of 22. A whole sign-off of the fixed commit
+  (`make signoff SIGNOFF_ARGS=--record`) must still be run.
+- The release run of release 1.3 (`make signoff SIGNOFF_ARGS=--release` in
+  a clean checkout of a release commit) has not been made, so release 1.3
+  has no release sums yet.
+- Setup at SS keeps +1.8 ps on the `bev_tready` input, and the clock tree
+  of the new layout is longer (509.0 ps mean at SS) with more skew (36.8 ps
+  at SS, 33.7 ps at FF) than release 1.2's. The clock distribution aims of
+  release 1.1 for insertion (at most 400 ps mean at SS) and clock power
+  (below 9.33 mW) stay unmet (`runs/r12_clock_tree.rst`, section 5).
+- The slowest clock pin keeps 4.7 ps under the 80 ps limit at SS (75.3 ps,
   review row K2), and the SRAM tap lead is measured but not bounded (row K3).
-- In release 1.2 one mutant survives every bench (run r17): bit 21 of bank
-  7's weight sum held at 0. The `saturation` case of release 1.2.1 clamps
-  the weight sum in bank 7 and catches it (run r20, 30 of 30).
-- Global route overflow, hold margin and the other limitations listed under
-  Release 1.0 stand.
-- Placed setup slack is -81.3 ps before the repair that follows the clock
-  tree, inside the -85 ps that the slack check allows with its reason.
+- The weight clamps of banks 1 to 6 are not exercised, and the testbench
+  case of design review row S5 is not written.
+- Mutant 93 of the control set survives as an equivalent mutant (Release
+  1.3 above), and the ingress mutant that survives the main testbench is
+  caught only by the pitch sweep bench.
+- Global route overflow, the placed setup slack before repair (-57.1 ps,
+  inside the -85 ps that the slack check allows with its reason) and the
+  other limitations listed under Release 1.0 stand.
 - The make targets of the equivalence checks carry the tool's name
   (`synth-eqcheck`, `layout-eqcheck`) in the `Makefile`.
+- The metal-only change of release 1.2.1 is no longer built; it runs at
+  commit 5e77b52.
