@@ -34,6 +34,7 @@ r19    4b8c456   metal change  +19.5      0.0         +7.2      n/a          0  
 r20    26b92d2   sign-off      +19.5      0.0         +7.2      n/a          0      48,298
 r21    c41c24e   release       +19.5      0.0         +7.2      n/a          0      48,298
 r22    807b38b   sign-off      +1.8       0.0         +8.5      11           0      48,408
+r23    886246e   sign-off      +1.8       0.0         +8.5      11           0      48,408
 =====  ========  ============  =========  ==========  ========  ===========  =====  =========
 
 r02 and r03 give the placed WNS in their records (-264.8 and -76.1 ps);
@@ -114,3 +115,9 @@ passed every other check; with the testbench fixed, gatesim alone passed. Its la
 with the register port and reset synchronizers of release 1.3, and it wrote
 ``runs/signoff.csv``. Its overflow is that of the first global route, 6
 after the repairs. Its area is the design area of the flow's final report.
+
+r23 is the record sign-off of release 1.3 after the testbench fix, from a
+clean checkout of commit 886246e beside the lock (``r23_signoff.rst``). It
+gave SIGNOFF PASS. Its build gave run r22's layout (the routed database and
+final netlist equal byte for byte), every sign-off figure equal to run
+r22's, and a ``runs/signoff.csv`` equal to the committed one.
