@@ -11,14 +11,15 @@ STAYLA-DSL Interface gives the behaviour at the ports.
 Release 1.3 is the current block. It is a new layout from RTL, built from
 commit 807b38b. Its RTL holds the function of release 1.2.1 with a fix of
 the register port, its reset synchronizers have no asynchronous clear
-(section 5), and its ID revision is 0x03. Sign-off run r22, from a clean
-checkout of commit 807b38b, rebuilt the layout unchanged and passed every
-check but the gate-level simulation, which failed on a testbench fault;
-with the testbench fixed that check passed alone (Run r22: sign-off of
-release 1.3). Release 1.3 is not signed off until a whole sign-off of the
-fixed commit passes.
+(section 5), and its ID revision is 0x03. It is signed off by run r23
+(Run r23: sign-off of release 1.3 after the testbench fix), a whole
+sign-off from a clean checkout of commit 886246e that gave SIGNOFF PASS.
+Its build gave the same layout as run r22 (Run r22: sign-off of release
+1.3), with every sign-off figure equal; run r22 had failed the gate-level
+simulation alone, on a testbench fault mended before run r23.
 
-Figures that name run r22 were measured on the layout of release 1.3.
+Figures that name run r22 or r23 were measured on the layout of release
+1.3, which both runs built.
 Figures that name run r17 were measured on the layout of release 1.2 and
 those that name earlier runs on earlier layouts, and these were not
 measured again.

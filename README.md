@@ -12,7 +12,7 @@ hard macro, `stayla_dsl`, with a core clock of 1.475 GHz (677.9 ps) at SS and
 ![Routed layout: SRAM macros, cells by unit, clock tree and spare cells](doc/layout.png)
 
 The picture shows the routed layout of release 1.3 (the build of commit
-807b38b, which run r22 rebuilt with equal views; `make floorplan-picture`):
+807b38b, which runs r22 and r23 rebuilt with equal views; `make floorplan-picture`):
 the SRAM macros in grey, the placed cells coloured by unit, the clock trunk
 in red, the gated branches in purple, the clock gates as diamonds, the 63
 spare cell groups as green squares and the eight revision tie cells of ID as orange dots
@@ -28,16 +28,21 @@ reset synchronizers assert synchronously, so that `pix_tready`,
 `bev_tvalid` and `reg_ack` fall at a reset only after an edge of their own
 clock, within the port budgets (see Release 1.3 below). It keeps the
 function of release 1.2.1, whose RTL is now in `rtl/`, sets the ID
-revision to 0x03 and is a new layout from RTL. The whole sign-off,
-`make signoff SIGNOFF_ARGS=--record` run as one command in a clean checkout
-of commit 807b38b beside the lock file, gave SIGNOFF FAIL: 28 checks passed, five had nothing to judge, and gatesim failed 0 of 22, because the testbench's reset reference took the random start values of the two-state gate-level runs as a reset already in force. With the testbench fixed (commit 55e2e3b), sign-off's gatesim check alone passed 22 of 22 on the netlists of the same layout (run r22,
-`runs/r22_signoff.rst`). It rebuilt the committed hand-off views byte for
-byte and wrote `runs/signoff.csv`. CI (`.ci/run` with an empty home folder
-and no PATH, in a clean checkout) passed on commit bff43e7 in 45 min, with
-the fixed testbench and the formal check; the commits after it change
-documents and records only. A whole sign-off of the
-fixed commit and the release run of release 1.3 have not been made. The table below gives the
-figures of run r22 on commit 807b38b.
+revision to 0x03 and is a new layout from RTL. It is signed off for the record by run r23 (`runs/r23_signoff.rst`):
+`make signoff SIGNOFF_ARGS=--record` run as one command in a clean
+checkout of commit 886246e beside the lock file gave SIGNOFF PASS, with 29
+checks passed and five with nothing to judge (frozen, antenna, levels,
+faults, record). Its build gave the layout of run r22 (routed database and
+netlists equal byte for byte), rebuilt the committed hand-off views byte
+for byte and wrote a `runs/signoff.csv` equal to the committed one. The
+earlier run r22, on commit 807b38b, had failed gatesim alone, on a
+testbench fault (its reset reference took the random start values of the
+two-state gate-level runs as a reset in force) that commit 55e2e3b mends
+(`runs/r22_signoff.rst`). CI (`.ci/run` with an empty home folder and no
+PATH, in a clean checkout) passed on commit bff43e7 in 45 min, with the
+fixed testbench and the formal check, and on commit 886246e in 45 min; the commits after it change documents and records only.
+The release run of release 1.3 has not been made. The table below gives
+the figures of run r23 on commit 886246e, which equal run r22's.
 
 Release 1.2.1 added the saturation flag STATUS[2] (SATURATED) and the ID
 revision 0x02 by a change in the metal and via layers alone on the base
@@ -107,37 +112,37 @@ run under `runs/signoff.csv`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput on conflict-free 16-bin windows | at most 4.0 cycles a pixel | 4.000 | sign-off r22 bench `test=workload`, 807b38b |
-| Latency, handshake to bank write of slot 15 | at most 28 cycles | 24, readout start checked cycle-exact | sign-off r22 bench `test=tlast`, 807b38b |
-| Bit-exact BEV output against the model | every beat | every bench run passes, STATUS.SATURATED cycle-exact in `test=saturation` | sign-off r22 bench, 807b38b |
-| Register port across a register reset | one acknowledge for each request, no repeat, no unrequested access | `test=reset_hold`, `reset_reg` and `reset_both` pass; they fail on the register port of release 1.2.1 | sign-off r22 bench, 807b38b |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 by the main testbench alone (the ingress pitch survivor, caught by the pitch sweep bench); 19 of 20 in control (the `~launch` mutant, equivalent) | sign-off r22, 807b38b |
-| Core clock at SS with 5% OCV | 677.9 ps | +1.8 ps setup slack (func, the `bev_tready` input at its 305 ps budget into the readout credits), +303.5 ps (shift) | sign-off r22, 807b38b |
-| Hold at SS and FF | no negative slack | +23.8 ps (SS), +8.5 ps (FF, a lane feature register) | sign-off r22, 807b38b |
+| Throughput on conflict-free 16-bin windows | at most 4.0 cycles a pixel | 4.000 | sign-off r23 bench `test=workload`, 886246e |
+| Latency, handshake to bank write of slot 15 | at most 28 cycles | 24, readout start checked cycle-exact | sign-off r23 bench `test=tlast`, 886246e |
+| Bit-exact BEV output against the model | every beat | every bench run passes, STATUS.SATURATED cycle-exact in `test=saturation` | sign-off r23 bench, 886246e |
+| Register port across a register reset | one acknowledge for each request, no repeat, no unrequested access | `test=reset_hold`, `reset_reg` and `reset_both` pass; they fail on the register port of release 1.2.1 | sign-off r23 bench, 886246e |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 by the main testbench alone (the ingress pitch survivor, caught by the pitch sweep bench); 19 of 20 in control (the `~launch` mutant, equivalent) | sign-off r23, 886246e |
+| Core clock at SS with 5% OCV | 677.9 ps | +1.8 ps setup slack (func, the `bev_tready` input at its 305 ps budget into the readout credits), +303.5 ps (shift) | sign-off r23, 886246e |
+| Hold at SS and FF | no negative slack | +23.8 ps (SS), +8.5 ps (FF, a lane feature register) | sign-off r23, 886246e |
 | Flow's last report against sign-off | within 2 ps, each corner | equal to 0.1 ps at SS and FF, setup and hold (the stock final report on its own extraction gives -1.2 ps at SS) | `make layout-timing-final`, 807b38b |
-| Placed setup slack before repair | within about 34 ps | -57.1 ps; not met, the slack check allows -85 ps with its reason | flow, r22, 807b38b |
-| Slew, capacitance at every pin | Liberty limits | none over, worst slew 0.237 ns of 0.32 at SS on a repair buffer input; worst load 8.4 fF of 23.0 fF | sign-off r22, 807b38b |
-| Slew at every clock pin | 80 ps (SDC, clock paths) | 75.3 ps at SS, a leaf buffer input of bank 7, and 70.3 ps at FF, a `clk_core` trunk buffer input | `make clock-slew-check`, r22, 807b38b |
-| Synthesized cells | ceiling 170,000 (about 110,000 fits one sign-off run) | 128,380 (142,770 placed logic cells) | sign-off r22, 807b38b |
-| SLVT share of cells | at most 35% | 11.8% of 142,770 logic cells | own check, r22, 807b38b |
-| Die area (locked goal) | at most 77,299 um^2 | 77,298.7 um^2 (549.504 x 140.670 um) | sign-off r22 goals, 807b38b |
-| Starting utilization and outline | 63%, 4:1 | 62.9%, 3.998:1; core 545.184 x 136.350 um | own check, r22, 807b38b |
-| Global route overflow | none | 11 gcell edges one track over at the first route, 6 at the last; not met | flow, r22, 807b38b |
+| Placed setup slack before repair | within about 34 ps | -57.1 ps; not met, the slack check allows -85 ps with its reason | flow, r23, 886246e |
+| Slew, capacitance at every pin | Liberty limits | none over, worst slew 0.237 ns of 0.32 at SS on a repair buffer input; worst load 8.4 fF of 23.0 fF | sign-off r23, 886246e |
+| Slew at every clock pin | 80 ps (SDC, clock paths) | 75.3 ps at SS, a leaf buffer input of bank 7, and 70.3 ps at FF, a `clk_core` trunk buffer input | `make clock-slew-check`, r23, 886246e |
+| Synthesized cells | ceiling 170,000 (about 110,000 fits one sign-off run) | 128,380 (142,770 placed logic cells) | sign-off r23, 886246e |
+| SLVT share of cells | at most 35% | 11.8% of 142,770 logic cells | own check, r23, 886246e |
+| Die area (locked goal) | at most 77,299 um^2 | 77,298.7 um^2 (549.504 x 140.670 um) | sign-off r23 goals, 886246e |
+| Starting utilization and outline | 63%, 4:1 | 62.9%, 3.998:1; core 545.184 x 136.350 um | own check, r23, 886246e |
+| Global route overflow | none | 11 gcell edges one track over at the first route, 6 at the last; not met | flow, r23, 886246e |
 | Register copies | each justified by routed slack | none kept; every former copy keeps at least 51.7 ps without it | `runs/r09_clones.rst` section 6, r10 |
-| Hold buffers | as few as the margin needs | 2,142 (1,260 after the tree, 882 after global route; 1,236 in release 1.2), margin 12 ps, 10 ps more at the pixel inputs | flow, r22, 807b38b |
-| Router DRC violations | none | 0 | `make route-check`, r22, 807b38b |
-| DRC and LVS | clean | 0 violations, LVS 7 of 7 | sign-off r22, 807b38b |
-| Signal layers and supply layers | M1 to M7, M8 and M9 | no net above M7, no supply above M9 | sign-off r22, 807b38b |
-| Static IR drop per rail | within 3% | 2.52% on VDD (17.6 mV), 1.98% on VSS (13.9 mV) | sign-off r22, 807b38b |
-| Power on the workload, TT | measured | 197.3 mW, 153.1 mW of it in the SRAMs | sign-off r22, 807b38b |
-| Weight-stage slack balance | within 15% of the period (101.7 ps) | 46.0 ps spread | own check, r22, 807b38b |
-| Clock power on the workload, TT | below release 1.0's 9.33 mW | 10.65 mW; not met | sign-off r22, 807b38b |
-| Mean `clk_core` insertion at SS | at most 400 ps | 509.0 ps; floor 369 ps; not met | `make layout-clocks`, r22, 807b38b; `runs/r12_clock_tree.rst` |
-| Clock trees, SS | measured | `clk_core` 492.0 to 528.8 ps, 36.8 ps skew; SRAM clocks 46.5 to 72.2 ps early | `make layout-clocks`, r22, 807b38b |
-| Clock trees, FF | measured | `clk_core` 306.7 to 340.4 ps, 33.7 ps skew; SRAM clocks 22.8 to 43.8 ps early | `make layout-clocks`, r22, 807b38b |
-| Scan | full scan, chains traceable | 16 chains, 27,849 flops with the 189 spare flops; capture test 111,396 bits; swapped pair caught at r10 | `make signoff`, r22, 807b38b; `runs/r10_scan.rst` |
-| Hand-off views | committed and rebuilt-checked | LEF, SS and FF Liberty and SDC, scan view under `views/`; 6 of 6 rebuilt; models within 0.8 ps of flat timing | sign-off r22, 807b38b |
-| Full sign-off | SIGNOFF PASS | SIGNOFF FAIL in r22 (gatesim, a testbench fault); every other check passed, and gatesim passed alone after the fix; a whole run of the fixed commit is open | sign-off r22, 807b38b |
+| Hold buffers | as few as the margin needs | 2,142 (1,260 after the tree, 882 after global route; 1,236 in release 1.2), margin 12 ps, 10 ps more at the pixel inputs | flow, r23, 886246e |
+| Router DRC violations | none | 0 | `make route-check`, r23, 886246e |
+| DRC and LVS | clean | 0 violations, LVS 7 of 7 | sign-off r23, 886246e |
+| Signal layers and supply layers | M1 to M7, M8 and M9 | no net above M7, no supply above M9 | sign-off r23, 886246e |
+| Static IR drop per rail | within 3% | 2.52% on VDD (17.6 mV), 1.98% on VSS (13.9 mV) | sign-off r23, 886246e |
+| Power on the workload, TT | measured | 197.3 mW, 153.1 mW of it in the SRAMs | sign-off r23, 886246e |
+| Weight-stage slack balance | within 15% of the period (101.7 ps) | 46.0 ps spread | own check, r23, 886246e |
+| Clock power on the workload, TT | below release 1.0's 9.33 mW | 10.65 mW; not met | sign-off r23, 886246e |
+| Mean `clk_core` insertion at SS | at most 400 ps | 509.0 ps; floor 369 ps; not met | `make layout-clocks`, r23, 886246e; `runs/r12_clock_tree.rst` |
+| Clock trees, SS | measured | `clk_core` 492.0 to 528.8 ps, 36.8 ps skew; SRAM clocks 46.5 to 72.2 ps early | `make layout-clocks`, r23, 886246e |
+| Clock trees, FF | measured | `clk_core` 306.7 to 340.4 ps, 33.7 ps skew; SRAM clocks 22.8 to 43.8 ps early | `make layout-clocks`, r23, 886246e |
+| Scan | full scan, chains traceable | 16 chains, 27,849 flops with the 189 spare flops; capture test 111,396 bits; swapped pair caught at r10 | `make signoff`, r23, 886246e; `runs/r10_scan.rst` |
+| Hand-off views | committed and rebuilt-checked | LEF, SS and FF Liberty and SDC, scan view under `views/`; 6 of 6 rebuilt; models within 0.8 ps of flat timing | sign-off r23, 886246e |
+| Full sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed (r23); r22 on 807b38b failed gatesim alone on a testbench fault | sign-off r23, 886246e |
 | Release sign-off | SIGNOFF PASS with `--release` | release 1.2: SIGNOFF PASS (r18, b6e1348); release 1.2.1: SIGNOFF PASS (r21, c41c24e); release 1.3: not made | sign-off r18, b6e1348; sign-off r21, c41c24e |
 
 The block is flat, one level, so no timing across a hierarchy is needed:
@@ -183,7 +188,7 @@ from RTL. It keeps the function of release 1.2.1, with STATUS[2]
 
 The figures of release 1.3 against release 1.2.1 are given below.
 
-| Figure | Release 1.2.1 (r20) | Release 1.3 (r22) |
+| Figure | Release 1.2.1 (r20) | Release 1.3 (r22, r23) |
 |---|---|---|
 | Setup at SS, worst endpoint | +19.5 ps, an ingress path | +1.8 ps, the `bev_tready` input into the readout credits |
 | Hold at SS and FF, worst endpoint | +25.2, +7.2 ps | +23.8, +8.5 ps |
@@ -197,7 +202,7 @@ The figures of release 1.3 against release 1.2.1 are given below.
 | Power on the workload, TT | 196.1 mW | 197.3 mW |
 | Clock power | 10.59 mW | 10.65 mW |
 | Mutants by the main testbench alone | 29 of 30 | 29 of 30; 19 of 20 in control |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL (gatesim, a testbench fault); gatesim passed alone after the fix |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS (r23); r22 failed gatesim on a testbench fault |
 
 Known limitations of release 1.3:
 
@@ -565,10 +570,6 @@ equivalence tools, their versions and the step each one runs are listed in
 
 ## Open items
 
-- Release 1.3 has no SIGNOFF PASS yet. Run r22 failed only gatesim, on a
-  testbench fault that commit 55e2e3b fixes, and sign-off's gatesim check
-  alone then passed 22 of 22. A whole sign-off of the fixed commit
-  (`make signoff SIGNOFF_ARGS=--record`) must still be run.
 - The release run of release 1.3 (`make signoff SIGNOFF_ARGS=--release` in
   a clean checkout of a release commit) has not been made, so release 1.3
   has no release sums yet.
