@@ -57,13 +57,15 @@ cases-check:
 # ----------------------------------------------------------------------------
 
 # The requester keeps the rules of the STAYLA-DSL Interface (4.1, 6.3), and
-# clk_core has at least one edge in each clk_reg cycle.
+# clk_core has at least one edge in each clk_reg cycle. The abandoning
+# requester also needs the ray table's answer within four core edges.
 formal-regport:
 	sh tests/formal/regport/run.sh rtl build/formal_regport prove_strict prove_late_drop \
-	  response response_tight reach_strict
+	  prove_interface response response_tight reach_strict reach_interface
 
-# A wider model that fails, kept as a listed miss: a requester that raises
-# a new request inside a register reset, and a core clock slower than clk_reg.
+# A wider model that fails, kept as a listed miss: a core clock slower than
+# clk_reg, or an abandoned access whose ray-table answer comes later than the
+# ray table gives it.
 formal-regport-wide:
 	sh tests/formal/regport/run.sh rtl build/formal_regport_wide prove prove_abandon prove_slow_core reach
 

@@ -171,7 +171,7 @@ and load only when a new request starts.
 4.3 Register map
 ----------------
 
-``reg_addr`` is a word address. The register map of release 1.3 is given
+``reg_addr`` is a word address. The register map of release 1.3.1 is given
 below. STATUS and the configuration registers (0x002 to 0x007) are in
 ``clk_core`` and are reset by the core reset, not by the register reset. The
 ray table keeps its contents through every reset, and its contents after
@@ -180,7 +180,7 @@ power-up are undefined until written.
 =============  ===============  ======  ============  ==================================
 Address        Name             Access  Reset value   Content
 =============  ===============  ======  ============  ==================================
-0x000          ID               RO      0x44534C03    block identifier and revision
+0x000          ID               RO      0x44534C04    block identifier and revision
 0x001          STATUS           RO/W1C  0x00000000    bank, readout and saturation state
 0x002          CELL_PITCH       RW      0x00000008    cell pitch shift
 0x003          TILE_ORIGIN      RW      0x00000000    tile origin (x, y)
@@ -193,15 +193,17 @@ Every access is acknowledged, including writes to read-only and reserved
 addresses, which change nothing. A write to STATUS acts only through bit 2,
 and every other bit of the write data is ignored. Release 1.2 differs in two
 fields. Its ID reads 0x44534C01, and its STATUS has no SATURATED bit, so
-bit 2 reads 0 and a write of STATUS changes nothing. Release 1.2.1 has the
-fields of release 1.3 with ID 0x44534C02. The fields are listed below.
+bit 2 reads 0 and a write of STATUS changes nothing. Releases 1.2.1 and 1.3
+have the fields of release 1.3.1 with ID 0x44534C02 and 0x44534C03. The
+fields are listed below.
 
 =============  ========  ========================================================
 Register       Bits      Field
 =============  ========  ========================================================
 ID             [31:8]    block code, 0x44534C
-ID             [7:0]     revision, set in the metal layers: 0x03 in
-                         release 1.3, 0x02 in 1.2.1, 0x01 in 1.2
+ID             [7:0]     revision, set in the metal layers: 0x04 in
+                         release 1.3.1, 0x03 in 1.3, 0x02 in 1.2.1,
+                         0x01 in 1.2
 STATUS         [0]       READY: 1 when the bank clear after a core reset is done
 STATUS         [1]       READOUT: 1 while a tile is being read out
 STATUS         [2]       SATURATED (from release 1.2.1): 1 once an update has
@@ -411,34 +413,43 @@ it when it sees the request low.
 
 The block samples ``reg_req`` at every edge in reset too, and keeps the
 acknowledge of the last access for as long as ``reg_req`` is 1 at every edge.
-What follows the release depends on the request, as listed below.
+An access sets the acknowledge and loads ``reg_rdata`` only while the request
+that started it has been 1 at every edge since its start. What follows the
+release depends on the request, as listed below.
 
 =============================================  ==========================================================
 Request at the reset                           After release
 =============================================  ==========================================================
 acknowledged, ``reg_req`` 1 at every edge      not performed again. ``reg_ack`` is 1 again from R3 until
 from A1 to R2                                  ``reg_req`` falls, as steps 3 and 4 of section 4.1 give
+not acknowledged, ``reg_req`` 1 at every edge  not performed again, and acknowledged from R3
+from A1 to R2, done back at A2 or A3
 not acknowledged, ``reg_req`` 1 at every edge  performed once the synchronized done is low, and
-from A1 to R2                                  acknowledged once
+from A1 to R2, done not back by A3             acknowledged once
 not acknowledged, ``reg_req`` 0 at an edge     abandoned, performed at most once and not acknowledged
 from A1 to R2
 =============================================  ==========================================================
 
-A new request that is 1 at R2 is performed after release like any other. The
-block starts a request only when the synchronized done is low and the
-request pin is 1, so it gives no acknowledge that belongs to an earlier
-access, and an access is performed with its own address and data. An access
-that the core had performed before the reset and that was not acknowledged
-is performed a second time when its request is held through the reset. No
-access of release 1.3 has a side effect except a write of STATUS with bit 2
-set, and a second performance of that clear is a clear between its request
-and its acknowledge (section 5.6). A requester abandons an access only by
-dropping ``reg_req`` while ``rst_reg_n`` is low, and raises the next request
-once ``rst_reg_n`` has risen. It repeats the access if it needs it.
+Done is back at an edge when the synchronized done of the access is sampled 1
+there. A requester abandons an access by dropping ``reg_req`` while
+``rst_reg_n`` is low, and repeats it later if it needs it. Once ``reg_ack``
+has fallen it may raise the next request at any edge, in the reset or after
+it. That request is performed after release with its own address and data and
+is acknowledged once, and the abandoned access gives it neither its
+acknowledge nor its read data. This holds whenever ``clk_core`` is at least
+as fast as ``clk_reg``.
 
-The acknowledge flag has no reset of its own. It is cleared at any edge at
-which ``reg_req`` is 0, so ``reg_req`` must be 0 at some ``clk_reg`` edge after
-power-up before the first request.
+The block starts a request only when the synchronized done is low and the
+request pin is 1. An access that the core had performed before the reset,
+and whose done was not back by A3, is performed a second time when its
+request is held through the reset. No access of release 1.3.1 has a side
+effect except a write of STATUS with bit 2 set, and a second performance of
+that clear is a clear between its request and its acknowledge (section 5.6).
+
+The flags that hold the acknowledge and the request of the access in flight
+have no reset of their own. Both are cleared at any edge at which ``reg_req``
+is 0, so ``reg_req`` must be 0 at some ``clk_reg`` edge after power-up before
+the first request.
 
 6.4 Both resets together
 ------------------------

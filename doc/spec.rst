@@ -955,38 +955,54 @@ The run checks exactly one acknowledge for it, its data, that the stray
 fields were never performed and that the held write was not performed again.
 It also raises requests 1 to 7 edges before a register reset and holds them
 through it, 20 of 28 of them still in flight when the reset asserts, each of
-which must get exactly one acknowledge after release with its own data. Last,
-a clear of SATURATED is acknowledged and held through a register reset in
+which must get exactly one acknowledge after release with its own data. A
+clear of SATURATED is then acknowledged and held through a register reset in
 which a clamp sets the flag, and STATUS must then read 0x00000005. With the
-register port and reset synchronizers of release 1.2.1 the run fails on the
-repeated write, the false acknowledges and the lost flag. The register-port
-unit testbench runs the same sequences with random clock phases.
+register port and reset synchronizers of release 1.2.1 these parts fail on
+the repeated write, the false acknowledges and the lost flag. The
+register-port unit testbench runs the same sequences with random clock
+phases.
+
+Last, the ``reset_hold`` run abandons an access in a register reset of the
+minimum length that asserts 1 to 9 edges after its request, alone and with a
+core reset. The request is dropped for edge A1 or A2, and a write or a read
+is raised at the next edge at which the requester has seen ``reg_ack`` at 0.
+40 of the 72 abandoned accesses are still in flight when the reset asserts.
+The next access must get exactly one acknowledge, a read its own data and a
+write its place in the register, and the abandoned write may have landed or
+not. With the register port of release 1.3 this part fails on lost writes
+and on reads that return the abandoned access's data.
 
 The formal check of the register handshake (``make formal-regport``) takes
 the RTL of the register port, both reset synchronizers and the access
 sequencing of the control registers, with resets of at least four cycles
-at any time, clk_core at least as fast as clk_reg and a requester that keeps
-the rules of the STAYLA-DSL Interface (sections 4.1 and 6.3). It proves
-nine properties without a depth bound: ``reg_ack`` only behind a sampled
+at any time and clk_core at least as fast as clk_reg. It proves nine
+properties without a depth bound: ``reg_ack`` only behind a sampled
 request, one acknowledge for each request, an acknowledge only after the
 access was performed, no performance after the acknowledge, at most one
 performance for each start, a restart only across a register reset, the
-request's own fields, and no performance without a request. A held request
-is acknowledged within 15 ``clk_reg`` edges when the ray table answers
-within four core edges, and 14 edges are refuted. Six scenarios are
-reached, among them an acknowledge kept through a register reset and an
-access performed twice across one. With the register port and reset
-synchronizers of release 1.2.1 the check fails on an acknowledged access
-performed again.
+request's own fields, and no performance without a request. They are proved
+for three requesters that keep the rules of the STAYLA-DSL Interface
+(sections 4.1 and 6.3). The first drops a request only after an acknowledge
+seen since the last register reset, and the second also after one seen
+before it. The third may also abandon an access by dropping its request in a
+register reset and raise the next request at once, and for it the ray table
+answers within four core edges, as its RTL gives. A held request is
+acknowledged within 15 ``clk_reg`` edges when the ray table answers within
+four core edges, and 14 edges are refuted. Seven scenarios are reached,
+among them an acknowledge kept through a register reset, an access performed
+twice across one and the acknowledge of a request raised after an abandoned
+access. With the register port of release 1.3 the check fails on an
+acknowledge given before the access was performed.
 
 A wider model (``make formal-regport-wide``) fails, and is kept as a listed
 miss. With clk_core slower than clk_reg, the done pulse of an access that a
 register reset cut short can complete the restarted access before the core
-performs it. A requester that raises a new request inside a register reset
-can receive the acknowledge of the access that it abandoned there. Both lie
-outside the Interface, whose clocks give about seven core edges in each
-``clk_reg`` cycle and whose requester raises the next request only after
-``rst_reg_n`` has risen.
+performs it. With a ray-table answer later than four core edges, the done of
+an abandoned access can likewise complete the next request before the core
+performs it. Both lie outside the design, whose clocks give about seven core
+edges in each ``clk_reg`` cycle and whose ray table answers a register access
+within four core edges.
 
 The register monitor checks that ``reg_rdata`` changes only at the edge at
 which a read is acknowledged. This check was added for a mutant of the
@@ -1147,19 +1163,21 @@ pin, and a change builds a synchronous reset from gates as the RTL does.
 ------------------------------------
 
 The low byte of ID (STAYLA-DSL Interface, section 4.3) is the revision, 0x01
-in release 1.2, 0x02 in release 1.2.1 and 0x03 in release 1.3. It comes from eight
-``dsl_revision_bit`` modules in ``dsl_revision`` (instance
-``u_csr.u_revision``). Synthesis keeps each bit as a module of its own,
+in release 1.2, 0x02 in release 1.2.1, 0x03 in release 1.3 and 0x04 in
+release 1.3.1. It comes from eight ``dsl_revision_bit`` modules in
+``dsl_revision`` (instance ``u_csr.u_revision``). Synthesis keeps each bit as a module of its own,
 holding one tie cell whose net feeds the read multiplexer through a buffer
 that synthesis puts at the kept port. The placer puts the bits beside their
-load at the read multiplexer. The cells of the field in release 1.3, and the
+load at the read multiplexer. The cells of the field in release 1.3.1, and the
 tie cell that each bit takes for another revision, are listed below.
 
 ========  =====  ============  ===================================================
 Bit       Value  Tie cell      Tie cell for the other value
 ========  =====  ============  ===================================================
-ID[1:0]   1      ``TIEHIx1``   the ``TIELOx1`` of any other bit
-ID[7:2]   0      ``TIELOx1``   the ``TIEHIx1`` of bit 0 or 1 or the spare
+ID[1:0]   0      ``TIELOx1``   the ``TIEHIx1`` of bit 2 or the spare
+                               ``TIEHIx1`` of a csr group
+ID[2]     1      ``TIEHIx1``   the ``TIELOx1`` of any other bit
+ID[7:3]   0      ``TIELOx1``   the ``TIEHIx1`` of bit 2 or the spare
                                ``TIEHIx1`` of a csr group
 ========  =====  ============  ===================================================
 
@@ -1232,3 +1250,5 @@ described in the STAYLA-DSL Release 1.2.1 Change notes. Release 1.3 is a
 new layout from RTL that holds the function of release 1.2.1 and changes
 the register port and the reset synchronizers, so the change of release
 1.2.1 is no longer built. It runs at the commit that the README names.
+Release 1.3.1 is again a new layout from RTL, with the register port
+mended after an access abandoned in a register reset.

@@ -31,7 +31,7 @@ REG_CELL_PITCH = 0x002
 REG_TILE_ORIGIN = 0x003
 REG_CAM_ORIGIN = 0x004
 REG_RAY = 0x400
-ID_VALUE = 0x44534C03
+ID_VALUE = 0x44534C04
 STATUS_SATURATED = 1 << 2
 
 # Saturation flag timing, edges after the pixel handshake without contention

@@ -26,6 +26,7 @@ module dsl_reg_port (
   logic request;
   logic launch;
   logic ack;
+  logic owner;
   logic done;
   logic start;
   logic complete;
@@ -40,12 +41,22 @@ module dsl_reg_port (
   // A new access starts only out of reset and when the previous one is fully
   // closed: acknowledged and its request seen low, and done low again. The
   // pin must still be 1 at the edge that loads the held fields.
+  // A completing access answers only the request that started it, which the
+  // pin has kept at 1 at every edge since.
   assign start    = rst_n & reg_req & request & ~launch & ~req_int & ~ack & ~done;
-  assign complete = req_int & done;
+  assign complete = req_int & done & owner & reg_req;
 
   // Request pin, sampled at every edge, in reset too
   always_ff @(posedge clk) begin
     request <= reg_req;
+  end
+
+  // Owner of the access in flight
+  // Set by a start and cleared at any edge at which the pin is 0, in reset
+  // too, so a request raised after an abandoned access never takes that
+  // access's done as its own.
+  always_ff @(posedge clk) begin
+    owner <= (owner | start) & reg_req;
   end
 
   // Acknowledge flag
@@ -88,7 +99,7 @@ module dsl_reg_port (
 
   // Read data behind the synchronized done, for an acknowledged read only
   always_ff @(posedge clk) begin
-    if (complete && reg_req && !held_write) begin
+    if (complete && !held_write) begin
       reg_rdata <= core_rdata;
     end
   end

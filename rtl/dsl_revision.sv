@@ -5,7 +5,7 @@
 // Each bit is one tie cell in its own kept module, so a change of the metal
 // and via layers alone can set another revision.
 module dsl_revision #(
-  parameter logic [7:0] VALUE = 8'h03
+  parameter logic [7:0] VALUE = 8'h04
 ) (
   output logic [7:0] revision
 );

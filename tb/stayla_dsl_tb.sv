@@ -42,7 +42,7 @@ module stayla_dsl_tb;
   localparam logic [11:0] ADDR_CAM_ORIGIN2 = 12'h006;
   localparam logic [11:0] ADDR_CAM_ORIGIN3 = 12'h007;
   localparam logic [11:0] ADDR_RAY         = 12'h400;
-  localparam logic [31:0] ID_VALUE         = 32'h44534C03;
+  localparam logic [31:0] ID_VALUE         = 32'h44534C04;
   localparam logic [11:0] UNMAPPED [4]     = '{12'h008, 12'h3FF, 12'h800, 12'hFFF};
 
   // ==========================================================================
@@ -1888,12 +1888,15 @@ module stayla_dsl_tb;
   // ==========================================================================
   // Requests held through a register reset
   // ==========================================================================
-  localparam int          DROP_EDGES  = 10;      // release edges swept before the held request drops
-  localparam int          LEAD_EDGES  = 7;       // clk_reg edges swept from a request to the reset
-  localparam int          FLIGHT_MIN  = 16;      // of 4 x LEAD_EDGES, still in flight at the reset
-  localparam int          HELD_COLUMN = 960;
-  localparam logic [31:0] STATUS_IDLE = 32'h1;
-  localparam logic [31:0] STATUS_SET  = 32'h5;
+  localparam int          DROP_EDGES     = 10;      // release edges swept before the held request drops
+  localparam int          LEAD_EDGES     = 7;       // clk_reg edges swept from a request to the reset
+  localparam int          FLIGHT_MIN     = 16;      // of 4 x LEAD_EDGES, still in flight at the reset
+  localparam int          HELD_COLUMN    = 960;
+  localparam int          ABANDON_LEADS  = 9;       // past the edge at which done returns
+  localparam int          ABANDON_COLUMN = 1000;    // two entries a lead
+  localparam int          ABANDON_MIN    = 32;      // of 8 x ABANDON_LEADS, still in flight at the reset
+  localparam logic [31:0] STATUS_IDLE    = 32'h1;
+  localparam logic [31:0] STATUS_SET     = 32'h5;
 
   int raw_release_rises = 0;
 
@@ -2146,6 +2149,107 @@ module stayla_dsl_tb;
     reg_read_expect(ADDR_STATUS, STATUS_IDLE, '1);
   endtask
 
+  // Access X in flight, abandoned in a minimum register reset that asserts
+  // lead edges after its request, and access Y raised at the edge after the
+  // drop. X is a write of the camera origins with the register reset alone
+  // and of the ray table with both resets, and a read in the read variant.
+  task automatic abandoned_case(input int lead, input int drop_edge, input logic write, input logic with_core,
+                                output logic in_flight);
+    logic [11:0] x_address;
+    logic [11:0] y_address;
+    logic [31:0] x_data;
+    logic [31:0] y_data;
+    logic [31:0] y_expected;
+    logic [31:0] rdata;
+    logic        seen;
+    int          acks;
+    int          rises;
+    string       what;
+
+    what = $sformatf("%s %0d edges after request X, X dropped for A%0d, %s Y raised for A%0d",
+                     reset_name(with_core), lead, drop_edge, access_name(write), drop_edge + 1);
+    x_address = with_core ? ADDR_RAY + 12'(ABANDON_COLUMN + 2 * lead) : ADDR_CAM_ORIGIN3;
+    y_address = with_core ? x_address + 12'd1 : ADDR_CAM_ORIGIN2;
+    x_data    = {8'hE0, 8'(lead), 8'(drop_edge), 8'(write)};
+    y_data    = {8'hF0, 8'(lead), 8'(drop_edge), 8'(write)};
+
+    // Known contents, and ID read last so that stale read data shows
+    reg_write_now(x_address, {8'h3C, 8'(lead), 8'(drop_edge), 8'(with_core)});
+    reg_write_now(y_address, {8'h4B, 8'(lead), 8'(drop_edge), 8'(with_core)});
+    reg_read_expect(ADDR_ID, ID_VALUE, '1);
+    y_expected = write ? y_data : shadow_value[shadow_index(y_address)];
+
+    // X raised DRIVE after edge 0, the reset DRIVE after edge lead
+    rises = ack_rises;
+    raise_held(write, x_address, x_data);
+    repeat (lead) @(posedge clk_reg);
+    #(DRIVE);
+    in_flight = (reg_ack !== 1'b1 && ack_rises == rises);
+    rst_reg_n = 1'b0;
+    if (with_core) begin
+      rst_core_n = 1'b0;
+      flush_core_side();
+    end
+    fork
+      begin
+        repeat (4) @(posedge clk_reg);
+        #(DRIVE);
+        rst_reg_n = 1'b1;
+      end
+      if (with_core) begin
+        release_core_reset(4);
+      end
+      begin
+        if (drop_edge == 2) begin
+          @(posedge clk_reg);
+          #(DRIVE);
+        end
+        drop_held(y_address, ~y_data);
+        reg_waiting = 1'b0;
+
+        // Y follows at the next edge once reg_ack is seen low
+        @(negedge clk_reg);
+        while (reg_ack !== 1'b0) begin
+          @(negedge clk_reg);
+        end
+        @(posedge clk_reg);
+        #(DRIVE);
+        acks  = reg_acks;
+        rises = ack_rises;
+        reg_waiting = 1'b1;
+        reg_req     = 1'b1;
+        reg_write   = write;
+        reg_addr    = y_address;
+        reg_wdata   = y_data;
+      end
+    join
+    if (write) begin
+      shadow_maybe(x_address, x_data);
+    end
+
+    // Y acknowledged once, with its own read data
+    await_ack(1'b1, {what, ", Y"}, seen);
+    rdata = reg_rdata;
+    @(posedge clk_reg);
+    #(DRIVE);
+    drop_held(x_address, ~x_data);
+    await_ack(1'b0, {what, ", drop of Y"}, seen);
+    if (reg_acks != acks + 1 || ack_rises != rises + 1) begin
+      fail($sformatf("%s: %0d acknowledges and %0d rises of reg_ack for Y, expected one",
+                     what, reg_acks - acks, ack_rises - rises));
+    end
+    if (!write && rdata !== y_expected) begin
+      fail($sformatf("%s: read Y of 0x%03h returned %h, expected %h", what, y_address, rdata, y_expected));
+    end
+
+    // Y in place, X performed at most once
+    if (write) begin
+      shadow_set(y_address, y_data);
+    end
+    read_check(y_address, y_expected, {what, ", register of Y"});
+    check_uncertain();
+  endtask
+
   task automatic test_reset_hold();
     logic in_flight;
     int   flights;
@@ -2181,6 +2285,21 @@ module stayla_dsl_tb;
     held_status_clear(2);
     held_status_clear(5);
     held_status_clear(8);
+
+    // Access abandoned in a register reset, next access raised at once
+    flights = 0;
+    for (int lead = 1; lead <= ABANDON_LEADS; lead++) begin
+      for (int variant = 0; variant < 8; variant++) begin
+        abandoned_case(lead, 1 + variant[0], !variant[1], variant[2], in_flight);
+        flights += int'(in_flight);
+      end
+    end
+    $display("abandoned requests in flight at the register reset: %0d of %0d", flights, 8 * ABANDON_LEADS);
+    if (flights < ABANDON_MIN) begin
+      fail($sformatf("only %0d abandoned requests were still in flight when the register reset asserted", flights));
+    end
+    core_cycles(RESET_READY_EDGE);
+    check_registers();
     $display("held acknowledges back after a register reset: %0d", ack_returns);
   endtask
 

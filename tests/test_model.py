@@ -273,7 +273,7 @@ def test_flag_reset_flushes_clamps_in_flight():
 
 
 def test_status_and_id_values():
-    assert model.ID_VALUE == 0x44534C03
+    assert model.ID_VALUE == 0x44534C04
     assert model.status_value(True, False, False) == 0x1
     assert model.status_value(True, True, True) == 0x7
     assert model.status_value(False, False, True) == model.STATUS_SATURATED

@@ -276,7 +276,7 @@ module fourstate_tb;
     $display("fourstate: pix_tready first sampled 1 at edge R%0d", core_edges - core_release + 1);
 
     reg_access(1'b0, 12'h000, 32'd0, read_data);
-    if (read_data !== 32'h4453_4C03) begin
+    if (read_data !== 32'h4453_4C04) begin
       fail("ID", $sformatf("ID reads %h", read_data));
     end
 

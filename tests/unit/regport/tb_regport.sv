@@ -15,7 +15,7 @@ module tb_regport;
   localparam realtime LATE        = 2500.0;
   localparam int      TIMEOUT     = 400;
 
-  localparam logic [31:0] ID_VALUE = 32'h44534C03;
+  localparam logic [31:0] ID_VALUE = 32'h44534C04;
 
   logic clk_core = 1'b0;
   logic clk_reg  = 1'b0;
