@@ -70,7 +70,8 @@ source may hold ``pix_tvalid`` at 1 and wait for ``pix_tready``.
 ``pix_tready`` is 1 at an even edge when STATUS.READY is 1, no tile is being
 read out, no TLAST pixel has been taken since the last readout, no pixel was
 taken at the even edge before, and at most two pixels were outstanding
-(taken and not yet fully issued to the lanes) two edges earlier. The pixel
+two edges earlier. A pixel is outstanding from its handshake up to and
+including the edge at which its last group is issued to the lanes. The pixel
 register, the scheduler's waiting entry and the pixel being issued hold up
 to three pixels, so a pixel can be taken before the scheduler is free of the
 previous one, at ``LANES`` = 2 and behind a bank conflict.
@@ -221,11 +222,12 @@ RAYc           [31:16]   dy of column c, signed Q2.14
 =============  ========  ========================================================
 
 READY loads 1 at edge R66 after a core reset (section 6.2), so a read with
-access edge R66 returns 0 and one at R67 returns 1. READOUT loads 1 at edge
-E21 after the TLAST handshake, when the TLAST mark reaches the banks, and 0
-at E536, the last bank clear, so it is already 0 while the last beats leave
-(up to E555). Under contention and back-pressure both edges move with the
-bank write of slot 15 and the last clear.
+access edge R66 returns 0 and one at R67 returns 1. READOUT loads 1 thirteen
+edges after the group holding slot 15 of the TLAST pixel is issued to the
+lanes (E21 after the TLAST handshake without contention at ``LANES`` = 4). It
+loads 0 at the last bank clear (E536 without contention or back-pressure), so
+it is already 0 while the last beats leave (up to E555). Under contention and
+back-pressure the fall moves with the last clear.
 
 Column c of the ray table is stored in macro c[9:8] at address c[7:0].
 
