@@ -119,6 +119,9 @@ export SRAM_CLOCK_BUFFER      = BUFx8_ASAP7_75t_L
 # Global route
 # ---------------------------------------------------------------------------
 export PRE_GLOBAL_ROUTE_TCL   = $(LAYOUT_SCRIPTS)/grt_pre.tcl
+# Setup margin of the repair after global route (ps), the gap between its
+# estimate and the routed slack at SS in the first layout of release 1.3.1
+export GRT_SETUP_MARGIN       = 12
 # Slew limit at every pin (ps), the cells' default_max_transition, and the
 # percent of it kept in hand by the repair after global route
 export PIN_SLEW_LIMIT         = 320

@@ -2,6 +2,13 @@
 # grt_pre.tcl : repair options for the global route step
 # ============================================================================
 
+# Setup margin
+# The repair after global route reads slack from wire estimates. In the first
+# layout of release 1.3.1 it ended at +7.8 ps where the routed block read
+# -4.3 ps at SS (the bev_tready input into the readout FIFO), so it repairs
+# to a margin of that size. Placement and the repair after the tree keep none.
+set ::env(SETUP_SLACK_MARGIN) $::env(GRT_SETUP_MARGIN)
+
 # Hold repair
 # The stock step calls repair_timing_helper without options. By default the
 # repair goes on padding ends that already meet HOLD_SLACK_MARGIN, which cost
