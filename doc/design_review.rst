@@ -11,7 +11,8 @@ the design as specified in the STAYLA-DSL Specification and the STAYLA-DSL
 Interface. Rows R1 to R13 are the findings on the plan, and rows C1 and C2 are
 two further cases in the register handshake. Rows C3 and C4 are faults of
 release 1.2.1 in the register handshake and the reset outputs, fixed in
-release 1.3. Rows A1 and A2 are later changes,
+release 1.3, and row C5 is a fault of release 1.3 in the register
+handshake, fixed in release 1.3.1. Rows A1 and A2 are later changes,
 recorded in the same form. A1 changed the architecture after the first
 placement and A2 removed register copies after the RTL freeze. Their own
 reviews are given in sections 2 and 3. Section 4 reviews the clock
@@ -191,6 +192,21 @@ metal-only change of release 1.2. Testbench runs are named by their
        port budgets and appear in the models as clock-to-output arcs.
      - Testbench monitor of the output change times and of the edges in
        reset; register-port unit test; sign-off's slack and crossings checks
+   * - C5
+     - An access in flight is abandoned by dropping ``reg_req`` for edge A1
+       of a register reset, and the next write is raised for A2. The
+       abandoned access's done returns at A2 or A3 while the new request
+       is 1, so it sets the acknowledge flag, which blocks the new start.
+       ``reg_ack`` rises at R3, the requester takes it as the write's, and
+       the write is lost. A read raised the same way takes the abandoned
+       access's read data.
+     - serious
+     - A flag records that the request has been 1 at every edge since its
+       access started. A completing access sets the acknowledge and loads
+       ``reg_rdata`` only while that flag and the pin are 1, and the next
+       request starts once the synchronized done is low.
+     - ``+test=reset_hold`` (abandoned accesses); ``make formal-regport``
+       (``prove_interface``)
    * - A1
      - The first placement, at 119,935 synthesized cells, overflowed global
        route by 102,611 tracks, with 16% of the die over capacity, worst at

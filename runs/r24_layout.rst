@@ -41,10 +41,10 @@ the same paths that kept +1.8 ps in release 1.3:
    u_readout.next_cell[7]$_DFF_P_/D          1018.5  1022.4   -3.9 (VIOLATED)
    u_readout.credits[1]$_DFF_P_/D            1032.1  1032.7   -0.6 (VIOLATED)
 
-The input arrives 305 ps after the mean register clock, and these readout
-registers take their clock 66 ps earlier (394.6 ps against 460.8 ps at SS),
-so the path keeps about 270 ps for a buffer, an OA21, three full adders, an
-AND2 and a hold buffer. The repair after global route had ended its setup
+The input arrives 305 ps after its reference clock arrival of 460.8 ps at
+SS, and the path times the capture clock of ``readable[2]`` at 394.6 ps
+(early arrival with the early derate), so it keeps about 270 ps for a
+buffer, an OA21, three full adders, an AND2 and a hold buffer. The repair after global route had ended its setup
 pass at +7.8 ps on wire estimates, before the hold pass added the buffer at
 ``readable[2]``, so its view was 12.1 ps more optimistic than the routed
 block's.
