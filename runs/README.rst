@@ -35,6 +35,8 @@ r20    26b92d2   sign-off      +19.5      0.0         +7.2      n/a          0  
 r21    c41c24e   release       +19.5      0.0         +7.2      n/a          0      48,298
 r22    807b38b   sign-off      +1.8       0.0         +8.5      11           0      48,408
 r23    886246e   sign-off      +1.8       0.0         +8.5      11           0      48,408
+r24    26cf803   final report  +11.5      0.0         +7.5      17           0      48,367
+r25    a0f5123   sign-off      +11.5      0.0         +7.5      17           0      48,367
 =====  ========  ============  =========  ==========  ========  ===========  =====  =========
 
 r02 and r03 give the placed WNS in their records (-264.8 and -76.1 ps);
@@ -121,3 +123,17 @@ clean checkout of commit 886246e beside the lock (``r23_signoff.rst``). It
 gave SIGNOFF PASS. Its build gave run r22's layout (the routed database and
 final netlist equal byte for byte), every sign-off figure equal to run
 r22's, and a ``runs/signoff.csv`` equal to the committed one.
+
+r24 is the layout of release 1.3.1, from the RTL with the register port
+mended after an abandoned access, in three builds (``r24_layout.rst``). The
+first missed setup at SS by 4.3 ps on the ``bev_tready`` input, and the
+third, with a 12 ps setup margin in the repair after global route, is the
+release layout. Its row gives the third build from the flow's routed timing
+at SS and FF. Its overflow is that of the first global route, 14 after the
+repairs, and its DRC count is the router's.
+
+r25 is the record sign-off of release 1.3.1 from a clean checkout of
+commit a0f5123 beside the lock (``r25_signoff.rst``). It gave SIGNOFF PASS
+with 29 checks passed. Its build gave run r24's layout (build c; the routed
+database and final netlist equal byte for byte), and it wrote
+``runs/signoff.csv``.
