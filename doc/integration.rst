@@ -8,27 +8,29 @@ chip team what it needs to place, supply, time and test the block. The
 STAYLA-DSL Specification gives the function and floorplan, and the
 STAYLA-DSL Interface gives the behaviour at the ports.
 
-Release 1.3 is the current block. It is a new layout from RTL, built from
-commit 807b38b. Its RTL holds the function of release 1.2.1 with a fix of
-the register port, its reset synchronizers have no asynchronous clear
-(section 5), and its ID revision is 0x03. It is signed off by run r23
-(Run r23: sign-off of release 1.3 after the testbench fix), a whole
-sign-off from a clean checkout of commit 886246e that gave SIGNOFF PASS.
-Its build gave the same layout as run r22 (Run r22: sign-off of release
-1.3), with every sign-off figure equal; run r22 had failed the gate-level
-simulation alone, on a testbench fault mended before run r23.
+Release 1.3.1 is the current block. It is a new layout from RTL, built from
+commit 26cf803 (run r24, build c). Its RTL holds the function of release 1.3
+with the register port mended for a request raised in a register reset
+after an abandoned access, and its ID revision is 0x04. It is signed off
+for the record by run r25 (Run r25: sign-off of release 1.3.1), a whole
+sign-off from a clean checkout of commit a0f5123 that gave SIGNOFF PASS and
+rebuilt the layout of run r24.
 
-Figures that name run r22 or r23 were measured on the layout of release
-1.3, which both runs built.
-Figures that name run r17 were measured on the layout of release 1.2 and
-those that name earlier runs on earlier layouts, and these were not
+Figures that name run r24 or r25 were measured on the layout of release
+1.3.1. Figures that name run r17 were measured on the layout of release
+1.2 and those that name earlier runs on earlier layouts, and these were not
 measured again.
 
-Against release 1.2 the pin order along each edge has changed, because the
-pins follow the placement of a new netlist, and the clock pins lie at other
-points of the west edge. The outline, the pin sides and layers, the
-obstructions of the abstract and the supply straps are the same. Section 10
-gives the spares and what a change in metal leaves unchanged.
+Against release 1.3 the pin order along each edge and the clock pin
+positions have changed, because the pins follow the placement of a new
+netlist. The outline, the pin sides and layers, the obstructions of the
+abstract and the supply straps are the same. Section 10 gives the spares and
+what a change in metal leaves unchanged.
+
+Release 1.3 was a new layout from RTL, built from commit 807b38b, with the
+register port and reset synchronizers mended and ID revision 0x03. It was
+signed off for the record by run r23 (Run r23: sign-off of release 1.3
+after the testbench fix) from a clean checkout of commit 886246e.
 
 Release 1.2 was the routed layout of run r16 (build i), built from the RTL
 of commit 111dec6 with the flow of commit 2acc9ad. It kept the function of
@@ -57,8 +59,8 @@ the RTL and no longer builds the change.
 ``make handoff`` writes the views below into ``build/handoff`` from the
 routed layout, and ``make handoff-views`` also copies the abstract, the
 timing models, their constraints and the scan chain view into ``views/``,
-where they are committed. The views of release 1.3 in ``views/`` were
-written by ``make handoff-views`` from the layout of commit 807b38b. The
+where they are committed. The views of release 1.3.1 in ``views/`` were
+written by ``make handoff-views`` from the layout of commit 26cf803. The
 GDS, netlist and SPEF are not committed and are identified by size and
 SHA-256 (section 1.2).
 
@@ -88,8 +90,8 @@ check of section 4.3 and copies the views only if it passes.
 
 Sign-off's rebuilt check compares each committed view, the scan chain view
 included, with a new build of it. The LEF and SDC must be equal, and the
-Liberty figures may differ by 1% or 0.5 ps. In sign-off run r22 every
-committed view of release 1.3 passed it (6 of 6 items), and each was equal
+Liberty figures may differ by 1% or 0.5 ps. In sign-off run r25 every
+committed view of release 1.3.1 passed it (6 of 6 items), and each was equal
 byte for byte to the view that the run rebuilt.
 
 The SPEF is extracted by the router with the kit's extraction rules and the
@@ -104,8 +106,8 @@ models and the flat timing they are checked against were computed from it.
 size of each file that is not committed. The GDS and the SPEF carry the time
 of the last commit that changed the layout's sources in their date fields
 (``flow/stamp_views.py``), so every build of a commit gives the same sums
-(Run r13: repeatable release views). The release run of release 1.3 has not
-been made, so no sums of release 1.3 are given. The figures of release 1.2
+(Run r13: repeatable release views). The release runs of releases 1.3 and
+1.3.1 have not been made, so no sums of them are given. The figures of release 1.2
 are given below, from the clean build of the release commit b6e1348 in run
 r18. The netlist equals run r17's. The GDS and SPEF of run r17 carry an
 earlier commit time in their date fields, so only their dates differ.
@@ -152,15 +154,15 @@ R0 orientation. A mirrored instance moves the west pins to the east edge.
 ---------------
 
 The signal pins lie on three edges, as listed below from the abstract of
-release 1.3 (run r22). Positions are pin centres from the die origin.
+release 1.3.1 (run r24). Positions are pin centres from the die origin.
 Every pin is one shape at the die edge, 0.024 x 0.084 um on M5 and
 0.084 x 0.024 um on M4.
 
 ======================================  ======  =====  ====  =========================
 Interface                               Edge    Layer  Pins  Span of centres (um)
 ======================================  ======  =====  ====  =========================
-Pixel stream                            north   M5     179   x 180.204 to 346.476
-BEV stream                              south   M5     140   x 310.476 to 363.756
+Pixel stream                            north   M5     179   x 180.204 to 350.892
+BEV stream                              south   M5     140   x 217.068 to 316.524
 Clocks, resets, register port, scan     west    M4     116   y 50.988 to 89.676
 ======================================  ======  =====  ====  =========================
 
@@ -178,7 +180,7 @@ The block's grid ends in an M8 and M9 mesh with straps 1.6 um wide on a
 24 um pitch for each net. The M9 straps are the supply pins ``VDD`` and
 ``VSS``. They run north to south over the core height only (y 2.151 to
 138.519 um), so they stop 2.15 um short of the north and south die edges.
-The straps of the r22 layout are listed below, with k counting from 0.
+The straps of the r24 layout are listed below, with k counting from 0.
 
 =====  =====  ===========  =====  ===========================  =====================
 Layer  Net    Direction    Count  Centres (um)                 Extent (um)
@@ -223,14 +225,14 @@ no halo round the block.
 
 The block has two clocks, asynchronous to each other, each with its own tree
 built from its pin on the west edge. The pins, periods and clock uncertainty
-are listed below, with the pin capacitance of the SS model of release 1.3
-(run r22).
+are listed below, with the pin capacitance of the SS model of release 1.3.1
+(run r24).
 
 =============  =========  ==========  ==========  ============  ===========  ============
 Clock          Pin (um)   Functional  Scan shift  Setup margin  Hold margin  Capacitance
 =============  =========  ==========  ==========  ============  ===========  ============
-``clk_core``   y 81.420   677.9 ps    10 ns       20 ps         8 ps         3.81 fF
-``clk_reg``    y 85.260   5 ns        10 ns       150 ps        8 ps         6.31 fF
+``clk_core``   y 74.028   677.9 ps    10 ns       20 ps         8 ps         1.81 fF
+``clk_reg``    y 86.028   5 ns        10 ns       150 ps        8 ps         3.08 fF
 =============  =========  ==========  ==========  ============  ===========  ============
 
 The only paths between the clocks are those of the register port handshake
@@ -240,28 +242,28 @@ The only paths between the clocks are those of the register port handshake
 ----------------------------
 
 The arrival at the register clock pins was measured by ``make layout-clocks``
-on the layout of run r22, one corner a session in the router on the routed
+on the layout of run r24, one corner a session in the router on the routed
 DEF with the kit-rules extraction. The table gives the late rising arrival
 from the clock pin, with the block's constraints, derates included, loaded.
 
 ======  ============  ======  ================  =========
 Corner  Clock         Leaves  Arrival (ps)      Skew (ps)
 ======  ============  ======  ================  =========
-SS      ``clk_core``  27,768  492.0 to 528.8    36.8
-SS      ``clk_reg``   85      216.6 to 218.2    1.5
-FF      ``clk_core``  27,768  306.7 to 340.4    33.7
-FF      ``clk_reg``   85      139.9 to 141.2    1.3
+SS      ``clk_core``  27,759  439.5 to 484.4    44.9
+SS      ``clk_reg``   86      197.2 to 198.8    1.6
+FF      ``clk_core``  27,759  273.0 to 300.8    27.8
+FF      ``clk_reg``   86      129.8 to 132.6    2.8
 ======  ============  ======  ================  =========
 
-The mean ``clk_core`` arrival over all register leaves is 509.0 ps at SS
-and 318.2 ps at FF. The port budgets of section 4.1 count from the register
+The mean ``clk_core`` arrival over all register leaves is 461.3 ps at SS
+and 285.4 ps at FF. The port budgets of section 4.1 count from the register
 whose arrival lies nearest the mean arrival of the ``clk_core`` registers.
-In sign-off's timing of run r22 the reference registers of section 4.2 lie
-at 477.0 ps at SS and 298.9 ps at FF, within 0.1 ps of the mean of its
-arrivals at the 27,768 registers. The parent balances its tree to the
+In sign-off's timing of run r25 the reference registers of section 4.2 lie
+at 431.4 ps at SS and 267.4 ps at FF, within 0.1 ps of the mean of its
+arrivals at the 27,759 registers. The parent balances its tree to the
 block's ``clk_core`` pin with that figure as the pin's latency. The block's
 tree is built with the settings of release 1.0 on the placement of release
-1.3, and the drivers of clock inputs whose slew passes 65 ps after the tree
+1.3.1, and the drivers of clock inputs whose slew passes 65 ps after the tree
 are made stronger. Its structure, and the floor of 369 ps at SS that a west
 pin and a 545 um core impose, are given in the STAYLA-DSL Specification,
 section 4.5. The timing models also carry the insertion delay as minimum
@@ -272,11 +274,12 @@ those arcs was not tried.
 -------------------
 
 The 20 SRAM clock pins are tapped from the ``clk_core`` tree ahead of the
-register leaves. On the r22 layout they lead the mean leaf arrival by 46.5
-to 72.2 ps (mean 58.0 ps) at SS and by 22.8 to 43.8 ps (mean 32.4 ps) at FF.
+register leaves. On the r24 layout they lead the mean leaf arrival by 33.3
+to 73.0 ps (mean 55.6 ps) at SS and by 13.2 to 41.6 ps (mean 31.2 ps) at FF.
 The lead gives the SRAM read paths more time, and together with the data
 path delay it covers the macros' 50 ps input hold. The SRAM data inputs kept
-at least 20.8 ps of hold at FF in sign-off's timing of run r22. The lead is
+at least 7.5 ps of hold at FF in sign-off's timing of run r25, the block's
+worst hold (section 4.5). The lead is
 inside the block and needs nothing from the parent.
 
 
@@ -285,16 +288,16 @@ inside the block and needs nothing from the parent.
 
 The block's constraints limit the transition on every clock path to 80 ps in
 both modes, and the SDC views carry the limit. ``make clock-slew-check``
-read every pin of both clock networks on the layout of run r22, 31,801 pins
-on 1,965 nets a session, and gave the same figures in both modes. The
+read every pin of both clock networks on the layout of run r24, 32,935 pins
+on 2,536 nets a session, and gave the same figures in both modes. The
 largest slews are listed below, with the largest at a register clock pin
 from ``make layout-clocks`` of the same run.
 
 ======  =============  =============  ================================================
 Corner  Any clock pin  Register pins  Slowest pin
 ======  =============  =============  ================================================
-SS      75.3 ps        46.4 ps        a leaf buffer input of the bank 7 accumulator
-FF      70.3 ps        32.0 ps        ``clkbuf_1_0_0_clk_core/A``, on the trunk
+SS      72.1 ps        37.0 ps        a branch buffer input of the bank 2 accumulator
+FF      62.6 ps        21.8 ps        ``clkbuf_2_0_0_clk_core/A``, on the trunk
 ======  =============  =============  ================================================
 
 
@@ -319,10 +322,11 @@ Register port (``reg_*``)            ``clk_reg``   2.5 ns      0
 ===================================  ============  ==========  ==========
 
 The scan ports have budgets of their own in each mode (section 6.1). The
-hold margin left inside the block beyond the minimum budget was +17.4 ps at
-FF, on the pixel input ``pix_tdata[12]``, the least hold slack of an
-endpoint whose worst path starts at an input port (sign-off run r22), so
-the parent must not count on more.
+hold margin left inside the block beyond the minimum budget was +22.1 ps at
+FF, on the scan input ``scan_in[0]`` (+24.5 ps on the pixel input
+``pix_tdata[69]``), the least hold slack of an endpoint whose worst path
+starts at an input port (sign-off run r25), so the parent must not count on
+more.
 
 4.2 Timing models
 -----------------
@@ -336,11 +340,12 @@ arc. The parent counts its own drivers once.
 The constraints are kept one file a corner. The port budgets count from the
 register whose clock arrival lies nearest the mean arrival, and that
 register differs between the corners. For ``clk_core`` in the views of
-release 1.3 it is ``u_ingress.desc_slot_valid[13]`` at SS and
-``u_lanes.feature_stage[2].stage_features[75]`` at FF. Sign-off resolved the
-same budgets in run r22 to ``u_readout.fifo.slot[2].entry[59]`` at SS and
-``u_xbar.bank_slice[1].accumulator.multiply.partial_sum[9][2]`` at FF, whose
-arrivals differ from those of the views' registers by less than 0.1 ps. One
+release 1.3.1 it is ``u_lanes.feature_stage[10].stage_features[22]`` at SS
+and ``u_xbar.bank_slice[4].accumulator.write_word[260]`` at FF.
+Sign-off resolved the same budgets in run r25 to
+``u_readout.divider.state[9].step.quotient[44]`` at SS and
+``u_readout.fifo.slot[4].entry[95]`` at FF, whose arrivals differ from those
+of the views' registers by less than 0.1 ps. One
 merged file would place the budgets of one corner against the reference
 register of the other. Each file holds the on-chip variation derates, the
 case analysis on ``scan_en`` and the timing exceptions that its model was
@@ -395,25 +400,26 @@ is timed in one and not in the other, or when a flat reference is missing or
 cannot be read. The reserved inputs ``pix_tdata[175:172]`` are untimed in
 both, and the resets and ``scan_en`` are not compared (section 4.4).
 
-The check passed on the r22 layout. The largest difference of each group
+The check passed on the r24 layout. The largest difference of each group
 is listed below, as model slack less flat slack, in ps. A negative
 difference means that the model is pessimistic.
 
 ==========  =====  ===========  ==========  ===========  ==========
 Ports       Count  Setup at SS  Hold at SS  Setup at FF  Hold at FF
 ==========  =====  ===========  ==========  ===========  ==========
-pix in      174    0.0          -0.8        -0.2         -0.3
-pix out     1      -0.2         0.0         -0.5         0.0
-bev in      1      0.0          0.0         0.0          0.0
-bev out     139    -0.5         -0.6        -0.4         -0.4
+pix in      174    -0.3         -0.7        -0.1         -0.3
+pix out     1      0.0          -0.6        0.0          -0.2
+bev in      1      +0.9         0.0         +0.7         0.0
+bev out     139    -0.3         -0.6        -0.2         -0.3
 reg in      46     0.0          0.0         0.0          0.0
-reg out     33     -0.7         -0.6        -0.5         -0.3
+reg out     33     -0.3         -0.5        -0.3         -0.3
 scan in     16     0.0          0.0         0.0          0.0
-scan out    16     -0.6         -0.7        -0.2         -0.4
+scan out    16     +0.5         -0.8        +0.3         -0.3
 ==========  =====  ===========  ==========  ===========  ==========
 
-The largest difference is -0.8 ps, on ``pix_tvalid`` (hold at SS). No
-group's largest difference is optimistic by 0.1 ps or more. The check was
+The largest difference is +0.9 ps, on ``bev_tready`` (setup at SS), where
+the model is optimistic, and the largest pessimistic one is -0.8 ps, on
+``scan_out[13]`` (hold at SS). The check was
 seen to fail with the SS model read in place of the FF model (852 failures),
 with the FF reference removed, and without the parent's derate on the delay
 arcs (756 failures), all on the r08 layout.
@@ -422,7 +428,7 @@ arcs (756 failures), all on the r08 layout.
 ----------------------------
 
 The block's timing exceptions are listed below, as the constraint files of
-commit 807b38b give them.
+commit a0f5123 give them.
 
 ==============================  ================================================  =====================================
 Paths                           Exception                                         Reason
@@ -436,7 +442,7 @@ from ``rst_reg_n``              max delay 4.5 ns without clock latency, hold cut
 
 The reset bounds keep the raw path into ``u_core_reset.stage`` and
 ``u_reg_reset.stage``, the first flop of each synchronizer, within one cycle
-of its clock. Sign-off run r22 counted 10 exceptions: the eight path
+of its clock. Sign-off run r25 counted 10 exceptions: the eight path
 exceptions of the first four rows, read by both modes and counted once each
 by their lines in ``resets.sdc`` and ``crossings.sdc``, and the case
 analysis on ``scan_en``, 0 in functional mode and 1 in shift mode. Together
@@ -469,36 +475,36 @@ the parent without touching the block's crossing.
 4.5 Block timing
 ----------------
 
-Sign-off run r22 closed the block's timing with the slacks listed below.
+Sign-off run r25 closed the block's timing with the slacks listed below.
 
 ======  =====  ===========  ==============================================================
 Mode    Check  Worst slack  Path
 ======  =====  ===========  ==============================================================
-func    setup  +1.8 ps      ``bev_tready`` into ``u_readout.credits[1]``, at SS
-shift   setup  +303.5 ps    ``u_reg_port.held_addr[6]`` into ``u_csr.access_addr[6]``, at SS
-both    hold   +23.8 ps     ``u_readout.divider.state[8].divisor[2]`` into
-                            ``u_readout.divider.state[9].divisor[2]``, at SS
-both    hold   +8.5 ps      ``u_lanes.feature_stage[5].stage_features[41]`` into
-                            ``u_lanes.feature_stage[6].stage_features[41]``, at FF
+func    setup  +11.5 ps     ``bev_tready`` into ``u_readout.fifo.readable[1]``, at SS
+shift   setup  +360.2 ps    ``u_reg_port.held_wdata[29]`` into ``u_csr.access_wdata[29]``, at SS
+both    hold   +30.0 ps     ``u_readout.divider.state[8].divisor[1]`` into the scan input of
+                            ``u_readout.divider.state[8].remainder[179]``, at SS
+both    hold   +7.5 ps      ``u_xbar.bank_slice[0].accumulator.write_word[366]`` into
+                            ``wd_in[190]`` of the bank 0 low SRAM, at FF
 ======  =====  ===========  ==============================================================
 
 The worst functional setup path starts at the BEV input at its full 305 ps
-budget and runs through the credit adder and two hold buffers, so the
-parent must meet the BEV budget of section 4.1 in full. The worst shift
+budget and runs into the flags of the readout FIFO, so the parent must meet
+the BEV budget of section 4.1 in full. The worst shift
 setup path is the register port crossing under its 600 ps bound. Since the
 reset synchronizers have no clear, no recovery check is made in either
 mode.
 
 The project's final timing of the same layout (``make
 layout-timing-final``, one corner a session on the kit-rules SPEF) gave the
-functional figures of the table to 0.1 ps (+1.8 ps setup at SS, +23.8 and
-+8.5 ps hold at SS and FF). The flow's stock final report of run r22 times
+functional figures of the table to 0.1 ps (+11.5 ps setup at SS, +30.0 and
++7.5 ps hold at SS and FF). The flow's stock final report of run r24 times
 both corners in one session on the flow's own extraction of the routed
-layout, not on the kit-rules SPEF, and gives other figures. Its worst setup at SS is -1.2 ps, on
-``u_readout.divider.state[4].divisor[0]`` into
-``u_readout.divider.state[5].remainder[270]``, where sign-off gives
-+4.8 ps, and its worst hold at FF is +7.1 ps, on ``pix_tdata[12]``, where
-sign-off gives +17.4 ps.
+layout, not on the kit-rules SPEF, and gives other figures. Its worst setup
+at SS is +16.0 ps, on ``bev_tready`` into ``u_readout.credits[1]``, where
+sign-off gives +12.3 ps, and its worst hold at FF is +9.4 ps, on
+``u_xbar.bank_slice[1].accumulator.multiply.partial_sum[3][3]`` into
+``stage_2[3].product[3]``, where sign-off gives +10.1 ps.
 
 
 5 Resets
@@ -587,19 +593,18 @@ mode flat, with the netlist and SPEF.
 6.2 Chains
 ----------
 
-The chains of release 1.3 are listed below, as the scan chain view gives
-them and the scan shift simulation of run r22 measured them. Chains 0 to 6
-hold 1,852 flops each, chains 7 and 8 hold 1,851 and chains 9 to 14 hold
-1,850, with 12 or 13 spare flops in each chain (section 10).
+The chains of release 1.3.1 are listed below, as the scan chain view of run
+r24 gives them and the scan shift simulation of run r25 measured them.
+Chains 0 to 6 hold 1,851 flops each and chains 7 to 14 hold 1,850, with 12 spare flops in each chain (section 10).
 
 =======  ============  =============================  ==========
 Chains   Clock         Flops                          Shift rate
 =======  ============  =============================  ==========
-0 to 14  ``clk_core``  27,766 (1,850 to 1,852 each)   100 MHz
-15       ``clk_reg``   83                             100 MHz
+0 to 14  ``clk_core``  27,757 (1,850 to 1,851 each)   100 MHz
+15       ``clk_reg``   84                             100 MHz
 =======  ============  =============================  ==========
 
-The 16 chains hold 27,849 flops. The four reset-synchronizer flops, which
+The 16 chains hold 27,841 flops. The four reset-synchronizer flops, which
 have no clear, are the only flops outside the chains. Every chain samples on
 the rising edge of its clock, and the scan flops of ASAP7 have only QN, so
 every stage inverts.
@@ -612,7 +617,7 @@ committed as ``views/stayla_dsl.scan``. It is plain text, one item a line,
 with words separated by spaces and comments starting with ``#``. A header is
 followed by one block a chain and then by the state elements outside the
 chains. Instance names are those of the routed netlist without the Verilog
-escape. The beginning and end of the view of release 1.3 are shown below,
+escape. The beginning and end of the view of release 1.3.1 are shown below,
 with the middle of the instance names of chain 0 left out.
 
 .. code-block:: text
@@ -623,15 +628,15 @@ with the middle of the instance names of chain 0 left out.
    netlist   6_final.v
    scan_en   scan_en 1
    chains    16
-   flops     27849
+   flops     27841
 
    chain 0
      scan_in     scan_in[0]
      scan_out    scan_out[0]
      clock       clk_core rising
-     length      1852
-     flop     0  0  SDFHx1_ASAP7_75t_R        u_xbar.bank_slice[0]...partial_carry[11][12]$_DFF_P_
-     flop     1  1  SDFHx1_ASAP7_75t_R        u_xbar.bank_slice[0]...read_word[249]$_DFF_P_
+     length      1851
+     flop     0  0  SDFHx1_ASAP7_75t_R        u_xbar.bank_slice[0]...partial_sum[14][9]$_DFF_P_
+     flop     1  1  SDFHx1_ASAP7_75t_R        u_xbar.bank_slice[0]...partial_sum[14][8]$_DFF_P_
      ...
      out_invert  1
    end
@@ -706,17 +711,17 @@ unpredictable, and the test fails when the count exceeds ``CAPTURE_UNKNOWN``
 flops of one chain in a copy of the netlist, keeping their functional
 wiring, runs the capture test on it with the view of the true netlist, and
 passes only if the test fails with mismatches. The results are listed
-below, for the routed netlist of run r22 and for the swapped pair on the r10
+below, for the routed netlist of run r25 and for the swapped pair on the r10
 layout, because ``make signoff`` does not run the fault target.
 
 ===================  ========  ========  =============  ========  ==========  ======
 Netlist              Patterns  Flops     Bits compared  Unknown   Mismatches  Result
 ===================  ========  ========  =============  ========  ==========  ======
-routed (r22)         4         27,849    111,396        0         0           PASS
+routed (r25)         4         27,841    111,364        0         0           PASS
 swapped pair (r10)   4         27,611    110,444        0         4           FAIL
 ===================  ========  ========  =============  ========  ==========  ======
 
-In run r22 capture changed 19,675 of the 111,396 predicted bits, and no
+In run r25 capture changed 20,926 of the 111,364 predicted bits, and no
 capture gave differing primary outputs in the two simulations.
 
 The test uses zero-delay models, so it checks the connectivity and the
@@ -732,7 +737,8 @@ sign-off compare the block with ``scan_en`` = 0 only, and leave
 
 The block takes one supply, ``VDD``, and ``VSS``. Its power on the activity
 of the workload testbench run (``test=workload``) is given below, at the TT
-corner, as sign-off run r22 gave it on the layout of release 1.3. The activity comes from a simulation
+corner, as sign-off run r25 gave it on the layout of release 1.3.1. The
+activity comes from a simulation
 without cell delays, so glitch power is left out. The SRAMs have typical views only, and their
 figure is an estimate from the macros' Liberty views and the power per macro
 of the STAYLA-DSL Specification, section 5.
@@ -740,16 +746,17 @@ of the STAYLA-DSL Specification, section 5.
 =====================  ==========
 Part                   Power (mW)
 =====================  ==========
-SRAM macros            153.09
-Standard cells         44.22
-Total                  197.31
+SRAM macros            153.12
+Standard cells         43.78
+Total                  196.90
 =====================  ==========
 
 The static IR drop was computed on the routed grid with ideal supplies at
 the 22 ``VDD`` and 23 ``VSS`` strap pins on M9 and 0.70 V on ``VDD``, against
-a limit of 3% on each rail. In sign-off run r22 the worst drop was 17.6 mV
-(2.52%) on ``VDD`` and 13.9 mV (1.98%) on ``VSS``. The places of the worst
-drops were not read from that run. The drop
+a limit of 3% on each rail. In sign-off run r25 the worst drop was 18.7 mV
+(2.67%) on ``VDD``, at the SRAM clock buffer ``sram_clock_buffer_2`` near the
+north edge (x 281.7, y 138.0 um), and 13.6 mV (1.94%) on ``VSS``, at the ray
+table's second SRAM (x 260.6, y 117.3 um). The drop
 of the parent's grid to the M9 straps adds to these figures.
 
 
@@ -768,15 +775,15 @@ follow from the figures of one, as listed below.
 Figure                                 Four instances
 =====================================  ===================================
 Area (549.504 x 140.670 um each)       309,195 um^2
-Workload power at TT                   789.2 mW (sign-off run r22)
-Scan chains                            64, with 111,396 scan flops (run r22)
+Workload power at TT                   787.6 mW (sign-off run r25)
+Scan chains                            64, with 111,364 scan flops (run r25)
 Supply pins on M9                      180 straps
 =====================================  ===================================
 
 Every instance has its own clock pins, resets, register port, scan ports and
 supply pins, and nothing is shared inside the block. The ID register reads
-0x44534C01 in all four in release 1.2, 0x44534C02 in release 1.2.1 and
-0x44534C03 in release 1.3. The parent's address decode tells them apart, and
+0x44534C01 in all four in release 1.2, 0x44534C02 in release 1.2.1,
+0x44534C03 in release 1.3 and 0x44534C04 in release 1.3.1. The parent's address decode tells them apart, and
 the configuration and ray table are written to each.
 
 The four register ports are independent, and each instance applies a write
@@ -815,43 +822,43 @@ timing of the parent was run.
 10 Spare cells and metal changes
 ================================
 
-The layout of release 1.3 carries 1,638 spare cells in 63 groups and an ID
-revision field that a change in the metal and via layers alone can set
+The layout of release 1.3.1 carries 1,560 spare cells in 60 groups and an
+ID revision field that a change in the metal and via layers alone can set
 (STAYLA-DSL Specification, section 9). Each group holds the same kit of 23
 LVT cells of 14 kinds, three of them ``SDFHx1`` scan flops on ``clk_core``,
-with three ``TIELOx1`` cells that tie the inputs low. The spares add 189
-flops to the clock tree and the scan chains, 12 or 13 in each of chains 0
-to 14. The 60 groups of release 1.2 took 189.0 um^2, 0.4% of the cell area
-(run r16), and the area of the 63 groups was not measured again. The groups
-of each region are listed below, with the centre of each group on the
-routed layout of run r22 (``make spare-reach-check``).
+with three ``TIELOx1`` cells that tie the inputs low. The spares add 180
+flops to the clock tree and the scan chains, 12 in each of chains 0 to 14.
+The 60 groups of release 1.2 took 189.0 um^2, 0.4% of the cell area (run
+r16), and the area was not measured again. The groups of each region are
+listed below, with the centre of each group on the routed layout of run r25
+(``make spare-reach-check``).
 
 ==========  ======  =====  =========================================================
 Region      Groups  Cells  Group centres, x and y (um)
 ==========  ======  =====  =========================================================
-bank0            4    104  (59, 80), (55, 87), (35, 86), (43, 116)
-bank1            4    104  (152, 81), (161, 86), (130, 86), (131, 105)
-bank2            4    104  (52, 41), (55, 59), (43, 19), (40, 58)
-bank3            4    104  (140, 23), (160, 56), (131, 33), (131, 52)
-bank4            4    104  (425, 88), (422, 119), (403, 80), (410, 99)
-bank5            4    104  (522, 84), (504, 119), (495, 78), (485, 85)
-bank6            4    104  (417, 19), (435, 55), (409, 39), (399, 59)
-bank7            4    104  (507, 24), (520, 54), (500, 40), (494, 59)
-crossbar         1     26  (248, 71)
-lanes            8    208  (197, 60), (191, 121), (207, 36), (209, 92), (222, 78),
-                           (226, 112), (265, 90), (241, 125)
-scheduler        1     26  (324, 95)
-ingress          4    104  (312, 96), (281, 123), (331, 92), (331, 118)
-readout         15    390  (227, 11), (230, 29), (233, 51), (255, 19), (253, 47),
-                           (255, 75), (276, 16), (275, 41), (276, 72), (297, 19),
-                           (296, 45), (296, 70), (337, 11), (333, 30), (331, 51)
-csr              2     52  (270, 107), (278, 114)
+bank0            4    104  (55, 78), (67, 88), (40, 87), (43, 114)
+bank1            4    104  (149, 81), (155, 88), (131, 80), (132, 118)
+bank2            4    104  (51, 37), (67, 59), (44, 25), (37, 57)
+bank3            4    104  (142, 31), (158, 61), (131, 37), (131, 56)
+bank4            4    104  (425, 87), (442, 90), (401, 81), (410, 89)
+bank5            4    104  (522, 87), (507, 117), (496, 81), (483, 86)
+bank6            4    104  (419, 33), (441, 57), (408, 37), (399, 66)
+bank7            4    104  (509, 40), (509, 52), (499, 28), (485, 57)
+crossbar         1     26  (270, 61)
+lanes            8    208  (280, 107), (278, 126), (329, 75), (325, 116), (342, 34),
+                           (340, 98), (351, 65), (357, 121)
+scheduler        1     26  (317, 64)
+ingress          4    104  (290, 53), (282, 90), (307, 43), (309, 90)
+readout         12    312  (204, 27), (206, 63), (207, 98), (224, 33), (224, 74),
+                           (225, 112), (245, 27), (247, 62), (240, 95), (293, 11),
+                           (274, 32), (265, 61)
+csr              2     52  (269, 101), (274, 95)
 ==========  ======  =====  =========================================================
 
 Every register lies within 70 um, along x plus y, of a spare of each kind,
 and every bank overflow tap within 50 um of an ``OR4x1``, an ``AND2x2`` and
-a spare flop. On the layout of run r22 the worst figures are 56.8 um and
-23.4 um.
+a spare flop. On the layout of run r25 the worst figures are 58.6 um and
+45.1 um.
 
 A metal-only change keeps the items below, which the frozen check of the
 change's sign-off holds against the base.

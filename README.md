@@ -11,38 +11,41 @@ hard macro, `stayla_dsl`, with a core clock of 1.475 GHz (677.9 ps) at SS and
 
 ![Routed layout: SRAM macros, cells by unit, clock tree and spare cells](doc/layout.png)
 
-The picture shows the routed layout of release 1.3 (the build of commit
-807b38b, which runs r22 and r23 rebuilt with equal views; `make floorplan-picture`):
-the SRAM macros in grey, the placed cells coloured by unit, the clock trunk
-in red, the gated branches in purple, the clock gates as diamonds, the 63
-spare cell groups as green squares and the eight revision tie cells of ID as orange dots
-beside the register read logic. The banks sit in two rows at the west and
-east ends with their logic in the channels between the macro pairs, the
-ray tables at the north of the centre, and the crossbar and readout in the
-band and the centre column.
+The picture shows the routed layout of release 1.3.1 (run r24, build c, the
+build of commit 26cf803, which run r25 rebuilt with equal views;
+`make floorplan-picture`): the SRAM macros in grey, the placed cells
+coloured by unit, the clock trunk in red, the gated branches in purple, the
+clock gates as diamonds, the 60 spare cell groups as green squares and the
+eight revision tie cells of ID as orange dots beside the register read
+logic. The banks sit in two rows at the west and east ends with their logic
+in the channels between the macro pairs, the ray tables at the north of the
+centre, and the crossbar and readout in the band and the centre column.
 
 ## Status
 
-Release 1.3 mends the register port after a register reset and makes both
-reset synchronizers assert synchronously, so that `pix_tready`,
-`bev_tvalid` and `reg_ack` fall at a reset only after an edge of their own
-clock, within the port budgets (see Release 1.3 below). It keeps the
-function of release 1.2.1, whose RTL is now in `rtl/`, sets the ID
-revision to 0x03 and is a new layout from RTL. It is signed off for the record by run r23 (`runs/r23_signoff.rst`):
-`make signoff SIGNOFF_ARGS=--record` run as one command in a clean
-checkout of commit 886246e beside the lock file gave SIGNOFF PASS, with 29
-checks passed and five with nothing to judge (frozen, antenna, levels,
-faults, record). Its build gave the layout of run r22 (routed database and
-netlists equal byte for byte), rebuilt the committed hand-off views byte
-for byte and wrote a `runs/signoff.csv` equal to the committed one. The
-earlier run r22, on commit 807b38b, had failed gatesim alone, on a
-testbench fault (its reset reference took the random start values of the
-two-state gate-level runs as a reset in force) that commit 55e2e3b mends
-(`runs/r22_signoff.rst`). CI (`.ci/run` with an empty home folder and no
-PATH, in a clean checkout) passed on commit bff43e7 in 45 min, with the
-fixed testbench and the formal check, and on commit 886246e in 45 min; the commits after it change documents and records only.
-The release run of release 1.3 has not been made. The table below gives
-the figures of run r23 on commit 886246e, which equal run r22's.
+Release 1.3.1 is the current block. It mends the register port of release
+1.3, in which a request raised in a register reset after an abandoned access
+could take that access's acknowledge or read data and be lost, sets the ID
+revision to 0x04 and is a new layout from RTL (see Release 1.3.1 below).
+It is signed off for the record by run r25 (`runs/r25_signoff.rst`):
+`make signoff SIGNOFF_ARGS=--record` run as one command in a clean checkout
+of commit a0f5123 beside the lock file gave SIGNOFF PASS, with 29 checks
+passed and five with nothing to judge (frozen, antenna, levels, faults,
+record). Its build gave the layout of run r24, build c (`runs/r24_layout.rst`),
+rebuilt the committed hand-off views byte for byte and wrote
+`runs/signoff.csv`. CI (`.ci/run` with an empty home folder and no PATH, in
+a clean checkout) passed on commit a0f5123 in 50 min; the commits after it
+change documents and records only.
+The release run of release 1.3.1 has not been made. The table below gives
+the figures of run r25 on commit a0f5123.
+
+Release 1.3 mended the register port after a register reset and made both
+reset synchronizers assert synchronously, as a new layout from RTL. It was
+signed off for the record by run r23 (`runs/r23_signoff.rst`), a whole
+sign-off from a clean checkout of commit 886246e beside the lock file that
+gave SIGNOFF PASS with 29 checks passed. Its build gave the layout of run
+r22, which had failed gatesim alone on a testbench fault that commit
+55e2e3b mends (`runs/r22_signoff.rst`). Its release run was not made.
 
 Release 1.2.1 added the saturation flag STATUS[2] (SATURATED) and the ID
 revision 0x02 by a change in the metal and via layers alone on the base
@@ -112,43 +115,121 @@ run under `runs/signoff.csv`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput on conflict-free 16-bin windows | at most 4.0 cycles a pixel | 4.000 | sign-off r23 bench `test=workload`, 886246e |
-| Latency, handshake to bank write of slot 15 | at most 28 cycles | 24, readout start checked cycle-exact | sign-off r23 bench `test=tlast`, 886246e |
-| Bit-exact BEV output against the model | every beat | every bench run passes, STATUS.SATURATED cycle-exact in `test=saturation` | sign-off r23 bench, 886246e |
-| Register port across a register reset | one acknowledge for each request, no repeat, no unrequested access | `test=reset_hold`, `reset_reg` and `reset_both` pass; they fail on the register port of release 1.2.1 | sign-off r23 bench, 886246e |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 by the main testbench alone (the ingress pitch survivor, caught by the pitch sweep bench); 19 of 20 in control (the `~launch` mutant, equivalent) | sign-off r23, 886246e |
-| Core clock at SS with 5% OCV | 677.9 ps | +1.8 ps setup slack (func, the `bev_tready` input at its 305 ps budget into the readout credits), +303.5 ps (shift) | sign-off r23, 886246e |
-| Hold at SS and FF | no negative slack | +23.8 ps (SS), +8.5 ps (FF, a lane feature register) | sign-off r23, 886246e |
-| Flow's last report against sign-off | within 2 ps, each corner | equal to 0.1 ps at SS and FF, setup and hold (the stock final report on its own extraction gives -1.2 ps at SS) | `make layout-timing-final`, 807b38b |
-| Placed setup slack before repair | within about 34 ps | -57.1 ps; not met, the slack check allows -85 ps with its reason | flow, r23, 886246e |
-| Slew, capacitance at every pin | Liberty limits | none over, worst slew 0.237 ns of 0.32 at SS on a repair buffer input; worst load 8.4 fF of 23.0 fF | sign-off r23, 886246e |
-| Slew at every clock pin | 80 ps (SDC, clock paths) | 75.3 ps at SS, a leaf buffer input of bank 7, and 70.3 ps at FF, a `clk_core` trunk buffer input | `make clock-slew-check`, r23, 886246e |
-| Synthesized cells | ceiling 170,000 (about 110,000 fits one sign-off run) | 128,380 (142,770 placed logic cells) | sign-off r23, 886246e |
-| SLVT share of cells | at most 35% | 11.8% of 142,770 logic cells | own check, r23, 886246e |
-| Die area (locked goal) | at most 77,299 um^2 | 77,298.7 um^2 (549.504 x 140.670 um) | sign-off r23 goals, 886246e |
-| Starting utilization and outline | 63%, 4:1 | 62.9%, 3.998:1; core 545.184 x 136.350 um | own check, r23, 886246e |
-| Global route overflow | none | 11 gcell edges one track over at the first route, 6 at the last; not met | flow, r23, 886246e |
+| Throughput on conflict-free 16-bin windows | at most 4.0 cycles a pixel | 4.000 | sign-off r25 bench `test=workload`, a0f5123 |
+| Latency, handshake to bank write of slot 15 | at most 28 cycles | 24, readout start checked cycle-exact | sign-off r25 bench `test=tlast`, a0f5123 |
+| Bit-exact BEV output against the model | every beat | every bench run passes, STATUS.SATURATED cycle-exact in `test=saturation` | sign-off r25 bench, a0f5123 |
+| Register port across a register reset | one acknowledge for each request, no repeat, no unrequested access | `test=reset_hold`, `reset_reg` and `reset_both` pass; `reset_hold` fails on the register port of release 1.3 (an access abandoned in the reset) and of release 1.2.1 | sign-off r25 bench, a0f5123 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 by the main testbench alone (the ingress pitch survivor, caught by the pitch sweep bench); 19 of 20 in control (the `~launch` mutant, equivalent) | sign-off r25, a0f5123 |
+| Core clock at SS with 5% OCV | 677.9 ps | +11.5 ps setup slack (func, the `bev_tready` input at its 305 ps budget into the readout FIFO flags), +360.2 ps (shift) | sign-off r25, a0f5123 |
+| Hold at SS and FF | no negative slack | +30.0 ps (SS), +7.5 ps (FF, a bank 0 SRAM data input, an estimate on the typical SRAM view) | sign-off r25, a0f5123 |
+| Flow's last report against sign-off | within 2 ps, each corner | equal to 0.1 ps at SS and FF, setup and hold (the stock final report on its own extraction gives +16.0 ps at SS) | `make layout-timing-final`, r24, 26cf803 |
+| Placed setup slack before repair | within about 34 ps | -11.4 ps | flow, r24, 26cf803 |
+| Slew, capacitance at every pin | Liberty limits | none over, worst slew 0.231 ns of 0.32 at SS on a clock gate's scan-enable pin; worst load 9.2 fF of 23.0 fF | sign-off r25, a0f5123 |
+| Slew at every clock pin | 80 ps (SDC, clock paths) | 72.1 ps at SS, a branch buffer input of bank 2, and 62.6 ps at FF, a `clk_core` trunk buffer input | `make clock-slew-check`, r25, a0f5123 |
+| Synthesized cells | ceiling 170,000 (about 110,000 fits one sign-off run) | 128,384 (143,160 placed logic cells) | sign-off r25, a0f5123 |
+| SLVT share of cells | at most 35% | 9.8% of 143,160 logic cells | own check, r25, a0f5123 |
+| Die area (locked goal) | at most 77,299 um^2 | 77,298.7 um^2 (549.504 x 140.670 um) | sign-off r25 goals, a0f5123 |
+| Starting utilization and outline | 63%, 4:1 | 62.9%, 3.998:1; core 545.184 x 136.350 um | own check, r25, a0f5123 |
+| Global route overflow | none | 17 gcell edges one track over at the first route, 14 at the last; not met | flow, r24, 26cf803 |
 | Register copies | each justified by routed slack | none kept; every former copy keeps at least 51.7 ps without it | `runs/r09_clones.rst` section 6, r10 |
-| Hold buffers | as few as the margin needs | 2,142 (1,260 after the tree, 882 after global route; 1,236 in release 1.2), margin 12 ps, 10 ps more at the pixel inputs | flow, r23, 886246e |
-| Router DRC violations | none | 0 | `make route-check`, r23, 886246e |
-| DRC and LVS | clean | 0 violations, LVS 7 of 7 | sign-off r23, 886246e |
-| Signal layers and supply layers | M1 to M7, M8 and M9 | no net above M7, no supply above M9 | sign-off r23, 886246e |
-| Static IR drop per rail | within 3% | 2.52% on VDD (17.6 mV), 1.98% on VSS (13.9 mV) | sign-off r23, 886246e |
-| Power on the workload, TT | measured | 197.3 mW, 153.1 mW of it in the SRAMs | sign-off r23, 886246e |
-| Weight-stage slack balance | within 15% of the period (101.7 ps) | 46.0 ps spread | own check, r23, 886246e |
-| Clock power on the workload, TT | below release 1.0's 9.33 mW | 10.65 mW; not met | sign-off r23, 886246e |
-| Mean `clk_core` insertion at SS | at most 400 ps | 509.0 ps; floor 369 ps; not met | `make layout-clocks`, r23, 886246e; `runs/r12_clock_tree.rst` |
-| Clock trees, SS | measured | `clk_core` 492.0 to 528.8 ps, 36.8 ps skew; SRAM clocks 46.5 to 72.2 ps early | `make layout-clocks`, r23, 886246e |
-| Clock trees, FF | measured | `clk_core` 306.7 to 340.4 ps, 33.7 ps skew; SRAM clocks 22.8 to 43.8 ps early | `make layout-clocks`, r23, 886246e |
-| Scan | full scan, chains traceable | 16 chains, 27,849 flops with the 189 spare flops; capture test 111,396 bits; swapped pair caught at r10 | `make signoff`, r23, 886246e; `runs/r10_scan.rst` |
-| Hand-off views | committed and rebuilt-checked | LEF, SS and FF Liberty and SDC, scan view under `views/`; 6 of 6 rebuilt; models within 0.8 ps of flat timing | sign-off r23, 886246e |
-| Full sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed (r23); r22 on 807b38b failed gatesim alone on a testbench fault | sign-off r23, 886246e |
-| Release sign-off | SIGNOFF PASS with `--release` | release 1.2: SIGNOFF PASS (r18, b6e1348); release 1.2.1: SIGNOFF PASS (r21, c41c24e); release 1.3: not made | sign-off r18, b6e1348; sign-off r21, c41c24e |
+| Hold buffers | as few as the margin needs | 1,868 (1,101 after the tree, 767 after global route; 2,142 in release 1.3), margin 12 ps, 10 ps more at the pixel inputs | flow, r24, 26cf803 |
+| Router DRC violations | none | 0 | `make route-check`, r25, a0f5123 |
+| DRC and LVS | clean | 0 violations, LVS 7 of 7 | sign-off r25, a0f5123 |
+| Signal layers and supply layers | M1 to M7, M8 and M9 | no net above M7, no supply above M9 | sign-off r25, a0f5123 |
+| Static IR drop per rail | within 3% | 2.67% on VDD (18.7 mV), 1.94% on VSS (13.6 mV) | sign-off r25, a0f5123 |
+| Power on the workload, TT | measured | 196.9 mW, 153.1 mW of it in the SRAMs | sign-off r25, a0f5123 |
+| Weight-stage slack balance | within 15% of the period (101.7 ps) | 20.9 ps spread | own check, r25, a0f5123; `runs/stage_slack.rst` |
+| Clock power on the workload, TT | below release 1.0's 9.33 mW | 10.75 mW; not met | sign-off r25, a0f5123 |
+| Mean `clk_core` insertion at SS | at most 400 ps | 461.3 ps; floor 369 ps; not met | `make layout-clocks`, r25, a0f5123; `runs/r12_clock_tree.rst` |
+| Clock trees, SS | measured | `clk_core` 439.5 to 484.4 ps, 44.9 ps skew; SRAM clocks 33.3 to 73.0 ps early | `make layout-clocks`, r25, a0f5123 |
+| Clock trees, FF | measured | `clk_core` 273.0 to 300.8 ps, 27.8 ps skew; SRAM clocks 13.2 to 41.6 ps early | `make layout-clocks`, r25, a0f5123 |
+| Scan | full scan, chains traceable | 16 chains, 27,841 flops with the 180 spare flops; capture test 111,364 bits; swapped pair caught at r10 | `make signoff`, r25, a0f5123; `runs/r10_scan.rst` |
+| Hand-off views | committed and rebuilt-checked | LEF, SS and FF Liberty and SDC, scan view under `views/`; 6 of 6 rebuilt; models within 0.9 ps of flat timing | sign-off r25, a0f5123 |
+| Full sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed (r25) | sign-off r25, a0f5123 |
+| Release sign-off | SIGNOFF PASS with `--release` | release 1.2: SIGNOFF PASS (r18, b6e1348); release 1.2.1: SIGNOFF PASS (r21, c41c24e); releases 1.3 and 1.3.1: not made | sign-off r18, b6e1348; sign-off r21, c41c24e |
 
 The block is flat, one level, so no timing across a hierarchy is needed:
 sign-off times the whole block at once. The SDC limits the slew on clock
 paths to 80 ps, and `make clock-slew-check` holds every pin of both clock
 networks to it on the routed layout, at SS and FF in both modes.
+
+## Release 1.3.1
+
+Release 1.3.1 mends the register port of release 1.3 and lays the block out
+anew from RTL. It keeps the function of release 1.3, and ID reads
+0x44534C04.
+
+- An access sets the acknowledge flag and loads `reg_rdata` only while the
+  request that started it has been sampled 1 at every edge since its start.
+  A requester that abandons an access by dropping `reg_req` in a register
+  reset may raise its next request at once, in the reset or after it, and
+  that request is performed after release with its own fields and
+  acknowledged once (STAYLA-DSL Interface, section 6.3).
+- The `reset_hold` run abandons an access in a register reset of the
+  minimum length asserted 1 to 9 edges after its request, alone and with a
+  core reset, and raises a write or a read at the next edge (STAYLA-DSL
+  Specification, section 8). With the register port of release 1.3 it fails
+  on lost writes and on reads that return the abandoned access's data.
+- `make formal-regport` also proves its nine properties for a requester
+  that abandons an access in a register reset and raises the next request
+  inside it, with the ray table answering within four core edges as its RTL
+  gives. The register port of release 1.3 fails that task.
+- The repair after global route works to a 12 ps setup margin, the gap
+  between its estimate and the routed slack in the first build of the new
+  netlist (`runs/r24_layout.rst`).
+
+The figures of release 1.3.1 against release 1.3 are given below.
+
+| Figure | Release 1.3 (r23) | Release 1.3.1 (r25) |
+|---|---|---|
+| Setup at SS, worst endpoint | +1.8 ps, the `bev_tready` input into the readout credits | +11.5 ps, the `bev_tready` input into the readout FIFO flags |
+| Hold at SS and FF, worst endpoint | +23.8, +8.5 ps | +30.0, +7.5 ps (an SRAM data input at FF) |
+| Mean `clk_core` insertion and skew at SS | 509.0 ps, 36.8 ps | 461.3 ps, 44.9 ps |
+| Clock skew at FF | 33.7 ps | 27.8 ps |
+| Hold buffers | 2,142 | 1,868 |
+| Global route overflow, first and last route | 11, 6 | 17, 14 |
+| Spare groups, spare flops | 63, 189 | 60, 180 |
+| Scan flops | 27,849 | 27,841 |
+| Model check, largest difference | 0.8 ps | 0.9 ps |
+| Power on the workload, TT | 197.3 mW | 196.9 mW |
+| Clock power | 10.65 mW | 10.75 mW |
+| IR drop on `VDD` | 2.52% | 2.67% |
+| Mutants by the main testbench alone | 29 of 30; 19 of 20 in control | 29 of 30; 19 of 20 in control |
+| Whole sign-off | SIGNOFF PASS (r23) | SIGNOFF PASS (r25) |
+
+Known limitations of release 1.3.1:
+
+- Setup at SS keeps +11.5 ps, on the `bev_tready` input at its 305 ps
+  budget into the readout FIFO flags, so a parent that drives `bev_tready`
+  later than the budget fails it.
+- The clock tree keeps 461.3 ps mean insertion at SS, above the aim of
+  400 ps, with 44.9 ps skew at SS and 27.8 ps at FF. The layout was not
+  tuned after the first build that met timing.
+- Global route ends with 14 gcell edges one track over (17 after the first
+  route), against 6 in release 1.3. The router completes with no violation.
+- After power-up the outputs are undefined until the second edge of the
+  first reset, and the resets have an order at power-up (Interface,
+  section 6.1).
+- The register port's flags for the acknowledge and for the request of the
+  access in flight have no reset, so `reg_req` must be 0 at some edge after
+  power-up.
+- An unacknowledged access held through a register reset, whose done was
+  not back by edge A3, is performed twice, and a clearing write of STATUS
+  then clears a clamp that came between its two performances (Interface,
+  sections 5.6 and 6.3).
+- `make formal-regport-wide` fails, as a listed miss, for a core clock
+  slower than `clk_reg` and for a ray-table answer later than four core
+  edges. Both lie outside the design's clocks and ray table (Specification,
+  section 8).
+- Mutant 93 of the control set, `~launch` stuck at 1 in the start term of
+  the register port, survives. A second start in the launch cycle reloads
+  the held fields with the same values, because the pins are stable while
+  `reg_req` is 1, so no legal stimulus can tell it apart. The ingress
+  mutant that survives the main testbench is caught only by the pitch sweep
+  bench.
+- The weight clamps of banks 1 to 6 are still not exercised, and no case
+  holds a STATUS read while a clamp arrives (STAYLA-DSL Design Review,
+  row S5).
 
 ## Release 1.3
 
@@ -206,27 +287,15 @@ The figures of release 1.3 against release 1.2.1 are given below.
 
 Known limitations of release 1.3:
 
-- Setup at SS keeps only +1.8 ps, on the `bev_tready` input at its 305 ps
-  budget. The path holds two hold buffers that its minimum delay of 0 needs,
-  so a parent that drives `bev_tready` later than the budget fails it.
-- The clock tree is longer and has more skew than that of release 1.2
+- A request raised in a register reset after an abandoned access took that
+  access's acknowledge, or its read data, when its raise met the abandoned
+  access's done, and was lost. Interface 6.3 of release 1.3 excluded that
+  requester instead. Release 1.3.1 mends the port.
+- Setup at SS kept only +1.8 ps, on the `bev_tready` input at its 305 ps
+  budget.
+- The clock tree was longer and had more skew than that of release 1.2
   (509.0 ps mean at SS, 36.8 ps skew), and the hold buffers almost doubled.
-  The layout was not tuned after the first build that met timing.
-- After power-up the outputs are undefined until the second edge of the
-  first reset, and the resets have an order at power-up (Interface,
-  section 6.1).
-- The acknowledge flag of the register port has no reset; `reg_req` must be 0 at
-  some edge after power-up.
-- An unacknowledged access held through a register reset can be performed
-  twice, and a clearing write of STATUS then clears a clamp that came
-  between its two performances (Interface, sections 5.6 and 6.3).
-- Mutant 93 of the control set, `~launch` stuck at 1 in the start term of
-  the register port, survives. A second start in the launch cycle reloads
-  the held fields with the same values, because the pins are stable while
-  `reg_req` is 1, so no legal stimulus can tell it apart.
-- The weight clamps of banks 1 to 6 are still not exercised, and no case
-  holds a STATUS read while a clamp arrives (STAYLA-DSL Design Review,
-  row S5).
+- The other limitations of release 1.3.1 below apply to release 1.3 too.
 
 ## Release 1.2.1
 
@@ -519,7 +588,7 @@ measures the clock trees (`make layout-clocks`), builds and checks the
 hand-off views (`make handoff`) and runs the whole sign-off with three jobs.
 The model check fails on any port whose model slack differs from flat
 timing by more than 3 ps, unless `flow/handoff_known.txt` lists it with its
-reason; the list is empty for release 1.3.
+reason; the list is empty for release 1.3.1.
 `SIGNOFF_ARGS=--release` applies the release bars and `SIGNOFF_ARGS=--record`
 renews `runs/signoff.csv`. `make handoff-views` renews the committed views
 in `views/`, and `make handoff-sums` writes the size and SHA-256 of the
@@ -536,8 +605,8 @@ block.
 
 The metal change of release 1.2.1 is kept under `eco/`, with its make
 files `eco/eco.mk`, `tools/eco.mk` and `tools/eco_layout.mk`, but it is
-built on the base layout of release 1.2, which the RTL of release 1.3 no
-longer rebuilds. The `Makefile` therefore leaves those make files out, and
+built on the base layout of release 1.2, which the RTL of releases 1.3 and
+1.3.1 no longer rebuilds. The `Makefile` therefore leaves those make files out, and
 neither `make ci` nor `make signoff` runs them. Its targets (`make eco-src`,
 `eco-test`, `eco-function`, `eco-layout`, `eco-equiv`, `eco-timing`,
 `eco-scripts`, `eco-handoff`, `eco-views`, `eco-picture` and
@@ -570,24 +639,24 @@ equivalence tools, their versions and the step each one runs are listed in
 
 ## Open items
 
-- The release run of release 1.3 (`make signoff SIGNOFF_ARGS=--release` in
-  a clean checkout of a release commit) has not been made, so release 1.3
-  has no release sums yet.
-- Setup at SS keeps +1.8 ps on the `bev_tready` input, and the clock tree
-  of the new layout is longer (509.0 ps mean at SS) with more skew (36.8 ps
-  at SS, 33.7 ps at FF) than release 1.2's. The clock distribution aims of
-  release 1.1 for insertion (at most 400 ps mean at SS) and clock power
-  (below 9.33 mW) stay unmet (`runs/r12_clock_tree.rst`, section 5).
-- The slowest clock pin keeps 4.7 ps under the 80 ps limit at SS (75.3 ps,
-  review row K2), and the SRAM tap lead is measured but not bounded (row K3).
+- The release run of release 1.3.1 (`make signoff SIGNOFF_ARGS=--release`
+  in a clean checkout of a release commit) has not been made, so release
+  1.3.1 has no release sums yet.
+- Setup at SS keeps +11.5 ps on the `bev_tready` input. The mean clock insertion
+  at SS (461.3 ps) and the clock power stay above the aims of release 1.1
+  (at most 400 ps, below 9.33 mW; `runs/r12_clock_tree.rst`, section 5), and
+  the skew at SS is 44.9 ps.
+- The slowest clock pin keeps 7.9 ps under the 80 ps limit at SS
+  (review row K2), and the SRAM tap lead is measured but not bounded (row
+  K3).
 - The weight clamps of banks 1 to 6 are not exercised, and the testbench
   case of design review row S5 is not written.
 - Mutant 93 of the control set survives as an equivalent mutant (Release
-  1.3 above), and the ingress mutant that survives the main testbench is
+  1.3.1 above), and the ingress mutant that survives the main testbench is
   caught only by the pitch sweep bench.
-- Global route overflow, the placed setup slack before repair (-57.1 ps,
-  inside the -85 ps that the slack check allows with its reason) and the
-  other limitations listed under Release 1.0 stand.
+- `make formal-regport-wide` fails as a listed miss (Release 1.3.1 above).
+- Global route overflow (17 and 14 gcell edges), and the other limitations
+  listed under Release 1.0, stand.
 - The make targets of the equivalence checks carry the tool's name
   (`synth-eqcheck`, `layout-eqcheck`) in the `Makefile`.
 - The metal-only change of release 1.2.1 is no longer built; it runs at
