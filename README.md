@@ -34,8 +34,8 @@ passed and five with nothing to judge (frozen, antenna, levels, faults,
 record). Its build gave the layout of run r24, build c (`runs/r24_layout.rst`),
 rebuilt the committed hand-off views byte for byte and wrote
 `runs/signoff.csv`. CI (`.ci/run` with an empty home folder and no PATH, in
-a clean checkout) passed on commit a0f5123 in 50 min; the commits after it
-change documents and records only.
+a clean checkout) passed on commit a0f5123 in 50 min and on commit d224ad2
+in 39 min; the commits after a0f5123 change documents and records only.
 The release run of release 1.3.1 has not been made. The table below gives
 the figures of run r25 on commit a0f5123.
 
