@@ -458,9 +458,7 @@ the first request.
 
 With both resets asserted, each domain behaves as in sections 6.2 and 6.3, in
 either order of assertion and release. The access in flight follows the
-table of section 6.3. A request held through both resets and not
-acknowledged before them is performed after both releases, the configuration
-registers return to their reset values and the ray table keeps its contents.
-The first register
-access after both releases completes normally. If it reaches the core before
-the bank clear ends, it is performed during the clear.
+table of section 6.3. A request held through both resets whose done was not
+back by A3 of the register reset is performed after both releases. The first
+register access after both releases completes normally. If it reaches the
+core before the bank clear ends, it is performed during the clear.

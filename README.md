@@ -242,7 +242,8 @@ from RTL. It keeps the function of release 1.2.1, with STATUS[2]
   pin is 1. An access acknowledged before a register reset whose request is
   still held is not performed again, and its acknowledge shows again after
   release until `reg_req` falls. A request held through the reset and not
-  acknowledged is performed after release and acknowledged once. No access
+  acknowledged is performed after release, unless its done was back at A2
+  or A3 of the reset, and is acknowledged once. No access
   is performed without a request, and `reg_ack` rises only at an edge at
   which `reg_req` is 1 (STAYLA-DSL Interface, sections 4.1, 6.3 and 6.4).
 - The reset synchronizers assert synchronously. The raw reset enters the
